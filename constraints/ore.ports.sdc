@@ -17,8 +17,14 @@ set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x128]
 # DRIVERS AND LOADS
 # Neighbouring units drive every input through a buffer and load every output
 # with an input and a short wire.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 4 [all_outputs]
+
+# The hand-off views are written without the clock ports' drivers, which
+# write_timing_model would count into every arc.
+if {![info exists ::handoff_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_core pclk}]
+}
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl

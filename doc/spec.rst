@@ -242,6 +242,15 @@ The partition's clock is gated in the top by ``ore_clock_gate``, which is
 off while VDD_SW is off. The top's clock tree allows for the partition's
 insertion delay as its Liberty views give it.
 
+The clock trees are built at each level on M5 and above. The tree builder
+would put SRAM clock pins on a tree of their own, clocked well ahead of the
+registers around them, so the SRAMs' clock pins are taken off the clock net
+before the tree is built and joined afterwards to the leaf net of the
+register tree whose registers lie nearest. The skew and insertion delay at
+the port registers of each level, and across the boundary, are measured by
+the project's own clock-tree script, since sign-off counts the registers of
+one level only.
+
 Resets
 ------
 
@@ -293,6 +302,30 @@ released, ``pwr_sw_en`` high and the partition clock on, and bypasses the
 reset synchronizers, so shifting a pattern through ``ore_power`` never
 switches the rail or clamps a chain.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level and clock
+     - Flops
+   * - 0, 1, 2
+     - ``ore``, ``clk_core``
+     - 3,090 each
+   * - 3
+     - ``ore``, ``pclk``
+     - 762
+   * - 4, 5
+     - ``ore_lanes``, ``clk_core`` (its chains 0 and 1)
+     - 2,232 each
+
+Each clock's flops are split by x into one column a chain. A chain runs
+north to south down the west half of its column and back up the east half,
+so that both of its ends lie near the scan pins on the north edge. No chain
+ends on a synchronizer's first stage. The reset synchronizers' flops keep
+their asynchronous reset and are not on a chain. The stitching writes each
+chain's order to ``scan_chains.tsv`` in the level's results, which the scan
+shift simulation reads.
+
 Modes
 -----
 
@@ -319,13 +352,16 @@ Modes
 Floorplan
 ---------
 
-The outline is a rectangle 1.3 times as wide as it is tall. The standard
-cells at the first synthesis are expected near 7,000 um2 over both levels,
-and the SRAMs take 14,955 um2 (four ``fakeram_256x128`` of 16.72 x 84.0 um
-and six ``fakeram7_64x256`` of 33.25 x 46.8 um). At 52% utilization,
-counting standard cells, taps and SRAMs over the core, the core is about
-48,000 um2, or 250 x 192 um. The outline is fixed from the measured area
-at RTL freeze. Until then we plan with 250 x 192 um.
+The outline is a rectangle 1.3 times as wide as it is tall, fixed at RTL
+freeze from the frozen netlist. At the floorplan stage, with scan flops,
+port buffers and taps in, the standard cells of ``ore`` take 9,024 um2
+and those of ``ore_lanes`` 4,116 um2. The SRAMs take 14,955 um2 (four
+``fakeram_256x128`` of 16.72 x 84.0 um and six ``fakeram7_64x256`` of
+33.25 x 46.8 um). For 52% utilization, counting standard cells, taps and
+SRAMs of both levels over the top's core, the core is 54,010 um2, which
+is 754 rows of 4,913 sites (265.30 x 203.58 um). The die is 267.5 x
+205.77 um with the core 1.08 um inside it. The measurement is in the run
+record "First full pass".
 
 .. list-table::
    :header-rows: 1
@@ -334,35 +370,35 @@ at RTL freeze. Until then we plan with 250 x 192 um.
      - Place (um from the south-west corner)
      - Contents
    * - keep-out
-     - 90..110 x 86..106
+     - 97..117 x 92.9..112.9
      - the thermal and process monitor, no cell and no M1 to M7 shape
    * - north-west
-     - x 0..100, y 100..192
+     - x 0..100, y 120..205
      - index SRAMs as two facing pairs, intake and hash at the west edge
    * - center-west
-     - x 30..110, y 35..106
+     - x 30..117, y 35..120
      - merge table, descriptors and dispatcher, around the monitor
    * - west-middle
-     - x 0..40, y 35..100
+     - x 0..40, y 35..120
      - page data registers and page-read issue
    * - south
-     - x 0..110, y 0..35
+     - x 0..117, y 0..35
      - APB, crossings, power sequencer, counters
    * - ``ore_lanes``
-     - x 112..240, y 9.2..184.4
+     - x 119.0..247.0, y 9.2..184.4
      - lanes and arbiter on VDD_SW with their own grid
    * - south and north channels
-     - x 112..240, below and above the partition
+     - x 119..247, below and above the partition
      - repeaters of the always-on nets between the east strip and the west
    * - east strip
-     - x 240..250
+     - x 247..267.5
      - clamps and output port buffers on VDD_AON
 
 The partition stops short of the south and north edges. Every always-on
 net between the east strip and the west (the clamp enable, the clamped
 credits, the object-stream handshake and the scan outputs) would otherwise
 cross the hard block, where no repeater can stand. The channels of 8.1 um
-(south) and 6.4 um (north) hold those repeaters, and the dispatcher's credit
+(south) and 20.2 um (north) hold those repeaters, and the dispatcher's credit
 registers stand in the south channel beside the credit clamps.
 
 Request, index update, page read and page data pins are on the west edge,

@@ -22,12 +22,16 @@ all: ore-place
 SYNTH_INPUTS_ore_lanes := $(call project_files,flow/ore_lanes/config.mk rtl/*.sv constraints/ore_lanes.*.sdc)
 FLOORPLAN_INPUTS_ore_lanes := $(call project_files,flow/scripts/floorplan_ore_lanes.tcl \
   flow/scripts/pdn_ore_lanes.tcl flow/scripts/scan_swap.tcl)
-PLACE_INPUTS_ore_lanes := $(call project_files,flow/ore_lanes/config.mk)
+PLACE_INPUTS_ore_lanes := $(call project_files,flow/ore_lanes/config.mk flow/scripts/scan_stitch.tcl)
+CTS_INPUTS_ore_lanes := $(call project_files,flow/scripts/cts_prepare.tcl flow/scripts/post_cts.tcl)
+ROUTE_INPUTS_ore_lanes := $(call project_files,flow/ore_lanes/config.mk)
 
 SYNTH_INPUTS_ore := $(call project_files,flow/ore/config.mk rtl/*.sv constraints/ore.*.sdc)
 FLOORPLAN_INPUTS_ore := $(call project_files,flow/scripts/floorplan_ore.tcl \
-  flow/scripts/pdn_ore.tcl flow/scripts/scan_swap.tcl)
-PLACE_INPUTS_ore := $(call project_files,flow/scripts/strip_buffers.tcl)
+  flow/scripts/pdn_ore.tcl flow/scripts/pdn_pins.tcl flow/scripts/scan_swap.tcl)
+PLACE_INPUTS_ore := $(call project_files,flow/scripts/strip_buffers.tcl flow/scripts/scan_stitch.tcl)
+CTS_INPUTS_ore := $(call project_files,flow/scripts/cts_prepare.tcl flow/scripts/post_cts.tcl)
+ROUTE_INPUTS_ore := $(call project_files,flow/ore/config.mk)
 
 # STAGES
 # A stage reruns when the hash of its inputs changes, whatever their dates.
@@ -42,6 +46,8 @@ define level_rules
 $(call hash_rule,$(1),synth,$(SYNTH_INPUTS_$(1)))
 $(call hash_rule,$(1),floorplan,$(FLOORPLAN_INPUTS_$(1)))
 $(call hash_rule,$(1),place,$(PLACE_INPUTS_$(1)))
+$(call hash_rule,$(1),cts,$(CTS_INPUTS_$(1)))
+$(call hash_rule,$(1),route,$(ROUTE_INPUTS_$(1)))
 
 $(BUILD_DIR)/$(1)/synth.done: $(BUILD_DIR)/$(1)/synth.hash $(2)
 	$$(call orfs,$(1)) clean_synth
@@ -56,25 +62,51 @@ $(BUILD_DIR)/$(1)/place.done: $(BUILD_DIR)/$(1)/place.hash $(BUILD_DIR)/$(1)/flo
 	$$(call orfs,$(1)) do-place
 	cp $$< $$@
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-check
+$(BUILD_DIR)/$(1)/cts.done: $(BUILD_DIR)/$(1)/cts.hash $(BUILD_DIR)/$(1)/place.done $(3)
+	$$(call orfs,$(1)) do-cts
+	cp $$< $$@
+
+$(BUILD_DIR)/$(1)/route.done: $(BUILD_DIR)/$(1)/route.hash $(BUILD_DIR)/$(1)/cts.done
+	$$(call orfs,$(1)) do-route
+	cp $$< $$@
+
+$(BUILD_DIR)/$(1)/finish.done: $(BUILD_DIR)/$(1)/route.done $(4)
+	$$(call orfs,$(1)) do-finish
+	$$(call orfs,$(1)) do-gds
+	cp $$< $$@
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-check $(1)-cts $(1)-route $(1)-finish
 $(1)-synth: $(BUILD_DIR)/$(1)/synth.done
 $(1)-floorplan: $(BUILD_DIR)/$(1)/floorplan.done
 $(1)-place: $(BUILD_DIR)/$(1)/place.done
+$(1)-cts: $(BUILD_DIR)/$(1)/cts.done
+$(1)-route: $(BUILD_DIR)/$(1)/route.done
+$(1)-finish: $(BUILD_DIR)/$(1)/finish.done
 
 $(1)-check: $(BUILD_DIR)/$(1)/place.done
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/check_floorplan.tcl \
 	  CHECK_ODB=$$(call results,$(1))/3_place.odb
 endef
 
-$(eval $(call level_rules,ore_lanes,))
-$(eval $(call level_rules,ore,$(BUILD_DIR)/ore_lanes/abstract.done))
+# The top is synthesized and placed against the placed partition's views and
+# builds its clock tree against the routed partition's.
+$(eval $(call level_rules,ore_lanes,,,))
+$(eval $(call level_rules,ore,$(BUILD_DIR)/ore_lanes/abstract_place.done,$(BUILD_DIR)/ore_lanes/abstract.done,$(BUILD_DIR)/ore_lanes/finish.done))
 
 # PARTITION VIEWS
 # One corner a session, or the fast view takes the slow clock to output.
-$(BUILD_DIR)/ore_lanes/abstract.done: $(BUILD_DIR)/ore_lanes/place.done $(PROJECT_DIR)/flow/scripts/abstract.tcl
-	$(call orfs,ore_lanes) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/abstract.tcl ABSTRACT_CORNER=slow
-	$(call orfs,ore_lanes) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/abstract.tcl ABSTRACT_CORNER=fast
-	$(call orfs,ore_lanes) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/abstract.tcl ABSTRACT_CORNER=typical
+define partition_views
+	$(call orfs,ore_lanes) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/abstract.tcl ABSTRACT_SOURCE=$(1) ABSTRACT_CORNER=slow
+	$(call orfs,ore_lanes) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/abstract.tcl ABSTRACT_SOURCE=$(1) ABSTRACT_CORNER=fast
+	$(call orfs,ore_lanes) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/abstract.tcl ABSTRACT_SOURCE=$(1) ABSTRACT_CORNER=typical
+endef
+
+$(BUILD_DIR)/ore_lanes/abstract_place.done: $(BUILD_DIR)/ore_lanes/place.done $(PROJECT_DIR)/flow/scripts/abstract.tcl
+	$(call partition_views,3_place)
+	cp $< $@
+
+$(BUILD_DIR)/ore_lanes/abstract.done: $(BUILD_DIR)/ore_lanes/finish.done $(PROJECT_DIR)/flow/scripts/abstract.tcl
+	$(call partition_views,6_final)
 	cp $< $@
 
 .PHONY: ore_lanes-abstract
@@ -99,3 +131,24 @@ $(PROJECT_DIR)/runs/%_place.png: $(BUILD_DIR)/%/place.done $(PROJECT_DIR)/flow/s
   $(PROJECT_DIR)/flow/scripts/layout_picture.tcl
 	cd $(PROJECT_DIR) && QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(call results,$*)/3_place.odb PICTURE_FILE=$@ \
 	  PICTURE_WIDTH=$(if $(filter ore,$*),1600,700) openroad -no_init -exit flow/scripts/picture.tcl
+
+# HAND-OFF VIEWS
+# GDS, LEF, pin order, netlist, SPEF and the UPF of the routed top, with a
+# Liberty view and constraints for each functional mode at every corner.
+HANDOFF_DIR := $(PROJECT_DIR)/build/handoff
+HANDOFF_MODES := func func_iso
+HANDOFF_CORNERS := slow typical fast
+
+.PHONY: handoff
+handoff: $(HANDOFF_DIR)/handoff.done
+
+$(HANDOFF_DIR)/handoff.done: $(BUILD_DIR)/ore/finish.done $(PROJECT_DIR)/flow/scripts/handoff_views.tcl \
+  $(PROJECT_DIR)/flow/scripts/handoff_layout.tcl $(wildcard $(PROJECT_DIR)/power/*.upf)
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	$(call orfs,ore) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/handoff_layout.tcl HANDOFF_DIR=$(HANDOFF_DIR)
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call orfs,ore) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/handoff_views.tcl \
+	  HANDOFF_DIR=$(HANDOFF_DIR) VIEW_MODE=$(mode) VIEW_CORNER=$(corner) PROJECT_DIR=$(PROJECT_DIR) &&)) true
+	cp $(call results,ore)/6_final.gds $(call results,ore)/6_final.v $(call results,ore)/6_final.spef $(HANDOFF_DIR)/
+	cp $(PROJECT_DIR)/power/ore.upf $(PROJECT_DIR)/power/ore_lanes.upf $(HANDOFF_DIR)/
+	touch $@

@@ -27,6 +27,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PARTITION_DIR)/ore_lanes_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PARTITION_DIR)/ore_lanes_fast.lib
 
+# The typical corner serves only the hand-off views.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PARTITION_DIR)/ore_lanes_typical.lib
+
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
@@ -35,11 +38,15 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 937.5
 
 # FLOORPLAN
-export DIE_AREA = 0 0 250 192
-export CORE_AREA = 1.08 1.08 248.886 190.89
+# The outline is 1.3 times as wide as it is tall and sized for 52% utilization
+# over both levels on the frozen netlist (standard cells, taps and SRAMs at
+# the floorplan stage, 28,084 um2 over a core of 754 rows of 4,913 sites).
+export DIE_AREA = 0 0 267.5 205.77
+export CORE_AREA = 1.08 1.08 266.382 204.66
 export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/floorplan_ore.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn_ore.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/pdn_pins.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
@@ -52,7 +59,7 @@ export MACRO_PLACE_HALO = 0 0
 # Utilization counts the partition's contents, from its placed database.
 export UTILIZATION_MAX = 52
 export SIGNAL_LAYER_LIMIT = M7
-export KEEPOUT = 90 86 110 106
+export KEEPOUT = 97 92.885 117 112.885
 export PARTITION_ODB = $(PARTITION_DIR)/3_place.odb
 export PINS_WEST = req_* upd_* prd_* pd_*
 export PINS_EAST = obj_*
@@ -60,6 +67,9 @@ export PINS_SOUTH = pclk presetn apb_* pwr_*
 export PINS_NORTH = clk_core rst_core_n scan_en test_mode scan_in* scan_out*
 
 # PLACEMENT
+# Scan chains by clock, named by their port index.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export SCAN_CHAIN_PLAN = clk_core {0 1 2} pclk {3}
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/strip_buffers.tcl
 export PLACE_DENSITY = 0.55
 
@@ -71,11 +81,22 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {150 20}
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # CLOCK TREE
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# FINISH
+# The static drop is judged at sign-off with the bumps as sources, so the
+# flow's own analysis, which feeds every strap, is left out.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+export GDS_ALLOW_EMPTY = fakeram.*
+export ADDITIONAL_GDS = $(PARTITION_DIR)/6_final.gds
 
 # RUN
 export NUM_CORES = 8

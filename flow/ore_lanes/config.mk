@@ -51,16 +51,29 @@ export PINS_NORTH = clk_core sw_rst_n test_mode scan_en scan_in*
 export PINS_SOUTH =
 
 # PLACEMENT
+# Scan chains by clock, named by their port index.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export SCAN_CHAIN_PLAN = clk_core {0 1}
 export PLACE_DENSITY = 0.55
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # CLOCK TREE
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# FINISH
+# The static drop is judged at sign-off with the bumps as sources, so the
+# flow's own analysis, which feeds every strap, is left out.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+export GDS_ALLOW_EMPTY = fakeram.*
 
 # RUN
 export NUM_CORES = 8

@@ -13,21 +13,6 @@ proc microns_to_dbu {values} {
   lmap value $values {expr {round($value * $dbu)}}
 }
 
-# LANE PARTITION
-# ore_lanes stands east of center, with the always-on strip for the clamps and
-# the object stream's port buffers east of it. It leaves an always-on channel
-# along the south and north edges for the nets between the strip and the west,
-# which would otherwise get their repeaters over the partition. The south
-# channel takes the clamp enable and obj_done to and from the power sequencer
-# and the credits toward the dispatcher. The north channel takes the
-# partition's scan outputs to the scan pins and its clock, reset and test
-# inputs, with the partition's clock gate.
-set partition_x 112.0
-set south_channel 8.1
-set partition [$block findInst u_lanes]
-place_macro -macro_name u_lanes -location [list $partition_x [expr {$core_ly + $south_channel}]] -orientation R0
-$partition setPlacementStatus FIRM
-
 # INDEX SRAMS
 # Two facing pairs in the north-west: ways 0 and 2 are mirrored so that their
 # pins face ways 1 and 3 across a logic channel. Intake and hash keep a column
@@ -70,6 +55,21 @@ create_blockage -region $keepout
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}[microns_to_dbu $keepout]
 }
+
+# LANE PARTITION
+# ore_lanes stands east of center, 2 um east of the keep-out, with the always-on strip for the clamps and
+# the object stream's port buffers east of it. It leaves an always-on channel
+# along the south and north edges for the nets between the strip and the west,
+# which would otherwise get their repeaters over the partition. The south
+# channel takes the clamp enable and obj_done to and from the power sequencer
+# and the credits toward the dispatcher. The north channel takes the
+# partition's scan outputs to the scan pins and its clock, reset and test
+# inputs, with the partition's clock gate.
+set partition_x [expr {$keepout_x + $keepout_size + 2.0}]
+set south_channel 8.1
+set partition [$block findInst u_lanes]
+place_macro -macro_name u_lanes -location [list $partition_x [expr {$core_ly + $south_channel}]] -orientation R0
+$partition setPlacementStatus FIRM
 
 # The tap cell step does not cut rows at a blockage, so the rows through the
 # keep-out are split around it here, or taps and endcaps would land inside.

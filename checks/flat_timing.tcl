@@ -1,0 +1,112 @@
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set out_dir $::env(FLAT_OUT)
+set top_spef $::env(FLAT_TOP_SPEF)
+set partition_spef $::env(FLAT_PARTITION_SPEF)
+
+# LIBRARIES
+# One corner a session: the cells of that corner, and the SRAMs' typical views.
+foreach file $::env(FLAT_LIBERTY) {
+  read_liberty $file
+}
+
+# NETLISTS
+read_verilog $::env(FLAT_TOP_NETLIST)
+read_verilog $::env(FLAT_PARTITION_NETLIST)
+link_design ore
+
+# PARASITICS
+# Netlists without parasitics are taken as those of synthesis, so the clocks
+# stay ideal. With parasitics the constraints propagate the clocks once they
+# are told that the tree is built, as in sign-off.
+if {$top_spef eq "none"} {
+  set parasitics "none, clocks ideal"
+} else {
+  read_spef $top_spef
+  read_spef -path u_lanes $partition_spef
+  set ::clock_tree_built 1
+  set parasitics "$top_spef, $partition_spef with -path u_lanes, clocks propagated"
+}
+
+# CONSTRAINTS
+source $::env(FLAT_SDC)
+
+# RESULTS
+proc slack {value} {
+  if {![string is double -strict $value] || abs($value) > 1e20} {
+    return "none"
+  }
+  format %.1f $value
+}
+
+# Every driver with a load must have parasitics. A port that drives nothing,
+# such as an input the RTL leaves unused, has none to annotate.
+set unannotated 0
+if {$top_spef ne "none"} {
+  report_parasitic_annotation -report_unannotated > $out_dir/unannotated.txt
+  set channel [open $out_dir/unannotated.txt]
+  set annotation [split [read $channel] \n]
+  close $channel
+  set start [lsearch -regexp $annotation {^Found \d+ unannotated drivers}]
+  if {$start < 0} {
+    error "report_parasitic_annotation gave no list of unannotated drivers"
+  }
+  foreach line [lrange $annotation [expr {$start + 1}] end] {
+    if {![string match " *" $line]} break
+    set driver [sta::find_pin [string trim $line]]
+    if {$driver eq "NULL"} {
+      incr unannotated
+      continue
+    }
+    set net [$driver net]
+    set others 1
+    if {$net eq "NULL"} {
+      set net [[$driver term] net]
+      set others 0
+    }
+    set count 0
+    set pins [$net pin_iterator]
+    while {[$pins has_next]} {
+      $pins next
+      incr count
+    }
+    $pins finish
+    if {$count > $others} {
+      incr unannotated
+    }
+  }
+}
+
+check_setup -verbose > $out_dir/check_setup.txt
+set channel [open $out_dir/check_setup.txt]
+set setup_warnings [llength [lsearch -all -inline -not [split [read $channel] \n] {}]]
+close $channel
+
+set channel [open $out_dir/summary.txt w]
+puts $channel "mode $mode"
+puts $channel "corner $corner"
+puts $channel [list parasitics $parasitics]
+puts $channel "unannotated $unannotated"
+puts $channel "check_setup $setup_warnings"
+puts $channel "setup_wns [slack [worst_slack -max]]"
+puts $channel "setup_tns [slack [total_negative_slack -max]]"
+puts $channel "setup_failing [sta::endpoint_violation_count max]"
+puts $channel "hold_wns [slack [worst_slack -min]]"
+puts $channel "hold_tns [slack [total_negative_slack -min]]"
+puts $channel "hold_failing [sta::endpoint_violation_count min]"
+close $channel
+
+# The worst path over every path group, reported in full to its endpoint.
+foreach {check side} {setup max hold min} {
+  set worst [lindex [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1] 0]
+  if {$worst eq ""} {
+    set channel [open $out_dir/${check}_path.txt w]
+    puts $channel "No $check paths."
+    close $channel
+  } else {
+    report_checks -path_delay $side -to [$worst pin] -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 1 > $out_dir/${check}_path.txt
+  }
+}
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1 > $out_dir/setup_endpoints.txt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1 > $out_dir/hold_endpoints.txt

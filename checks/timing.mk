@@ -1,0 +1,65 @@
+FLAT_TIMING_MK := $(lastword $(MAKEFILE_LIST))
+FLOW_HOME ?= /opt/orfs/flow
+
+# FLAT TIMING
+FLAT_TOP_RESULTS ?= build/flow/ore/results/asap7/ore/base
+FLAT_PARTITION_RESULTS ?= build/flow/ore_lanes/results/asap7/ore_lanes/base
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_RESULTS)/6_final.v
+FLAT_PARTITION_NETLIST ?= $(FLAT_PARTITION_RESULTS)/6_final.v
+
+# Set to none to time netlists that have no parasitics yet, such as those of
+# synthesis. The report then flags every result.
+FLAT_PARASITICS ?= final
+
+FLAT_MODES ?= func func_iso shift
+FLAT_CORNERS ?= slow fast
+FLAT_TIMING_DIR ?= build/checks/flat_timing
+FLAT_FAILS_DIR := build/checks/flat_timing-fails
+
+# The cells of the flow's corner libraries, in all three threshold voltages,
+# and the SRAMs' typical views.
+FLAT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+flat_cells = $(foreach vt,LVT RVT SLVT, \
+  $(FLAT_NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(FLAT_NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(FLAT_NLDM)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(FLAT_NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(FLAT_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+FLAT_SRAMS ?= $(FLAT_NLDM)/fakeram_256x128.lib $(FLAT_NLDM)/fakeram7_64x256.lib
+FLAT_LIBERTY_slow ?= $(call flat_cells,SS) $(FLAT_SRAMS)
+FLAT_LIBERTY_fast ?= $(call flat_cells,FF) $(FLAT_SRAMS)
+
+flat_sdc = $(or $(FLAT_SDC_$(1)),constraints/ore.$(1).sdc)
+flat_spef = $(if $(filter none,$(FLAT_PARASITICS)),none,$(1)/6_final_$(2).spef)
+flat_sessions = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_TIMING_DIR)/$(mode)-$(corner)/summary.txt))
+
+.PHONY: check-flat-timing check-flat-timing-fails
+
+# One corner a session, two sessions at a time. A session that fails leaves
+# no summary, and the report fails on it.
+check-flat-timing:
+	rm -rf $(FLAT_TIMING_DIR)
+	mkdir -p $(FLAT_TIMING_DIR)
+	-$(MAKE) --no-print-directory -f $(FLAT_TIMING_MK) -j2 $(flat_sessions)
+	FLAT_DIR=$(FLAT_TIMING_DIR) FLAT_MODES="$(FLAT_MODES)" FLAT_CORNERS="$(FLAT_CORNERS)" \
+	  FLAT_REPORT=$(FLAT_TIMING_DIR)/report.txt tclsh checks/flat_timing_report.tcl
+
+$(FLAT_TIMING_DIR)/%/summary.txt:
+	mkdir -p $(@D)
+	FLAT_MODE=$(firstword $(subst -, ,$*)) FLAT_CORNER=$(lastword $(subst -, ,$*)) FLAT_OUT=$(@D) \
+	  FLAT_SDC=$(call flat_sdc,$(firstword $(subst -, ,$*))) \
+	  FLAT_LIBERTY="$(FLAT_LIBERTY_$(lastword $(subst -, ,$*)))" \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+	  FLAT_TOP_SPEF=$(call flat_spef,$(FLAT_TOP_RESULTS),$(lastword $(subst -, ,$*))) \
+	  FLAT_PARTITION_SPEF=$(call flat_spef,$(FLAT_PARTITION_RESULTS),$(lastword $(subst -, ,$*))) \
+	  sta -no_init -no_splash -threads 1 -exit checks/flat_timing.tcl > $(@D)/sta.log 2>&1
+
+# CHECK OF THE CHECK
+# clk_core at 300 ps instead of 937.5 ps must fail setup at the slow corner.
+check-flat-timing-fails:
+	if $(MAKE) --no-print-directory -f $(FLAT_TIMING_MK) check-flat-timing FLAT_TIMING_DIR=$(FLAT_FAILS_DIR) \
+	  FLAT_MODES=tight FLAT_CORNERS=slow FLAT_SDC_tight=tests/cases/flat_timing_tight.sdc; then \
+	  echo "The flat timing check passed a 300 ps clk_core."; exit 1; fi
+	grep -q "^FAIL: tight slow: setup WNS -" $(FLAT_FAILS_DIR)/report.txt \
+	  || { echo "The report does not fail on setup of the tight clock."; exit 1; }
+	echo "The flat timing check failed on the tight clock, as it must."

@@ -1,0 +1,132 @@
+# SCAN CHAINS
+# Stitched by location after global placement. SCAN_CHAIN_PLAN gives each clock
+# its chains by port index, for example "clk_core {0 1 2} pclk {3}". A chain
+# holds the scan flops of one clock, runs down the west half of its column
+# and back up the east half, so that both ends lie near the scan pins on the
+# north edge, and is written to scan_chains.tsv for the shift simulation.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set band_height [expr {round(5.4 * $dbu)}]
+
+proc clock_source {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Orders flops in bands, north to south when going down.
+proc serpentine {flops band_height going_down} {
+  set keyed {}
+  foreach inst $flops {
+    lassign [center $inst] x y
+    set band [expr {$y / $band_height}]
+    if {$going_down} {
+      set band [expr {-$band}]
+    }
+    set key_x [expr {($band % 2 == 0) ? $x : -$x}]
+    lappend keyed [list $band $key_x $inst]
+  }
+  lmap entry [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] {lindex $entry 2}
+}
+
+# FLOPS BY CLOCK
+set plan $::env(SCAN_CHAIN_PLAN)
+dict for {clock chains} $plan {
+  dict set flops $clock {}
+}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set clock [clock_source [[$inst findITerm CLK] getNet]]
+  if {![dict exists $plan $clock]} {
+    utl::error FLW 911 "[$inst getName]: scan flop on clock '$clock', which has no chain."
+  }
+  dict lappend flops $clock $inst
+}
+
+# CHAIN ORDER
+set chain_file [open $::env(RESULTS_DIR)/scan_chains.tsv w]
+puts $chain_file "chain\tclock\tposition\tinstance"
+dict for {clock chains} $plan {
+  set by_x [lsort -command {apply {{a b} {
+    expr {[lindex [center $a] 0] - [lindex [center $b] 0]}
+  }}} [dict get $flops $clock]]
+  set total [llength $by_x]
+  set count [llength $chains]
+  for {set index 0} {$index < $count} {incr index} {
+    set chain [lindex $chains $index]
+    set column [lrange $by_x [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
+    set half [expr {[llength $column] / 2}]
+    set order [concat [serpentine [lrange $column 0 [expr {$half - 1}]] $band_height 1] \
+      [serpentine [lrange $column $half end] $band_height 0]]
+
+    # A chain must not end on a synchronizer's first stage, whose output
+    # would then be captured at scan_out straight from a crossing.
+    for {set moved 0} {$moved < [llength $order] && [regexp {_sync[./]meta} [[lindex $order end] getName]]} {incr moved} {
+      set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+    }
+
+    # SCAN IN
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set previous [$scan_in getNet]
+    set position 0
+    foreach inst $order {
+      [$inst findITerm SI] connect $previous
+      puts $chain_file "$chain\t$clock\t$position\t[$inst getName]"
+      set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_chain${chain}_$position"]
+        [$inst findITerm QN] connect $previous
+      }
+      incr position
+    }
+
+    # SCAN OUT
+    # The port was tied low in the netlist. The tie goes, and a buffer drives
+    # the port from the chain's last flop.
+    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    foreach iterm [$port_net getITerms] {
+      set tie [$iterm getInst]
+      if {![string match TIELO* [[$tie getMaster] getName]]} {
+        utl::error FLW 912 "scan_out\[$chain\] is driven by [$tie getName], not by a tie."
+      }
+      odb::dbInst_destroy $tie
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$chain]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    lassign [center [lindex $order end]] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 913 "Chain $chain on $clock: $position flops."
+  }
+}
+close $chain_file
+
+# The new port buffers join the supplies.
+global_connect
