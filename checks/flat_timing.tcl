@@ -29,7 +29,13 @@ if {$top_spef eq "none"} {
 }
 
 # CONSTRAINTS
+# The flow's constraints leave the scan enable free, so that hold repair sees
+# the shift paths. Sign-off holds it low in the functional modes, and so does
+# this check.
 source $::env(FLAT_SDC)
+if {$mode in {func func_iso}} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # RESULTS
 proc slack {value} {

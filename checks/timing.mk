@@ -30,7 +30,8 @@ FLAT_LIBERTY_slow ?= $(call flat_cells,SS) $(FLAT_SRAMS)
 FLAT_LIBERTY_fast ?= $(call flat_cells,FF) $(FLAT_SRAMS)
 
 flat_sdc = $(or $(FLAT_SDC_$(1)),constraints/ore.$(1).sdc)
-flat_spef = $(if $(filter none,$(FLAT_PARASITICS)),none,$(1)/6_final_$(2).spef)
+# The kit has one extraction corner, so each corner reads the same SPEF.
+flat_spef = $(if $(filter none,$(FLAT_PARASITICS)),none,$(1)/6_final.spef)
 flat_sessions = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_TIMING_DIR)/$(mode)-$(corner)/summary.txt))
 
 .PHONY: check-flat-timing check-flat-timing-fails

@@ -404,8 +404,13 @@ registers stand in the south channel beside the credit clamps.
 Request, index update, page read and page data pins are on the west edge,
 the object stream on the east, APB and power control on the south, and
 clock, reset and test on the north. Signals route on M1 to M7. M8 and M9
-carry power only. ``ore_lanes`` routes on M1 to M5 and has its power pins
-on M5, so the top crosses it on M6 and M7.
+carry power only. ``ore_lanes`` routes on M2 to M7 and has its power pins
+on M7, which the top's M8 straps meet. No signal of the top crosses the
+partition, so the top's nets between the west and the east strip take the
+south and north channels. With M5 as its top layer the partition's global
+route did not converge, since each lane's two SRAMs take more than 500
+nets each through a channel of 9 um at their pin edges (run record "First
+full pass").
 
 Inside ``ore_lanes`` the six buffer SRAMs stand in three columns of two,
 one column a lane, with the logic channels between them. The west column

@@ -152,3 +152,11 @@ $(HANDOFF_DIR)/handoff.done: $(BUILD_DIR)/ore/finish.done $(PROJECT_DIR)/flow/sc
 	cp $(call results,ore)/6_final.gds $(call results,ore)/6_final.v $(call results,ore)/6_final.spef $(HANDOFF_DIR)/
 	cp $(PROJECT_DIR)/power/ore.upf $(PROJECT_DIR)/power/ore_lanes.upf $(HANDOFF_DIR)/
 	touch $@
+
+.PHONY: pictures-final
+pictures-final: $(PROJECT_DIR)/runs/ore_lanes_final.png $(PROJECT_DIR)/runs/ore_final.png
+
+$(PROJECT_DIR)/runs/%_final.png: $(BUILD_DIR)/%/finish.done $(PROJECT_DIR)/flow/scripts/picture.tcl \
+  $(PROJECT_DIR)/flow/scripts/layout_picture.tcl
+	cd $(PROJECT_DIR) && QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(call results,$*)/6_final.odb PICTURE_FILE=$@ \
+	  PICTURE_WIDTH=$(if $(filter ore,$*),1600,700) openroad -no_init -exit flow/scripts/picture.tcl

@@ -44,7 +44,7 @@ export MACRO_ROWS_HALO_Y = 2
 
 # FLOORPLAN CHECKS
 export UTILIZATION_MAX = 75
-export SIGNAL_LAYER_LIMIT = M5
+export SIGNAL_LAYER_LIMIT = M7
 export PINS_WEST = lane_* rsp_valid rsp_tag* rsp_status*
 export PINS_EAST = obj_* beat_credit* object_credit* rsp_credit scan_out*
 export PINS_NORTH = clk_core sw_rst_n test_mode scan_en scan_in*
@@ -58,7 +58,7 @@ export PLACE_DENSITY = 0.55
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M5
+export MAX_ROUTING_LAYER = M7
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

@@ -39,15 +39,11 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # SWITCHED GRID
-# VDD_SW runs only over the partition: M6 straps meet its M5 supply pins and
-# M7 to M9 carry the switched supply up to its own bumps.
+# VDD_SW runs only over the partition: M8 straps meet its M7 supply pins and
+# M9 carries the switched supply up to its own bumps.
 define_pdn_grid -name lanes -voltage_domains CORE -macro -instances u_lanes -halo {0 0 0 0} -grid_over_boundary
-add_pdn_stripe -grid lanes -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD_SW VSS}
-add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.0 -nets {VDD_SW VSS}
 add_pdn_stripe -grid lanes -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0 -nets {VDD_SW VSS}
 add_pdn_stripe -grid lanes -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0 -nets {VDD_SW VSS}
-add_pdn_connect -grid lanes -layers {M5 M6}
-add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid lanes -layers {M7 M8}
 add_pdn_connect -grid lanes -layers {M8 M9} -cut_pitch 0.114
 

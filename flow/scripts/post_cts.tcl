@@ -78,5 +78,8 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 repair_timing_helper
-detailed_placement
+
+# Hold repair crowds its buffers in front of the SRAMs' pin edges, which the
+# placer's default reach of 27 um cannot always clear.
+detailed_placement -max_displacement {2000 400}
 check_placement -verbose
