@@ -107,9 +107,11 @@ set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[3]}]
 # scan_en is static in operation and settles well ahead of the shift clock in
 # test. It is timed here only so that the flow repairs the shift paths behind
 # it, with 10% of the period outside, since its tree spans the die and also
-# reaches the pclk flops through the clock crossing bound below.
+# reaches the pclk flops through the clock crossing bound below. It changes
+# only in test, never within 10% of a period after an edge, so hold repair
+# leaves the scan enable tree alone.
 set_input_delay {*}$core_clock -max [expr {0.1 * $core_period}] [get_ports scan_en]
-set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+set_input_delay {*}$core_clock -min [expr {0.1 * $core_period}] [get_ports scan_en]
 
 # CLOCK CROSSINGS
 # Configuration and counters cross between pclk and clk_core by request and

@@ -385,20 +385,20 @@ record "First full pass".
      - x 0..117, y 0..35
      - APB, crossings, power sequencer, counters
    * - ``ore_lanes``
-     - x 119.0..247.0, y 9.2..184.4
+     - x 119.0..257.0, y 9.2..196.6
      - lanes and arbiter on VDD_SW with their own grid
    * - south and north channels
-     - x 119..247, below and above the partition
+     - x 119..257, below and above the partition
      - repeaters of the always-on nets between the east strip and the west
    * - east strip
-     - x 247..267.5
+     - x 257..267.5
      - clamps and output port buffers on VDD_AON
 
 The partition stops short of the south and north edges. Every always-on
 net between the east strip and the west (the clamp enable, the clamped
 credits, the object-stream handshake and the scan outputs) would otherwise
 cross the hard block, where no repeater can stand. The channels of 8.1 um
-(south) and 20.2 um (north) hold those repeaters, and the dispatcher's credit
+at the south and north hold those repeaters, and the dispatcher's credit
 registers stand in the south channel beside the credit clamps.
 
 Request, index update, page read and page data pins are on the west edge,
@@ -417,7 +417,11 @@ one column a lane, with the logic channels between them. The west column
 leaves its middle free for the beat entry and its fan-out. Each lane's two
 SRAMs face one logic channel, and the arbiter sits east at mid-height
 where the object stream leaves. SRAMs are placed in R0 or MY only, since
-their pins are on one vertical edge.
+their pins are on one vertical edge. The partition is 137.97 x 187.38 um,
+with logic channels of 15.5 um (west) and 20.5 um (between the middle and
+east columns). The beat's 256 bits enter interleaved with the 192 tag bits
+along the west column's middle band, since each beat bit fans out to all
+three lanes.
 
 Timing budgets
 --------------

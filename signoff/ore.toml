@@ -73,7 +73,7 @@ output_ns = [0.0, 0.46875]
 
 [[timing.port]]
 name = ["scan_en"]
-input_ns = [0.0, 0.09375]
+input_ns = [0.09375, 0.09375]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]

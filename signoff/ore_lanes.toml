@@ -47,9 +47,13 @@ name = ["beat_credit*", "object_credit*", "rsp_credit"]
 output_ns = [0.0, 0.550]
 
 [[timing.port]]
-name = ["scan_en", "scan_in*", "scan_out*"]
+name = ["scan_in*", "scan_out*"]
 input_ns = [0.0, 0.375]
 output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = ["scan_en"]
+input_ns = [0.375, 0.375]
 
 [[timing.port]]
 name = ["*"]

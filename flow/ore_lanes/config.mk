@@ -34,8 +34,8 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 937.5
 
 # FLOORPLAN
-export DIE_AREA = 0 0 127.98 175.23
-export CORE_AREA = 1.08 1.08 126.90 174.15
+export DIE_AREA = 0 0 137.97 187.38
+export CORE_AREA = 1.08 1.08 136.89 186.30
 export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/floorplan_ore_lanes.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn_ore_lanes.tcl

@@ -16,8 +16,8 @@ set core_uy [expr {[$core yMax] / double($dbu)}]
 set sram_master [[ord::get_db] findMaster fakeram7_64x256]
 set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
-set channel_a 10.5
-set channel_b 15.5
+set channel_a 15.5
+set channel_b 20.5
 
 set column_x [list \
   $core_lx \
@@ -48,10 +48,21 @@ set band_low [expr {[lindex $bank_y 0] + $sram_height + 2}]
 set band_high [expr {[lindex $bank_y 1] - 2}]
 set middle [expr {($core_ly + $core_uy) / 2}]
 
-set west_pins [concat \
-  [get_ports {rsp_valid rsp_tag* rsp_status* lane_valid* lane_first* lane_last* lane_start_byte* lane_end_byte* lane_tag_count*}] \
-  [get_ports lane_data*] \
-  [get_ports lane_tags*]]
+# The beat's bits fan out to all three lanes, so they are interleaved with the
+# tags to spread that fan-out over the whole band.
+set data_pins [get_ports lane_data*]
+set tag_pins [get_ports lane_tags*]
+set data_count [llength $data_pins]
+set tag_count [llength $tag_pins]
+set west_pins [get_ports {rsp_valid rsp_tag* rsp_status* lane_valid* lane_first* lane_last* lane_start_byte* lane_end_byte* lane_tag_count*}]
+set tags_placed 0
+for {set bit 0} {$bit < $data_count} {incr bit} {
+  lappend west_pins [lindex $data_pins $bit]
+  while {$tags_placed < ($bit + 1) * $tag_count / $data_count} {
+    lappend west_pins [lindex $tag_pins $tags_placed]
+    incr tags_placed
+  }
+}
 set_io_pin_constraint -region left:$band_low-$band_high -pin_names $west_pins
 set_io_pin_constraint -group -order -pin_names $west_pins
 
