@@ -30,7 +30,8 @@ SYNTH_INPUTS_ore := $(call project_files,flow/ore/config.mk rtl/*.sv constraints
 FLOORPLAN_INPUTS_ore := $(call project_files,flow/scripts/floorplan_ore.tcl \
   flow/scripts/pdn_ore.tcl flow/scripts/pdn_pins.tcl flow/scripts/scan_swap.tcl)
 PLACE_INPUTS_ore := $(call project_files,flow/scripts/strip_buffers.tcl flow/scripts/scan_stitch.tcl)
-CTS_INPUTS_ore := $(call project_files,flow/scripts/cts_prepare.tcl flow/scripts/post_cts.tcl)
+CTS_INPUTS_ore := $(call project_files,flow/scripts/cts_prepare.tcl flow/scripts/post_cts.tcl \
+  flow/scripts/cts_prepare_ore.tcl flow/scripts/post_cts_ore.tcl)
 ROUTE_INPUTS_ore := $(call project_files,flow/ore/config.mk)
 
 # STAGES
@@ -66,8 +67,12 @@ $(BUILD_DIR)/$(1)/cts.done: $(BUILD_DIR)/$(1)/cts.hash $(BUILD_DIR)/$(1)/place.d
 	$$(call orfs,$(1)) do-cts
 	cp $$< $$@
 
-$(BUILD_DIR)/$(1)/route.done: $(BUILD_DIR)/$(1)/route.hash $(BUILD_DIR)/$(1)/cts.done
-	$$(call orfs,$(1)) do-route
+$(BUILD_DIR)/$(1)/grt.done: $(BUILD_DIR)/$(1)/route.hash $(BUILD_DIR)/$(1)/cts.done
+	$$(call orfs,$(1)) do-grt
+	cp $$< $$@
+
+$(BUILD_DIR)/$(1)/route.done: $(BUILD_DIR)/$(1)/grt.done
+	$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $$< $$@
 
 $(BUILD_DIR)/$(1)/finish.done: $(BUILD_DIR)/$(1)/route.done $(4)
@@ -75,11 +80,12 @@ $(BUILD_DIR)/$(1)/finish.done: $(BUILD_DIR)/$(1)/route.done $(4)
 	$$(call orfs,$(1)) do-gds
 	cp $$< $$@
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-check $(1)-cts $(1)-route $(1)-finish
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-check $(1)-cts $(1)-grt $(1)-route $(1)-finish
 $(1)-synth: $(BUILD_DIR)/$(1)/synth.done
 $(1)-floorplan: $(BUILD_DIR)/$(1)/floorplan.done
 $(1)-place: $(BUILD_DIR)/$(1)/place.done
 $(1)-cts: $(BUILD_DIR)/$(1)/cts.done
+$(1)-grt: $(BUILD_DIR)/$(1)/grt.done
 $(1)-route: $(BUILD_DIR)/$(1)/route.done
 $(1)-finish: $(BUILD_DIR)/$(1)/finish.done
 
@@ -88,10 +94,12 @@ $(1)-check: $(BUILD_DIR)/$(1)/place.done
 	  CHECK_ODB=$$(call results,$(1))/3_place.odb
 endef
 
-# The top is synthesized and placed against the placed partition's views and
-# builds its clock tree against the routed partition's.
+# The top is synthesized and placed against the placed partition's views, and
+# builds its clock tree against the views of the partition after global
+# route, so that the two levels' detailed routing can run side by side.
+# Sign-off and the hand-off views read the routed partition's.
 $(eval $(call level_rules,ore_lanes,,,))
-$(eval $(call level_rules,ore,$(BUILD_DIR)/ore_lanes/abstract_place.done,$(BUILD_DIR)/ore_lanes/abstract.done,$(BUILD_DIR)/ore_lanes/finish.done))
+$(eval $(call level_rules,ore,$(BUILD_DIR)/ore_lanes/abstract_place.done,$(BUILD_DIR)/ore_lanes/abstract_route.done,$(BUILD_DIR)/ore_lanes/finish.done))
 
 # PARTITION VIEWS
 # One corner a session, or the fast view takes the slow clock to output.
@@ -103,6 +111,10 @@ endef
 
 $(BUILD_DIR)/ore_lanes/abstract_place.done: $(BUILD_DIR)/ore_lanes/place.done $(PROJECT_DIR)/flow/scripts/abstract.tcl
 	$(call partition_views,3_place)
+	cp $< $@
+
+$(BUILD_DIR)/ore_lanes/abstract_route.done: $(BUILD_DIR)/ore_lanes/grt.done $(PROJECT_DIR)/flow/scripts/abstract.tcl
+	$(call partition_views,5_1_grt)
 	cp $< $@
 
 $(BUILD_DIR)/ore_lanes/abstract.done: $(BUILD_DIR)/ore_lanes/finish.done $(PROJECT_DIR)/flow/scripts/abstract.tcl

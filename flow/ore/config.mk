@@ -85,9 +85,10 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # CLOCK TREE
-export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_prepare.tcl
+# The top's hooks also take the partition's clock gate off the tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_prepare_ore.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts_ore.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # FINISH

@@ -17,14 +17,16 @@ set ::clock_tree_built [expr {$source_stage ne "3_place"}]
 read_sdc $::env(ORE_SDC)
 set_clock_latency -source 0 [all_clocks]
 
-# The placed partition is timed on estimates, the routed one on its
-# extraction.
+# The routed partition is timed on its extraction, earlier stages on
+# placement estimates, with the clock propagated once the tree is built.
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {$source_stage eq "3_place"} {
-  estimate_parasitics -placement
-} else {
+if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
+}
+if {$source_stage eq "6_final"} {
   read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
 }
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner \

@@ -127,7 +127,11 @@ place_interface left 98 106 {prd_*}
 place_interface left 36 96 {pd_*}
 place_interface right [expr {$middle - 40}] [expr {$middle + 40}] {obj_*}
 place_interface bottom 10 100 {pclk presetn apb_* pwr_*}
-place_interface top 100 111 {clk_core rst_core_n scan_en test_mode scan_in* scan_out*}
+place_interface top 100 111 {clk_core rst_core_n scan_en test_mode scan_in* scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+
+# The partition's chains leave through clamps at the north end of the strip,
+# and their scan outputs stand on the north edge above it.
+place_interface top [expr {$strip_x / double($dbu)}] [expr {$die_ux - 1}] {scan_out[4] scan_out[5]}
 
 # The constraints stay in the database, so the flow's own pin step keeps every
 # pin in its interface's range.
