@@ -39,8 +39,8 @@ OWN_CHECKS := isolation power-sim reset-x scan-shift flat-timing targets clock-t
 signoff: ore_lanes-abstract ore-finish handoff
 	mkdir -p build/checks
 	status=0; \
-	$(SIGNOFF) run signoff/ore_lanes.toml || status=1; \
-	$(SIGNOFF) run signoff/ore.toml || status=1; \
+	$(SIGNOFF) run signoff/ore_lanes.toml --record || status=1; \
+	$(SIGNOFF) run signoff/ore.toml --record || status=1; \
 	: > build/checks/summary.txt; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory check-$$check; then \
