@@ -94,12 +94,10 @@ $(1)-check: $(BUILD_DIR)/$(1)/place.done
 	  CHECK_ODB=$$(call results,$(1))/3_place.odb
 endef
 
-# The top is synthesized and placed against the placed partition's views, and
-# builds its clock tree against the views of the partition after global
-# route, so that the two levels' detailed routing can run side by side.
-# Sign-off and the hand-off views read the routed partition's.
+# The top is synthesized and placed against the placed partition's views and
+# builds its clock tree against the routed partition's.
 $(eval $(call level_rules,ore_lanes,,,))
-$(eval $(call level_rules,ore,$(BUILD_DIR)/ore_lanes/abstract_place.done,$(BUILD_DIR)/ore_lanes/abstract_route.done,$(BUILD_DIR)/ore_lanes/finish.done))
+$(eval $(call level_rules,ore,$(BUILD_DIR)/ore_lanes/abstract_place.done,$(BUILD_DIR)/ore_lanes/abstract.done,$(BUILD_DIR)/ore_lanes/finish.done))
 
 # PARTITION VIEWS
 # One corner a session, or the fast view takes the slow clock to output.
@@ -111,10 +109,6 @@ endef
 
 $(BUILD_DIR)/ore_lanes/abstract_place.done: $(BUILD_DIR)/ore_lanes/place.done $(PROJECT_DIR)/flow/scripts/abstract.tcl
 	$(call partition_views,3_place)
-	cp $< $@
-
-$(BUILD_DIR)/ore_lanes/abstract_route.done: $(BUILD_DIR)/ore_lanes/grt.done $(PROJECT_DIR)/flow/scripts/abstract.tcl
-	$(call partition_views,5_1_grt)
 	cp $< $@
 
 $(BUILD_DIR)/ore_lanes/abstract.done: $(BUILD_DIR)/ore_lanes/finish.done $(PROJECT_DIR)/flow/scripts/abstract.tcl
