@@ -354,8 +354,8 @@ Floorplan
 
 The outline is a rectangle 1.3 times as wide as it is tall, fixed at RTL
 freeze from the frozen netlist. At the floorplan stage, with scan flops,
-port buffers and taps in, the standard cells of ``ore`` take 9,024 um2
-and those of ``ore_lanes`` 4,116 um2. The SRAMs take 14,955 um2 (four
+port buffers and taps in, the standard cells of ``ore`` take 9,023 um2
+and those of ``ore_lanes`` 4,122 um2. The SRAMs take 14,955 um2 (four
 ``fakeram_256x128`` of 16.72 x 84.0 um and six ``fakeram7_64x256`` of
 33.25 x 46.8 um). For 52% utilization, counting standard cells, taps and
 SRAMs of both levels over the top's core, the core is 54,010 um2, which
@@ -385,13 +385,13 @@ record "First full pass".
      - x 0..117, y 0..35
      - APB, crossings, power sequencer, counters
    * - ``ore_lanes``
-     - x 119.0..257.0, y 9.2..196.6
+     - x 123.0..261.0, y 9.2..196.6
      - lanes and arbiter on VDD_SW with their own grid
    * - south and north channels
-     - x 119..257, below and above the partition
+     - x 123..261, below and above the partition
      - repeaters of the always-on nets between the east strip and the west
    * - east strip
-     - x 257..267.5
+     - x 261..267.5
      - clamps and output port buffers on VDD_AON
 
 The partition stops short of the south and north edges. Every always-on

@@ -86,14 +86,14 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 # BUMPS
-# Bumps stand on a 50 um grid, in columns at x = 23.04 + 50 k and rows at
+# Bumps stand on a 50 um grid, in columns at x = 27.02 + 50 k and rows at
 # y = 20 + 50 j, ground and power alternating. The power bumps over the
 # partition carry VDD_SW and the others VDD_AON. Each bump feeds its net at
-# the nearest point of one of that net's M9 straps.
+# the nearest point of one of that net's M9 straps, at most 6.3 um away.
 [power]
 sources.VDD_AON = [["M9", 30.08, 70.0], ["M9", 30.08, 170.0], ["M9", 80.08, 20.0], ["M9", 80.08, 120.0]]
-sources.VDD_SW = [["M9", 123.04, 70.0], ["M9", 123.04, 163.5], ["M9", 173.04, 20.0], ["M9", 173.04, 120.0],
-  ["M9", 223.04, 70.0], ["M9", 223.04, 163.5]]
+sources.VDD_SW = [["M9", 127.02, 70.0], ["M9", 127.02, 170.0], ["M9", 177.02, 20.0], ["M9", 177.02, 120.0],
+  ["M9", 227.02, 70.0], ["M9", 227.02, 170.0]]
 sources.VSS = [["M9", 33.28, 20.0], ["M9", 33.28, 120.0], ["M9", 83.28, 70.0], ["M9", 83.28, 170.0],
-  ["M9", 126.24, 20.0], ["M9", 126.24, 120.0], ["M9", 176.24, 70.0], ["M9", 176.24, 166.7],
-  ["M9", 226.24, 20.0], ["M9", 226.24, 120.0]]
+  ["M9", 130.22, 20.0], ["M9", 130.22, 120.0], ["M9", 180.22, 70.0], ["M9", 180.22, 170.0],
+  ["M9", 230.22, 20.0], ["M9", 230.22, 120.0]]

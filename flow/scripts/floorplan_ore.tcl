@@ -57,19 +57,31 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 }
 
 # LANE PARTITION
-# ore_lanes stands east of center, 2 um east of the keep-out, with the always-on strip for the clamps and
-# the object stream's port buffers east of it. It leaves an always-on channel
-# along the south and north edges for the nets between the strip and the west,
-# which would otherwise get their repeaters over the partition. The south
-# channel takes the clamp enable and obj_done to and from the power sequencer
-# and the credits toward the dispatcher. The north channel takes the
-# partition's scan outputs to the scan pins and its clock, reset and test
-# inputs, with the partition's clock gate.
-set partition_x [expr {$keepout_x + $keepout_size + 2.0}]
+# ore_lanes stands east of center, with the always-on strip for the clamps
+# and the object stream's port buffers east of it. Its lane inputs enter on
+# its west edge in front of the keep-out, so a corridor of 6 um is left
+# between the two for those nets to turn into; with 2 um the top's global
+# route overflowed there. The partition leaves an always-on channel along the
+# south and north edges for the nets between the strip and the west, which
+# would otherwise get their repeaters over the partition. The south channel
+# takes the clamp enable and obj_done to and from the power sequencer and the
+# credits toward the dispatcher. The north channel takes the partition's scan
+# outputs and its clock, reset and test inputs, with the partition's clock
+# gate.
+set partition_x [expr {$keepout_x + $keepout_size + 6.0}]
 set south_channel 8.1
 set partition [$block findInst u_lanes]
 place_macro -macro_name u_lanes -location [list $partition_x [expr {$core_ly + $south_channel}]] -orientation R0
 $partition setPlacementStatus FIRM
+
+# The channels are for those repeaters. Global placement otherwise fills them
+# with index and merge logic, whose nets then crowd the channels' ends, so it
+# is kept out by soft blockages, which repair and legalization may still use.
+set partition_box [$partition getBBox]
+set partition_lx [expr {[$partition_box xMin] / double($dbu)}]
+set partition_ux [expr {[$partition_box xMax] / double($dbu)}]
+create_blockage -region [list $partition_lx $core_ly $partition_ux [expr {[$partition_box yMin] / double($dbu)}]] -soft
+create_blockage -region [list $partition_lx [expr {[$partition_box yMax] / double($dbu)}] $partition_ux $core_uy] -soft
 
 # The tap cell step does not cut rows at a blockage, so the rows through the
 # keep-out are split around it here, or taps and endcaps would land inside.
