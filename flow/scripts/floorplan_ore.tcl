@@ -74,15 +74,6 @@ set partition [$block findInst u_lanes]
 place_macro -macro_name u_lanes -location [list $partition_x [expr {$core_ly + $south_channel}]] -orientation R0
 $partition setPlacementStatus FIRM
 
-# The channels are for those repeaters. Global placement otherwise fills them
-# with index and merge logic, whose nets then crowd the channels' ends, so it
-# is kept out by soft blockages, which repair and legalization may still use.
-set partition_box [$partition getBBox]
-set partition_lx [expr {[$partition_box xMin] / double($dbu)}]
-set partition_ux [expr {[$partition_box xMax] / double($dbu)}]
-create_blockage -region [list $partition_lx $core_ly $partition_ux [expr {[$partition_box yMin] / double($dbu)}]] -soft
-create_blockage -region [list $partition_lx [expr {[$partition_box yMax] / double($dbu)}] $partition_ux $core_uy] -soft
-
 # The tap cell step does not cut rows at a blockage, so the rows through the
 # keep-out are split around it here, or taps and endcaps would land inside.
 lassign [microns_to_dbu $keepout] keepout_lx keepout_ly keepout_ux keepout_uy
