@@ -29,18 +29,25 @@ early: ore_lanes-place ore-synth
 check-floorplan: ore_lanes-check check-moved-pin
 
 # SIGN-OFF
-# Both levels to GDS, signoff on the partition and then the top, and the
-# project's own checks. Every step runs whatever an earlier one gave. An own
-# check that fails is open where signoff/pending lists its key, or that of
-# each item it failed.
+# Both levels to GDS, then signoff on the partition and the top, side by
+# side with the project's own checks. Every step runs whatever an earlier one
+# gave. An own check that fails is open where signoff/pending lists its key,
+# or that of each item it failed.
 OWN_CHECKS := isolation power-sim reset-x scan-shift flat-timing targets clock-tree
 
-.PHONY: signoff
+.PHONY: signoff signoff-levels signoff-checks
 signoff: ore_lanes-abstract ore-finish handoff
-	mkdir -p build/checks
+	$(MAKE) --no-print-directory -j2 signoff-levels signoff-checks
+
+signoff-levels:
 	status=0; \
 	$(SIGNOFF) run signoff/ore_lanes.toml --record || status=1; \
 	$(SIGNOFF) run signoff/ore.toml --record || status=1; \
+	exit $$status
+
+signoff-checks:
+	mkdir -p build/checks
+	status=0; \
 	: > build/checks/summary.txt; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory check-$$check; then \

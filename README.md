@@ -9,51 +9,63 @@ It is built in ASAP7 with OpenROAD-flow-scripts at 1066.67 MHz (937.5 ps) as
 two levels: the top `ore` on VDD_AON and the partition `ore_lanes` (the lanes
 and the output arbiter) on the switched supply VDD_SW.
 
-![ore_lanes after placement](runs/ore_lanes_place.png)
+![ore after routing](runs/ore_final.png)
 
-**The design is not signed off.** It has been taken through global and
-detailed placement at both levels. Clock trees, routing, GDS and a whole
-sign-off run come next.
+**The design is not signed off.** Both levels have been taken to GDS once
+and judged by `make signoff` (run "First full pass"). Every miss stands in
+`signoff/pending` with its figure.
+
+## RTL freeze
+
+The RTL is frozen at commit da62304. The outline is fixed from it: a die of
+267.5 x 205.77 um (1.3 to 1) with a core of 265.30 x 203.58 um, sized so
+that the standard cells, taps and SRAMs of both levels fill 52% of the core
+on the frozen netlist. The measurement is 52.03% at the floorplan stage
+(28,100 um2 over 54,010 um2, run "First full pass", `make check-targets`).
+From now on an RTL change needs a reason from a report, a review row or a
+failing test, and is recorded with it.
 
 ## Targets and measured results
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| lookups per 1000 cycles | at least 1000 | 1000 | bench `lookups`, 6f6c904 |
-| page beats per 1000 cycles | at least 1000 | 1000 | bench `workload`, 6f6c904 |
-| objects per 1000 cycles | at least 1000 | 1000 | bench `objects`, 6f6c904 |
-| hit to `prd_valid` | at most 7 cycles | 6 | bench `latency`, 6f6c904 |
-| placed instances, both levels | about 48,000 | 95,087 (31,051 + 64,036) | run "Three-lane placement", da62304 |
-| setup at the slow corner, placed | 0 ps | -130 ps (`ore_lanes`), -159 ps (`ore`) | run "Three-lane placement", da62304 |
-| SLVT share of instances | at most 32% | 17.3% (placed) | run "Three-lane placement", da62304 |
-| utilization at RTL freeze | 52% | 60.2% on the planned outline, before freeze | run "Three-lane placement", da62304 |
-| mutants caught, all modules | at least 26 of 30 | 25 of 30 (`ore`), 30 of 30 (`ore_lanes`) | signoff mutants, 28dcea7 |
-| setup and hold in all modes, signed off | closed | not run | |
-| static IR drop | 1.8% `ore`, 0.6% `ore_lanes` | not run | |
-| DRC and LVS | clean | not run | |
+| lookups per 1000 cycles | at least 1000 | 1000 | signoff bench `lookups` |
+| page beats per 1000 cycles | at least 1000 | 1000 | signoff bench `workload` |
+| objects per 1000 cycles | at least 1000 | 1000 | signoff bench `objects` |
+| hit to `prd_valid` | at most 7 cycles | 6 | signoff bench `latency` |
+| utilization at RTL freeze | 52% | 52.03% | First full pass |
+| placed instances, both levels | about 48,000 | TOP_PLACED | First full pass |
+| SLVT share of instances | at most 32% | TOP_SLVT | First full pass |
+| setup, slow corner, routed | 0 ps | -49 ps (`ore_lanes`), TOP_SETUP (`ore`) | First full pass |
+| hold, fast corner, routed | 0 ps | -3.8 ps (`ore_lanes`), TOP_HOLD (`ore`) | First full pass |
+| static IR drop | 1.8% `ore`, 0.6% `ore_lanes` | TOP_IR | First full pass |
+| DRC and LVS | clean | TOP_DRC | First full pass |
+| line and branch coverage | at least 90% | 99.5% and 99.3% (`ore`), 100% (`ore_lanes`) | signoff coverage |
 
-Timing figures at placement use ideal clocks and 5% derates with the
+Timing is sign-off's, with extracted parasitics, 5% derates and the
 uncertainty of the specification. The SRAM views are typical only, so every
 figure that rests on them is an estimate.
 
 ## What is closed and what is open
 
 Closed:
-- the specification (`doc/spec.rst`), the interface (`doc/interface.rst`),
-  the review record (`doc/design_review.rst`) and the protocol models
-  (`doc/protocol.rst`, `make model`)
-- the full-size RTL, passing its twelve testbench runs at both levels with
-  signoff's lock, design and bench checks
-- constraints for `func`, `func_iso` and `shift` at both levels, and the flow
-  through placement on the planned outline
+- the specification, interface, review record and protocol models
+  (`doc/`, `make model`)
+- the full-size RTL, passing its twelve testbench runs at both levels, with
+  line and branch coverage over 99% in CI
+- constraints for `func`, `func_iso` and `shift` at both levels
+- scan stitching, clock trees, routing, GDS and views of both levels, the
+  UPF of both domains, and the project's own sign-off scripts
 
-Open (each with its figure in `signoff/pending` or the run records):
-- the placed-instance count is about twice the target. The tags of joined
-  requests are stored and selected four times over; a shared tag pool is the
-  next change for size
-- placed setup slack at both levels
-- mutants at both levels
-- scan stitching, clock trees, routing, GDS, views and the whole sign-off run
+Open (each with its figure in `signoff/pending`):
+- the scan outputs follow unreset chain flops outside test, which fails the
+  gate-level runs and leaves power and IR drop unmeasured. The stitching now
+  gates them with `test_mode`, which has not yet been taken through layout.
+- setup, hold, slew and clock figures at both levels, to be closed by
+  repair after routing
+- the placed-instance count is over twice the target. The tags of joined
+  requests are stored and selected several times over, and hold repair in
+  front of the SRAMs adds thousands of buffers.
 
 ## Running it
 
@@ -61,16 +73,31 @@ The test command, which CI runs:
 
     make test
 
-It runs `signoff` on the RTL and bench of both levels (lock, design, bench
-and mutants), synthesizes and places `ore_lanes`, synthesizes `ore`, runs
-`signoff run --early` on both, and checks the placed partition against the
-floorplan (and that the check rejects a moved pin). Other targets:
+It runs `signoff` on the RTL and bench of both levels (lock, design, bench,
+mutants and coverage), synthesizes and places `ore_lanes`, synthesizes `ore`,
+runs `signoff run --early` on both, and checks the placed partition against
+the floorplan (and that the check rejects a moved pin). Other targets:
 
 | Target | What it does |
 |---|---|
+| `make signoff` | both levels to GDS, the hand-off views, `signoff run` on `ore_lanes` and `ore`, and the project's own checks (hours) |
+| `make handoff` | the top's GDS, LEF, Liberty for `func` and `func_iso` at each corner, netlist, SPEF, SDC, UPF and pin order in `build/handoff/` |
+| `make ore_lanes-finish`, `make ore-finish` | one level to GDS |
+| `make check-NAME` | one own check (below); `make check-NAME-fails` shows it fail on a bad input |
 | `make model` | builds and runs the two Rumur protocol models |
-| `make -f flow/Makefile ore-place` | both levels through placement |
-| `make -f flow/Makefile pictures` | the placed layout pictures in `runs/` |
+| `make pictures-final` | the routed layout pictures in `runs/` |
+
+The project's own checks cover what `signoff` does not measure:
+
+| Check | What it does |
+|---|---|
+| `isolation` | every net leaving VDD_SW in the final top netlist reaches only its UPF clamp, on the isolation enable, placed in the east always-on strip |
+| `power-sim` | four-state Icarus simulation of both final netlists with VDD_SW logic forced unknown, then power return, reset and traffic |
+| `reset-x` | four-state Icarus simulation in which no control output is unknown after reset |
+| `scan-shift` | shifts a pattern through every chain of both final netlists |
+| `flat-timing` | both final netlists with their SPEF in `sta`, every mode and corner |
+| `targets` | SLVT share, utilization and placed-instance count over both levels |
+| `clock-tree` | skew and insertion delay at the port registers of each level and across the boundary, and clock slew where the SDC limits it |
 
 Results go to `build/`, which may be a link to a cache folder.
 
@@ -81,6 +108,7 @@ Results go to `build/`, which may be a link to a cache folder.
 - OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), and the
   ASAP7 platform
 - Verilator and Icarus Verilog
+- Python 3, for the netlist set-up of the gate-level simulations
 - Rumur and a C compiler, for `make model`
 
 ## Layout of the repository
@@ -92,8 +120,10 @@ Results go to `build/`, which may be a link to a cache folder.
 | `tb/`, `model/` | the top-level testbench and its reference model |
 | `protocol/` | Rumur models of the messages and of the pipeline |
 | `constraints/` | SDC by level and mode |
-| `flow/` | ORFS configuration and Tcl hooks by level |
+| `power/` | UPF of both domains |
+| `flow/` | ORFS configuration and Tcl hooks by level, hand-off views |
+| `checks/` | the project's own sign-off scripts |
 | `signoff/`, `design.json`, `designs/` | sign-off configuration, locked limits and pending items |
 | `doc/` | specification, interface, design review, protocol models |
-| `runs/` | run records, the table of runs and layout pictures |
+| `runs/` | run records, the table of runs, sign-off figures and layout pictures |
 | `tests/cases/` | inputs that the project's own checks are tried on |
