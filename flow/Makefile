@@ -32,7 +32,13 @@ FLOORPLAN_INPUTS_ore := $(call project_files,flow/scripts/floorplan_ore.tcl \
 PLACE_INPUTS_ore := $(call project_files,flow/scripts/strip_buffers.tcl flow/scripts/scan_stitch.tcl)
 CTS_INPUTS_ore := $(call project_files,flow/scripts/cts_prepare.tcl flow/scripts/post_cts.tcl \
   flow/scripts/cts_prepare_ore.tcl flow/scripts/post_cts_ore.tcl)
-ROUTE_INPUTS_ore := $(call project_files,flow/ore/config.mk)
+ROUTE_INPUTS_ore := $(call project_files,flow/ore/config.mk flow/scripts/global_route_ore.tcl)
+
+# The top's global route takes its own layer adjustments, and ends after its
+# congestion iterations with whatever overflow is left, which detailed
+# routing then clears or reports.
+GRT_VARS_ore := PRE_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/global_route_ore.tcl \
+  GLOBAL_ROUTE_ARGS="-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose"
 
 # STAGES
 # A stage reruns when the hash of its inputs changes, whatever their dates.
@@ -68,7 +74,7 @@ $(BUILD_DIR)/$(1)/cts.done: $(BUILD_DIR)/$(1)/cts.hash $(BUILD_DIR)/$(1)/place.d
 	cp $$< $$@
 
 $(BUILD_DIR)/$(1)/grt.done: $(BUILD_DIR)/$(1)/route.hash $(BUILD_DIR)/$(1)/cts.done
-	$$(call orfs,$(1)) do-grt
+	$$(call orfs,$(1)) do-grt $(GRT_VARS_$(1))
 	cp $$< $$@
 
 $(BUILD_DIR)/$(1)/route.done: $(BUILD_DIR)/$(1)/grt.done
