@@ -30,14 +30,14 @@ check-floorplan: ore_lanes-check check-moved-pin
 
 # SIGN-OFF
 # Both levels to GDS, then signoff on the partition and the top, side by
-# side with the project's own checks. Every step runs whatever an earlier one
+# side with the hand-off views and the project's own checks. Every step runs whatever an earlier one
 # gave. An own check that fails is open where signoff/pending lists its key,
 # or that of each item it failed.
 OWN_CHECKS := isolation power-sim reset-x scan-shift flat-timing targets clock-tree
 
 .PHONY: signoff signoff-levels signoff-checks
-signoff: ore_lanes-abstract ore-finish handoff
-	$(MAKE) --no-print-directory -j2 signoff-levels signoff-checks
+signoff: ore_lanes-abstract ore-finish
+	$(MAKE) --no-print-directory -j3 handoff signoff-levels signoff-checks
 
 signoff-levels:
 	status=0; \

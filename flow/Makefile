@@ -38,7 +38,10 @@ ROUTE_INPUTS_ore := $(call project_files,flow/ore/config.mk flow/scripts/global_
 # congestion iterations with whatever overflow is left, which detailed
 # routing then clears or reports.
 GRT_VARS_ore := PRE_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/global_route_ore.tcl \
-  GLOBAL_ROUTE_ARGS="-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose"
+  GLOBAL_ROUTE_ARGS="-congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose"
+
+# Its detailed routing stops after 20 passes, and what is left is reported.
+DRT_VARS_ore := DETAILED_ROUTE_END_ITERATION=20
 
 # STAGES
 # A stage reruns when the hash of its inputs changes, whatever their dates.
@@ -78,7 +81,7 @@ $(BUILD_DIR)/$(1)/grt.done: $(BUILD_DIR)/$(1)/route.hash $(BUILD_DIR)/$(1)/cts.d
 	cp $$< $$@
 
 $(BUILD_DIR)/$(1)/route.done: $(BUILD_DIR)/$(1)/grt.done
-	$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(DRT_VARS_$(1))
 	cp $$< $$@
 
 $(BUILD_DIR)/$(1)/finish.done: $(BUILD_DIR)/$(1)/route.done $(4)

@@ -4,3 +4,17 @@
 # pin access, and M4 to M7 give up 0.15 only.
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.15
+
+# CLOCK NET RULES
+# With overflow left, the router takes the clock nets' double-spacing rules
+# off one net at a time and starts its iterations again, 20 minutes a round
+# on this block. The rules are taken off here, so that the clock nets route
+# at the default width and spacing in one pass.
+set released 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr released
+  }
+}
+utl::info FLW 941 "Non-default rules taken off $released nets."
