@@ -239,17 +239,21 @@ a lost or doubled transfer being taken as new. ``pwr_sw_good`` passes
 delays of one ``clk_core`` period.
 
 The partition's clock is gated in the top by ``ore_clock_gate``, which is
-off while VDD_SW is off. The top's clock tree allows for the partition's
-insertion delay as its Liberty views give it.
+off while VDD_SW is off. The partition's own tree delays its registers by
+about 0.3 to 0.4 ns at the slow corner, which is as much as the top's, so
+the gate takes its clock from the root of the top's tree, ahead of the top's
+buffers, and the partition's registers are clocked as near to the top's as
+the two trees allow.
 
-The clock trees are built at each level on M5 and above. The tree builder
-would put SRAM clock pins on a tree of their own, clocked well ahead of the
-registers around them, so the SRAMs' clock pins are taken off the clock net
-before the tree is built and joined afterwards to the leaf net of the
-register tree whose registers lie nearest. The skew and insertion delay at
-the port registers of each level, and across the boundary, are measured by
-the project's own clock-tree script, since sign-off counts the registers of
-one level only.
+The tree builder estimates clock wires with the resistance of M5, a third
+of the platform's clock wire estimate. It would put SRAM clock pins on a
+tree of their own, clocked well ahead of the registers around them, so the
+SRAMs' clock pins, and at the top the partition's clock gate, are taken off
+the clock net before the tree is built. Each SRAM pin is joined afterwards
+to the leaf net of the register tree whose registers lie nearest, and the
+gate to the root. The skew and insertion delay at the port registers of
+each level, and across the boundary, are measured by the project's own
+clock-tree script, since sign-off counts the registers of one level only.
 
 Resets
 ------
