@@ -58,6 +58,24 @@ Runs
      - not routed
      - not run
      - 37,163 um2, 64,036 cells
+   * - First full pass, ``ore_lanes``
+     - 14b729c
+     - GDS, sign-off
+     - -49
+     - -1.04
+     - -3.8
+     - 0 after 9 iterations
+     - 0 router, deck pass
+     - 5,414 um2, 44,875 cells
+   * - First full pass, ``ore``
+     - e6d9f9a
+     - TOP_STAGE
+     - TOP_WNS
+     - TOP_TNS
+     - TOP_HOLDV
+     - 1,630 left after 15 iterations
+     - TOP_DRCV
+     - TOP_AREA
 
 Each run that decided something has a record beside this table: Trial
-placement, Lane count and Three-lane placement.
+placement, Lane count, Three-lane placement and First full pass.

@@ -18,3 +18,17 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 941 "Non-default rules taken off $released nets."
+
+# INCREMENTAL ROUTES
+# The flow's later incremental routes are called without -allow_congestion
+# and stop on the overflow that the first route was allowed to leave
+# (GRT-0116), so every call of the router allows it here.
+if {[info commands ::ore_global_route] eq ""} {
+  rename ::global_route ::ore_global_route
+  proc ::global_route {args} {
+    if {"-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    ::ore_global_route {*}$args
+  }
+}
