@@ -20,14 +20,17 @@ foreach net [[ord::get_db_block] getNets] {
 utl::info FLW 941 "Non-default rules taken off $released nets."
 
 # INCREMENTAL ROUTES
-# The flow's later incremental routes are called without -allow_congestion
-# and stop on the overflow that the first route was allowed to leave
-# (GRT-0116), so every call of the router allows it here.
+# With repair after global route left out and no power recovery, the flow's
+# incremental route around power recovery has nothing to route. Ended with
+# the overflow that the first route left, it drops every route (EST-0005),
+# so it is skipped.
 if {[info commands ::ore_global_route] eq ""} {
   rename ::global_route ::ore_global_route
   proc ::global_route {args} {
-    if {"-allow_congestion" ni $args} {
-      lappend args -allow_congestion
+    if {("-start_incremental" in $args || "-end_incremental" in $args)
+        && $::env(SKIP_INCREMENTAL_REPAIR) && $::env(RECOVER_POWER) == 0} {
+      utl::info FLW 942 "Incremental route skipped, since nothing has changed."
+      return
     }
     ::ore_global_route {*}$args
   }
