@@ -38,10 +38,11 @@ ROUTE_INPUTS_ore := $(call project_files,flow/ore/config.mk flow/scripts/global_
 # congestion iterations with whatever overflow is left, which detailed
 # routing then clears or reports. Its repair after global route is left out:
 # repair put repeaters over the partition, which legalization could not
-# bring back to a row within its reach (DPL-0036).
+# bring back to a row within its reach (DPL-0036). So is its antenna repair,
+# after which the routes were gone (EST-0005); the kit has no antenna rules.
 GRT_VARS_ore := PRE_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/global_route_ore.tcl \
   GLOBAL_ROUTE_ARGS="-congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose" \
-  SKIP_INCREMENTAL_REPAIR=1
+  SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR=1
 
 # Its detailed routing stops after 20 passes, and what is left is reported.
 DRT_VARS_ore := DETAILED_ROUTE_END_ITERATION=20
