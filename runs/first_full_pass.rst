@@ -74,6 +74,47 @@ blockages over the channels were tried and dropped: they raised the
 minimum feasible density to 0.56, over the target of 0.55, and global
 placement diverged (GPL-0305).
 
+Top timing
+----------
+
+The figures below are the flow's own, with estimated parasitics, since the
+top did not reach sign-off in this pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS
+     - TNS
+     - Worst path or note
+   * - detailed placement
+     - -175 ps
+     - -3.0 ns
+     - ``u_merge/miss_count`` through the dispatcher and back through the merge table to ``u_intake.ready_held``, 31 cells with 180 to 250 ps slews between units
+   * - clock tree, after repair
+     - -89 ps
+     - -6.2 ns
+     - ``obj_tvalid``; 6,710 hold buffers, most at the partition's inputs
+   * - global route, no repair
+     - -565 ps
+     - -138.8 ns
+     - repair after global route left out (below)
+
+The hold buffers at the partition's inputs follow from its clock. Its
+registers are clocked after the top's, since the partition's tree (0.27 to
+0.42 ns at the slow corner in its view) is about as deep as the top's and
+starts from the top's root, so the top's paths into it need delay.
+
+The top's global route ended with 1,630 overflow (1,128 on M2, at most 5 in
+a gcell) after 15 iterations. Three of the flow's steps after it had to be
+left out, each after a failed run: repair, whose repeaters over the
+partition could not be legalized (DPL-0036); the incremental route around
+power recovery, which dropped every route when ended with overflow
+(EST-0005); and antenna repair, after which the routes were gone too. The
+kit has no antenna rules. Detailed routing started from 39,220 markers and
+stood at 12,742 after its second pass, at 20 minutes a pass, when this
+record was written.
+
 Results
 -------
 
@@ -85,22 +126,22 @@ Results
      - ``ore``
    * - placed cells (sign-off's ``placed_cells``)
      - 44,875
-     - TOP_PLACED
+     - not reached
    * - utilization of its own core
      - 59.0%
-     - TOP_UTIL
+     - 52.7% at placement, over both levels
    * - setup WNS, slow corner, ``func``
      - -49 ps (73 endpoints, TNS -1.04 ns)
-     - TOP_SETUP
+     - -565 ps at global route (flow estimate)
    * - hold WNS, fast corner
      - -3.8 ps (one endpoint)
-     - TOP_HOLD
+     - not reached
    * - router violations, DRC, LVS
      - 0, pass, pass
-     - TOP_DRC
+     - 39,220 and 12,742 router markers after the first two passes
    * - verdict
      - FAIL
-     - TOP_VERDICT
+     - not run
 
 Lines from sign-off of ``ore_lanes``::
 
@@ -119,8 +160,9 @@ flop of its chain, which has no reset, so the partition's outputs were not
 all zero when the clamps were released. The project's reset simulation
 found the same at the top: ``scan_out[0..2]`` unknown for 600 cycles after
 reset, ``scan_out[3]`` for 30 and ``scan_out[4..5]`` from the release of the
-clamps. The stitching now drives each scan output through an AND with
-``test_mode``. That change has not yet been taken through layout.
+clamps. The next change drives each scan output through an AND with
+``test_mode`` at stitching, so that it stays low outside test as the RTL
+has it.
 
 Not run or not judged
 ---------------------

@@ -69,13 +69,13 @@ Runs
      - 5,414 um2, 44,875 cells
    * - First full pass, ``ore``
      - e6d9f9a
-     - TOP_STAGE
-     - TOP_WNS
-     - TOP_TNS
-     - TOP_HOLDV
+     - detailed routing, not finished
+     - -565 (global route, flow estimate)
+     - -138.8
+     - not reached
      - 1,630 left after 15 iterations
-     - TOP_DRCV
-     - TOP_AREA
+     - 12,742 router markers after the second pass
+     - not reached
 
 Each run that decided something has a record beside this table: Trial
 placement, Lane count, Three-lane placement and First full pass.

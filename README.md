@@ -9,11 +9,12 @@ It is built in ASAP7 with OpenROAD-flow-scripts at 1066.67 MHz (937.5 ps) as
 two levels: the top `ore` on VDD_AON and the partition `ore_lanes` (the lanes
 and the output arbiter) on the switched supply VDD_SW.
 
-![ore after routing](runs/ore_final.png)
+![ore_lanes after routing](runs/ore_lanes_final.png)
 
-**The design is not signed off.** Both levels have been taken to GDS once
-and judged by `make signoff` (run "First full pass"). Every miss stands in
-`signoff/pending` with its figure.
+**The design is not signed off.** In the first full pass `ore_lanes` was
+taken to GDS and judged by `signoff`, and the top `ore` reached detailed
+routing (run "First full pass"). Every miss stands in `signoff/pending` with
+its figure.
 
 ## RTL freeze
 
@@ -34,12 +35,12 @@ failing test, and is recorded with it.
 | objects per 1000 cycles | at least 1000 | 1000 | signoff bench `objects` |
 | hit to `prd_valid` | at most 7 cycles | 6 | signoff bench `latency` |
 | utilization at RTL freeze | 52% | 52.03% | First full pass |
-| placed instances, both levels | about 48,000 | TOP_PLACED | First full pass |
-| SLVT share of instances | at most 32% | TOP_SLVT | First full pass |
-| setup, slow corner, routed | 0 ps | -49 ps (`ore_lanes`), TOP_SETUP (`ore`) | First full pass |
-| hold, fast corner, routed | 0 ps | -3.8 ps (`ore_lanes`), TOP_HOLD (`ore`) | First full pass |
-| static IR drop | 1.8% `ore`, 0.6% `ore_lanes` | TOP_IR | First full pass |
-| DRC and LVS | clean | TOP_DRC | First full pass |
+| placed instances, both levels | about 48,000 | 44,875 in `ore_lanes`; `ore` not finished | First full pass |
+| SLVT share of instances | at most 32% | not measured on the final databases; 17.1% placed | First full pass |
+| setup, slow corner, routed | 0 ps | -49 ps (`ore_lanes`), -565 ps at global route, flow estimate (`ore`) | First full pass |
+| hold, fast corner, routed | 0 ps | -3.8 ps (`ore_lanes`), not finished (`ore`) | First full pass |
+| static IR drop | 1.8% `ore`, 0.6% `ore_lanes` | not measured | First full pass |
+| DRC and LVS | clean | `ore_lanes` clean; `ore` not finished | First full pass |
 | line and branch coverage | at least 90% | 99.5% and 99.3% (`ore`), 100% (`ore_lanes`) | signoff coverage |
 
 Timing is sign-off's, with extracted parasitics, 5% derates and the
@@ -54,15 +55,21 @@ Closed:
 - the full-size RTL, passing its twelve testbench runs at both levels, with
   line and branch coverage over 99% in CI
 - constraints for `func`, `func_iso` and `shift` at both levels
-- scan stitching, clock trees, routing, GDS and views of both levels, the
-  UPF of both domains, and the project's own sign-off scripts
+- scan stitching, clock trees, routing and GDS of `ore_lanes` with its
+  views, the flow for the top through to the hand-off views, the UPF of both
+  domains, and the project's own sign-off scripts
 
 Open (each with its figure in `signoff/pending`):
+- the top's detailed routing, its GDS and hand-off views, and `make
+  signoff` on the top with the own checks, which the first pass did not
+  finish
 - the scan outputs follow unreset chain flops outside test, which fails the
-  gate-level runs and leaves power and IR drop unmeasured. The stitching now
-  gates them with `test_mode`, which has not yet been taken through layout.
-- setup, hold, slew and clock figures at both levels, to be closed by
-  repair after routing
+  gate-level runs and leaves power and IR drop unmeasured. The next change
+  gates them with `test_mode` at stitching.
+- the top's global route overflows where the index's read data and the lane
+  inputs pass the keep-out, and its timing after global route (-565 ps)
+- setup, hold, slew and clock figures of `ore_lanes`, to be closed by repair
+  after routing
 - the placed-instance count is over twice the target. The tags of joined
   requests are stored and selected several times over, and hold repair in
   front of the SRAMs adds thousands of buffers.
