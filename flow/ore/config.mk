@@ -40,7 +40,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 937.5
 # FLOORPLAN
 # The outline is 1.3 times as wide as it is tall and sized for 52% utilization
 # over both levels on the frozen netlist (standard cells, taps and SRAMs at
-# the floorplan stage, 28,084 um2 over a core of 754 rows of 4,913 sites).
+# the floorplan stage, 28,100 um2 over a core of 754 rows of 4,913 sites).
 export DIE_AREA = 0 0 267.5 205.77
 export CORE_AREA = 1.08 1.08 266.382 204.66
 export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/floorplan_ore.tcl

@@ -69,6 +69,12 @@ foreach inst [$block getInsts] {
   dict lappend flops $clock $inst
 }
 
+# The net of the test_mode port, which gates the scan outputs.
+set test_mode [[$block findBTerm test_mode] getNet]
+if {$test_mode eq "NULL"} {
+  utl::error FLW 914 "No test_mode net to gate the scan outputs with."
+}
+
 # CHAIN ORDER
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.tsv w]
 puts $chain_file "chain\tclock\tposition\tinstance"
@@ -107,8 +113,9 @@ dict for {clock chains} $plan {
     }
 
     # SCAN OUT
-    # The port was tied low in the netlist. The tie goes, and a buffer drives
-    # the port from the chain's last flop.
+    # The port was tied low in the netlist. The tie goes, and an AND with
+    # test_mode drives the port from the chain's last flop, so that the port
+    # stays low outside test as the RTL has it. The last flops have no reset.
     set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     foreach iterm [$port_net getITerms] {
       set tie [$iterm getInst]
@@ -117,12 +124,13 @@ dict for {clock chains} $plan {
       }
       odb::dbInst_destroy $tie
     }
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$chain]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $port_net
+    set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] scan_out_gate_$chain]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $test_mode
+    [$gate findITerm Y] connect $port_net
     lassign [center [lindex $order end]] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
     utl::info FLW 913 "Chain $chain on $clock: $position flops."
   }
 }
