@@ -160,12 +160,76 @@ flop of its chain, which has no reset, so the partition's outputs were not
 all zero when the clamps were released. The project's reset simulation
 found the same at the top: ``scan_out[0..2]`` unknown for 600 cycles after
 reset, ``scan_out[3]`` for 30 and ``scan_out[4..5]`` from the release of the
-clamps. The next change drives each scan output through an AND with
-``test_mode`` at stitching, so that it stays low outside test as the RTL
-has it.
+clamps. The stitching now drives each scan output through an AND with
+``test_mode``, so that it stays low outside test as the RTL has it. That
+change came after this run's placement and has not been taken through
+layout.
+
+Own checks
+----------
+
+The top's final database did not exist, so the own checks ran on the
+latest inputs there were: the top after global route (``5_1_grt``, its
+netlist written from that database), the routed partition, and the placed
+databases of both levels. Each check's make target takes such inputs as
+variables. Each was also run once on a bad input, where it must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Inputs
+     - Result
+     - On its bad input
+   * - ``isolation``
+     - top after global route
+     - 317 nets leave VDD_SW, 317 clamps, all in the east strip and on
+       VDD_AON; fails on 7,946 repair cells whose supply pins the flow joins
+       only at its final step
+     - one clamp moved out of the strip and one bypassed: fails, naming both
+   * - ``targets``
+     - floorplan and placed databases
+     - SLVT 17.1% (pass), utilization 52.03% (pass), 95,801 placed
+       instances (fail)
+     - both levels in SLVT, and limits either side of each figure: fails on
+       each
+   * - ``scan-shift``
+     - top after global route, routed partition
+     - all six chains shift (3,090, 3,090, 3,090, 762, 2,232 and 2,232
+       flops), 0 of 6 failed
+     - a flop left out of chain 2: fails
+   * - ``reset-x``
+     - the same
+     - fails: ``scan_out`` unknown after reset (above)
+     - the regulator enable's flop without reset: fails on ``pwr_sw_en``
+   * - ``power-sim``
+     - the same
+     - passes: with the rail off for 375 cycles, none of the 10,037 always-on
+       registers turned unknown and no top output was unknown while the
+       clamps were on; 6 responses checked before power-down and 6 after
+       power-up and reset. 3,926 of 10,549 always-on bits were already
+       unknown before power-down (never written in the short run), so a leak
+       into them would not be seen
+     - a clamp held open: fails on ``obj_tlast``
+   * - ``flat-timing``
+     - not run; needs both final netlists
+     - 
+     - ``clk_core`` at 300 ps on the synthesized netlists: fails on setup
+   * - ``clock-tree``
+     - not run on a final database
+     - 
+     - a 5 ps clock-path slew limit: fails
 
 Not run or not judged
 ---------------------
 
+- The top did not finish detailed routing, so it has no GDS, hand-off
+  views or sign-off run, and ``make signoff`` has not run end to end. Its
+  second pass left 11,420 markers, too slow a fall to finish within 20
+  passes. The overflow around the keep-out's north-west corner comes first
+  in the next pass.
+- ``ore_lanes`` was judged by ``signoff run`` on its own (verdict FAIL,
+  items listed in ``signoff/pending``). Its GDS, LEF and Liberty views per
+  corner were written from the routed database.
 - No repair after detailed routing has been run at either level.
 - Power and IR drop were not measured at the partition (above).

@@ -56,16 +56,16 @@ Closed:
   line and branch coverage over 99% in CI
 - constraints for `func`, `func_iso` and `shift` at both levels
 - scan stitching, clock trees, routing and GDS of `ore_lanes` with its
-  views, the flow for the top through to the hand-off views, the UPF of both
-  domains, and the project's own sign-off scripts
+  views, the flow and hand-off scripts of the top, the UPF of both domains,
+  and the project's own sign-off scripts, each seen to fail on a bad input
 
 Open (each with its figure in `signoff/pending`):
 - the top's detailed routing, its GDS and hand-off views, and `make
   signoff` on the top with the own checks, which the first pass did not
   finish
 - the scan outputs follow unreset chain flops outside test, which fails the
-  gate-level runs and leaves power and IR drop unmeasured. The next change
-  gates them with `test_mode` at stitching.
+  gate-level runs and leaves power and IR drop unmeasured. The stitching now
+  gates them with `test_mode`, which has not yet been taken through layout.
 - the top's global route overflows where the index's read data and the lane
   inputs pass the keep-out, and its timing after global route (-565 ps)
 - setup, hold, slew and clock figures of `ore_lanes`, to be closed by repair
