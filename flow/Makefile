@@ -29,8 +29,9 @@ ROUTE_INPUTS_ore_lanes := $(call project_files,flow/ore_lanes/config.mk)
 SYNTH_INPUTS_ore := $(call project_files,flow/ore/config.mk rtl/*.sv constraints/ore.*.sdc)
 FLOORPLAN_INPUTS_ore := $(call project_files,flow/scripts/floorplan_ore.tcl \
   flow/scripts/pdn_ore.tcl flow/scripts/pdn_pins.tcl flow/scripts/scan_swap.tcl)
-PLACE_INPUTS_ore := $(call project_files,flow/scripts/strip_buffers.tcl flow/scripts/scan_stitch.tcl)
-CTS_INPUTS_ore := $(call project_files,flow/scripts/cts_prepare.tcl flow/scripts/post_cts.tcl \
+PLACE_INPUTS_ore := $(call project_files,flow/scripts/strip_buffers.tcl flow/scripts/channel_buffers.tcl \
+  flow/scripts/scan_stitch.tcl)
+CTS_INPUTS_ore := $(call project_files,flow/scripts/cts_prepare.tcl flow/scripts/post_cts.tcl flow/scripts/channel_buffers.tcl \
   flow/scripts/cts_prepare_ore.tcl flow/scripts/post_cts_ore.tcl)
 ROUTE_INPUTS_ore := $(call project_files,flow/ore/config.mk flow/scripts/global_route_ore.tcl)
 
@@ -44,15 +45,22 @@ GRT_VARS_ore := PRE_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/global_route_or
   GLOBAL_ROUTE_ARGS="-congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose" \
   SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR=1
 
-# Its detailed routing stops after 20 passes, and what is left is reported.
-DRT_VARS_ore := DETAILED_ROUTE_END_ITERATION=20
+# Its detailed routing stops after 15 passes, and what is left is reported.
+# It runs alone after the partition is done, so it takes 14 threads.
+DRT_VARS_ore := DETAILED_ROUTE_END_ITERATION=15 NUM_CORES=14
+
+# The partition's first routed pass missed the slew limit on 68 pins and setup
+# by 49 ps at sign-off, against clean estimates at global route, so repair
+# after global route keeps a margin for the extracted wires.
+GRT_VARS_ore_lanes := SLEW_MARGIN=20 CAP_MARGIN=20 SETUP_SLACK_MARGIN=40
 
 # STAGES
 # A stage reruns when the hash of its inputs changes, whatever their dates.
+# The route stage's hash also covers its settings in this file.
 define hash_rule
 $(BUILD_DIR)/$(1)/$(2).hash: FORCE
 	@mkdir -p $$(@D)
-	@cd $(PROJECT_DIR) && sha256sum $(3) | sha256sum > $$@.new
+	@cd $(PROJECT_DIR) && (sha256sum $(3); $(if $(strip $(4)),echo '$(strip $(4))')) | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -61,7 +69,7 @@ $(call hash_rule,$(1),synth,$(SYNTH_INPUTS_$(1)))
 $(call hash_rule,$(1),floorplan,$(FLOORPLAN_INPUTS_$(1)))
 $(call hash_rule,$(1),place,$(PLACE_INPUTS_$(1)))
 $(call hash_rule,$(1),cts,$(CTS_INPUTS_$(1)))
-$(call hash_rule,$(1),route,$(ROUTE_INPUTS_$(1)))
+$(call hash_rule,$(1),route,$(ROUTE_INPUTS_$(1)),$(GRT_VARS_$(1)) $(DRT_VARS_$(1)))
 
 $(BUILD_DIR)/$(1)/synth.done: $(BUILD_DIR)/$(1)/synth.hash $(2)
 	$$(call orfs,$(1)) clean_synth

@@ -46,3 +46,6 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 921 "$joined cells joined the always-on strip."
+
+
+source [file join [file dirname [info script]] channel_buffers.tcl]
