@@ -82,8 +82,9 @@ The test command, which CI runs:
 
 It runs `signoff` on the RTL and bench of both levels (lock, design, bench,
 mutants and coverage), synthesizes and places `ore_lanes`, synthesizes `ore`,
-runs `signoff run --early` on both, and checks the placed partition against
-the floorplan (and that the check rejects a moved pin). Other targets:
+runs `signoff run --early` on both, checks the placed partition against
+the floorplan (and that the check rejects a moved pin), and runs the bench
+with assertions on (and shows that run reject a bad case). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -105,6 +106,7 @@ The project's own checks cover what `signoff` does not measure:
 | `flat-timing` | both final netlists with their SPEF in `sta`, every mode and corner |
 | `targets` | SLVT share, utilization and placed-instance count over both levels |
 | `clock-tree` | skew and insertion delay at the port registers of each level and across the boundary, and clock slew where the SDC limits it |
+| `assertions` | the twelve bench runs built with assertions on, so that the clamp-enable assertion behind the two-cycle clamp path is evaluated (also in CI) |
 
 Results go to `build/`, which may be a link to a cache folder.
 
