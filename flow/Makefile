@@ -6,7 +6,9 @@ BUILD_DIR := $(PROJECT_DIR)/build/flow
 # DFFHQx4 has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-orfs = cd $(PROJECT_DIR) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's make runs serially: under a parallel make its goals would run side
+# by side and read each other's results before they are written.
+orfs = cd $(PROJECT_DIR) && $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
   WORK_HOME=$(BUILD_DIR)/$(1) \
   DONT_USE_CELLS="$(DONT_USE)"
@@ -92,8 +94,12 @@ $(BUILD_DIR)/$(1)/grt.done: $(BUILD_DIR)/$(1)/route.hash $(BUILD_DIR)/$(1)/cts.d
 	$$(call orfs,$(1)) do-grt $(GRT_VARS_$(1))
 	cp $$< $$@
 
+# One goal a call: under make -j the flow's make would run them side by side,
+# and fill would take the previous run's routed database.
 $(BUILD_DIR)/$(1)/route.done: $(BUILD_DIR)/$(1)/grt.done
-	$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(DRT_VARS_$(1))
+	$$(call orfs,$(1)) do-5_2_route $(DRT_VARS_$(1))
+	$$(call orfs,$(1)) do-5_3_fillcell
+	$$(call orfs,$(1)) do-5_route do-5_route.sdc
 	cp $$< $$@
 
 $(BUILD_DIR)/$(1)/finish.done: $(BUILD_DIR)/$(1)/route.done $(4)
