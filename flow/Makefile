@@ -35,7 +35,8 @@ PLACE_INPUTS_ore := $(call project_files,flow/scripts/strip_buffers.tcl flow/scr
   flow/scripts/scan_stitch.tcl)
 CTS_INPUTS_ore := $(call project_files,flow/scripts/cts_prepare.tcl flow/scripts/post_cts.tcl flow/scripts/channel_buffers.tcl \
   flow/scripts/cts_prepare_ore.tcl flow/scripts/post_cts_ore.tcl)
-ROUTE_INPUTS_ore := $(call project_files,flow/ore/config.mk flow/scripts/global_route_ore.tcl)
+ROUTE_INPUTS_ore := $(call project_files,flow/ore/config.mk flow/scripts/global_route_ore.tcl \
+  flow/scripts/route_around.tcl)
 
 # The top's global route takes its own layer adjustments, and ends after its
 # congestion iterations with whatever overflow is left, which detailed

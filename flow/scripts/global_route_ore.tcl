@@ -5,6 +5,11 @@
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.15
 
+# NETS ACROSS THE PARTITION
+source [file join [file dirname [info script]] route_around.tcl]
+detailed_placement -max_displacement {2000 400}
+check_placement -verbose
+
 # CLOCK NET RULES
 # With overflow left, the router takes the clock nets' double-spacing rules
 # off one net at a time and starts its iterations again, 20 minutes a round
