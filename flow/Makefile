@@ -104,7 +104,7 @@ $(BUILD_DIR)/$(1)/route.done: $(BUILD_DIR)/$(1)/grt.done
 	cp $$< $$@
 
 $(BUILD_DIR)/$(1)/finish.done: $(BUILD_DIR)/$(1)/route.done $(4)
-	$$(call orfs,$(1)) do-finish
+	$$(call orfs,$(1)) do-finish $(FINISH_VARS_$(1))
 	$$(call orfs,$(1)) do-gds
 	cp $$< $$@
 
@@ -121,6 +121,13 @@ $(1)-check: $(BUILD_DIR)/$(1)/place.done
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/check_floorplan.tcl \
 	  CHECK_ODB=$$(call results,$(1))/3_place.odb
 endef
+
+# The top's final step renames the nets of its channel repeaters apart from
+# the repeaters themselves before the netlist is written.
+FINISH_INPUTS_ore := $(call project_files,flow/scripts/final_names.tcl)
+FINISH_VARS_ore := PRE_FINAL_REPORT_TCL=$(PROJECT_DIR)/flow/scripts/final_names.tcl
+$(eval $(call hash_rule,ore,finish,$(FINISH_INPUTS_ore),$(FINISH_VARS_ore)))
+$(BUILD_DIR)/ore/finish.done: $(BUILD_DIR)/ore/finish.hash
 
 # The top is synthesized and placed against the placed partition's views and
 # builds its clock tree against the routed partition's.
