@@ -67,7 +67,11 @@ if {$top_spef ne "none"} {
     set net [$driver net]
     set others 1
     if {$net eq "NULL"} {
-      set net [[$driver term] net]
+      # A leaf pin with no net, such as a clock tree's dummy load, drives
+      # nothing.
+      set term [$driver term]
+      if {$term eq "NULL"} continue
+      set net [$term net]
       set others 0
     }
     set count 0

@@ -77,5 +77,25 @@ Runs
      - 12,742 router markers after the second pass
      - not reached
 
+   * - Second full pass, ``ore_lanes``
+     - 75af34b, b2bc078
+     - GDS, sign-off OPEN
+     - -27
+     - -0.08
+     - +3.0
+     - 0
+     - 0 router, deck pass
+     - 5,458 um2, 45,344 cells
+   * - Second full pass, ``ore``
+     - 75af34b, bd4e175, 71523a8
+     - GDS, sign-off FAIL
+     - -323
+     - -18.1
+     - -20.6
+     - 525 left after 15 iterations
+     - 648 router markers, 19 shorts
+     - 114,112 placed instances over both levels
+
 Each run that decided something has a record beside this table: Trial
-placement, Lane count, Three-lane placement and First full pass.
+placement, Lane count, Three-lane placement, First full pass and Second
+full pass.

@@ -155,3 +155,79 @@ lie in one 20 um square north-west of the keep-out (x 80 to 100 um, y 100 to
 keep-out (240), shorts (234) and spacing, on M2 to M5. Routing took 2 h 48
 min (peak 28 GB). The placement there has to thin out before the next pass, for example
 with a partial placement blockage along the keep-out's north-west corner.
+
+Sign-off
+--------
+
+``make signoff`` then ran end to end on the final databases: both levels
+were up to date, so it wrote the hand-off views and ran ``signoff run
+--record`` on ``ore_lanes`` and then ``ore``, beside the own checks. A first
+attempt was stopped when the own checks could not compile the top's final
+netlist: the channel repeaters' output nets had the repeaters' own names,
+which Verilog forbids in one scope. The top's final step now renames those
+30 nets, and the top's finish was run again before ``make signoff``.
+
+``ore_lanes`` came out SIGNOFF OPEN: 24 checks pass, and slack, clocks and
+electrical fail as pending lists them. ``ore`` fails. What it found, all in
+``signoff/pending``:
+
+- routing: the 648 router markers; LVS: 19 shorts among them, and VSS open
+  at the partition's M7 pins
+- grid and macros: the partition's VSS pins on M7 are not joined to the
+  top's VSS straps, so VSS is not in one piece and IR drop is not judged
+  (it read 17.9% on VDD_AON and 21.1% on VDD_SW that way)
+- slack: setup -323 ps at the slow corner (882 endpoints, worst
+  ``u_power.local_rst_n`` to ``u_power.done_q``), the clamp enable to
+  ``obj_tdata`` -287 ps, hold -20.6 ps at the fast corner (207 endpoints)
+- electrical: 309 pins over the slew limit, and the scan outputs' missing
+  port buffers
+- gatesim: 0 of 24 items pass; the runs read fail from seed 3 on an
+  assertion in lane 0 (``ore_lane.sv`` line 301), not yet diagnosed
+- crossings: the top's crossing list was never judged before and lacks 735
+  entries; structure: ``apb_penable`` is not read
+- size: 58,392 cells against 51,000; mutants: 25 of 30, as before
+
+Lines from sign-off of ``ore``::
+
+  fail setup/func/SS: -0.32345 ns (at least 0), u_power.local_rst_n$_DFF_P_/QN to u_power.done_q$_SDFF_PN0_/D; 882 of 31171 endpoints miss
+  fail hold/func/FF: -0.020649 ns (at least 0), u_index/upd_b_entry[25]$_DFFE_PP_/QN to u_index/g_way[2].u_sram/u_macro/wd_in[25]; 207 of 30406 endpoints miss
+  fail opens: 1 of 69615 nets open: VSS (u_lanes/VSS on M7 at 126.104 102.906 um does not reach port VSS)
+  fail drop/VDD_AON: 17.945 % (at most 1.8), 126 mV at clkbuf_leaf_338_clk_core (225.774, 201.69)
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on the final databases
+   * - ``isolation``
+     - pass: 317 nets leave VDD_SW, 317 clamps, all in the strip on VDD_AON
+   * - ``power-sim``, ``reset-x``, ``scan-shift``
+     - pass (the scan outputs are now low outside test)
+   * - ``clock-tree``
+     - pass
+   * - ``assertions``
+     - pass, 12 of 12 runs
+   * - ``targets``
+     - SLVT 15.0% and utilization 52.03% pass; 114,112 placed instances
+       fail
+   * - ``flat-timing``
+     - fails: setup -323.5 ps (``func``) and -87.8 ps (``func_iso``) at the
+       slow corner, hold -20.6 ps at the fast corner in every mode
+
+In ``make signoff`` the flat-timing check stopped on a clock tree's dummy
+loads, whose outputs have no net, and so failed without figures. The check
+now passes over a driver without a net, and the figures above are from
+``make check-flat-timing`` run again on the same databases right after.
+
+Not run or not judged
+---------------------
+
+- No ECO after routing at either level, and no repair after the top's
+  global route.
+- The top's IR drop, since its VSS is open.
+- The SPEF read in the first attempt warned on the channel repeaters' nets
+  (a net and an instance of one name); the rerun of the top's finish wrote
+  them apart.

@@ -9,12 +9,16 @@ It is built in ASAP7 with OpenROAD-flow-scripts at 1066.67 MHz (937.5 ps) as
 two levels: the top `ore` on VDD_AON and the partition `ore_lanes` (the lanes
 and the output arbiter) on the switched supply VDD_SW.
 
-![ore_lanes after routing](runs/ore_lanes_final.png)
+![ore after routing, with ore_lanes east of the keep-out](runs/ore_final.png)
 
-**The design is not signed off.** In the first full pass `ore_lanes` was
-taken to GDS and judged by `signoff`, and the top `ore` reached detailed
-routing (run "First full pass"). Every miss stands in `signoff/pending` with
-its figure.
+**The design is not signed off.** In the second full pass both levels were
+taken to GDS and `make signoff` ran end to end (run "Second full pass").
+`ore_lanes` comes out of `signoff` OPEN, with its setup (-27 ps), clock and
+port-buffer misses pending. The top `ore` fails: it was routed with 648
+router markers left near the keep-out, its VSS grid does not reach the
+partition, its timing was not repaired after global route, and its
+gate-level runs fail. Every miss stands in `signoff/pending` with its
+figure.
 
 ## RTL freeze
 
@@ -35,12 +39,12 @@ failing test, and is recorded with it.
 | objects per 1000 cycles | at least 1000 | 1000 | signoff bench `objects` |
 | hit to `prd_valid` | at most 7 cycles | 6 | signoff bench `latency` |
 | utilization at RTL freeze | 52% | 52.03% | First full pass |
-| placed instances, both levels | about 48,000 | 44,875 in `ore_lanes`; `ore` not finished | First full pass |
-| SLVT share of instances | at most 32% | not measured on the final databases; 17.1% placed | First full pass |
-| setup, slow corner, routed | 0 ps | -49 ps (`ore_lanes`), -565 ps at global route, flow estimate (`ore`) | First full pass |
-| hold, fast corner, routed | 0 ps | -3.8 ps (`ore_lanes`), not finished (`ore`) | First full pass |
-| static IR drop | 1.8% `ore`, 0.6% `ore_lanes` | not measured | First full pass |
-| DRC and LVS | clean | `ore_lanes` clean; `ore` not finished | First full pass |
+| placed instances, both levels | about 48,000 | 114,112 with taps and SRAMs (45,344 cells in `ore_lanes`) | Second full pass |
+| SLVT share of instances | at most 32% | 15.0% | Second full pass |
+| setup, slow corner, routed | 0 ps | -27 ps (`ore_lanes`), -323 ps (`ore`), -323.5 ps flat | Second full pass |
+| hold, fast corner, routed | 0 ps | +3.0 ps (`ore_lanes`), -20.6 ps (`ore`, and flat) | Second full pass |
+| static IR drop | 1.8% `ore`, 0.6% `ore_lanes` | 0.51% (`ore_lanes`); `ore` not judged, its VSS is not in one piece | Second full pass |
+| DRC and LVS | clean | `ore_lanes` clean; `ore` 648 router markers, 19 shorts and a VSS open | Second full pass |
 | line and branch coverage | at least 90% | 99.5% and 99.3% (`ore`), 100% (`ore_lanes`) | signoff coverage |
 
 Timing is sign-off's, with extracted parasitics, 5% derates and the
@@ -55,21 +59,25 @@ Closed:
 - the full-size RTL, passing its twelve testbench runs at both levels, with
   line and branch coverage over 99% in CI
 - constraints for `func`, `func_iso` and `shift` at both levels
-- scan stitching, clock trees, routing and GDS of `ore_lanes` with its
-  views, the flow and hand-off scripts of the top, the UPF of both domains,
-  and the project's own sign-off scripts, each seen to fail on a bad input
+- scan stitching, clock trees, routing and GDS of both levels, the
+  partition's views, the top's hand-off views, the UPF of both domains, and
+  the project's own sign-off scripts, each seen to fail on a bad input
+- on the final databases: isolation (317 of 317 clamps in the strip on
+  VDD_AON), the power-off simulation, the reset simulation, the scan shift
+  through all six chains, the clock-tree check and the assertion runs pass
 
 Open (each with its figure in `signoff/pending`):
-- the top's detailed routing, its GDS and hand-off views, and `make
-  signoff` on the top with the own checks, which the first pass did not
-  finish
-- the scan outputs follow unreset chain flops outside test, which fails the
-  gate-level runs and leaves power and IR drop unmeasured. The stitching now
-  gates them with `test_mode`, which has not yet been taken through layout.
-- the top's global route overflows where the index's read data and the lane
-  inputs pass the keep-out, and its timing after global route (-565 ps)
-- setup, hold, slew and clock figures of `ore_lanes`, to be closed by repair
-  after routing
+- the top's crowding north-west of the keep-out, where its detailed routing
+  left 648 markers and sign-off found 19 shorts
+- the partition's VSS pins on M7 are not joined to the top's grid, so the
+  top's VSS is open and its IR drop cannot be judged
+- the top's timing (setup -323 ps, hold -20.6 ps, 309 slew misses), with no
+  repair after global route, and the long paths around the partition (clamp
+  enable, idle flags)
+- the top's gate-level runs fail on an assertion in lane 0 from seed 3, not
+  yet diagnosed, and its crossing list has not been written
+- setup (-27 ps) and clock figures of `ore_lanes`, and the scan outputs'
+  port buffers at both levels
 - the placed-instance count is over twice the target. The tags of joined
   requests are stored and selected several times over, and hold repair in
   front of the SRAMs adds thousands of buffers.
