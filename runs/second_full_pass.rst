@@ -168,11 +168,12 @@ which Verilog forbids in one scope. The top's final step now renames those
 30 nets, and the top's finish was run again before ``make signoff``.
 
 ``ore_lanes`` came out SIGNOFF OPEN: 24 checks pass, and slack, clocks and
-electrical fail as pending lists them. ``ore`` fails. What it found, all in
-``signoff/pending``:
+electrical fail as pending lists them. ``ore`` comes out SIGNOFF FAIL, and its ``levels`` check is open while the
+partition is. What it found, all in ``signoff/pending``:
 
-- routing: the 648 router markers; LVS: 19 shorts among them, and VSS open
-  at the partition's M7 pins
+- routing: the 648 router markers; DRC: 66 deck violations on M4 to M6,
+  V4 and V5 around (97, 114) um; LVS: 19 shorts, and VSS open at the
+  partition's M7 pins
 - grid and macros: the partition's VSS pins on M7 are not joined to the
   top's VSS straps, so VSS is not in one piece and IR drop is not judged
   (it read 17.9% on VDD_AON and 21.1% on VDD_SW that way)
@@ -185,6 +186,11 @@ electrical fail as pending lists them. ``ore`` fails. What it found, all in
   assertion in lane 0 (``ore_lane.sv`` line 301), not yet diagnosed
 - crossings: the top's crossing list was never judged before and lacks 735
   entries; structure: ``apb_penable`` is not read
+- clocks: port-register skew 94.5 ps (limit 46.9 ps, 388 of 9,271 port
+  registers) and clock slew 233 ps (limit 60 ps) at nine pins. The own
+  clock-tree check passes: it reports skew and insertion delay with no bar
+  of its own, and judges clock slew only where the constraints limit it,
+  which they do not.
 - size: 58,392 cells against 51,000; mutants: 25 of 30, as before
 
 Lines from sign-off of ``ore``::

@@ -44,7 +44,7 @@ failing test, and is recorded with it.
 | setup, slow corner, routed | 0 ps | -27 ps (`ore_lanes`), -323 ps (`ore`), -323.5 ps flat | Second full pass |
 | hold, fast corner, routed | 0 ps | +3.0 ps (`ore_lanes`), -20.6 ps (`ore`, and flat) | Second full pass |
 | static IR drop | 1.8% `ore`, 0.6% `ore_lanes` | 0.51% (`ore_lanes`); `ore` not judged, its VSS is not in one piece | Second full pass |
-| DRC and LVS | clean | `ore_lanes` clean; `ore` 648 router markers, 19 shorts and a VSS open | Second full pass |
+| DRC and LVS | clean | `ore_lanes` clean; `ore` 66 deck violations and 19 shorts near the keep-out, and a VSS open | Second full pass |
 | line and branch coverage | at least 90% | 99.5% and 99.3% (`ore`), 100% (`ore_lanes`) | signoff coverage |
 
 Timing is sign-off's, with extracted parasitics, 5% derates and the
