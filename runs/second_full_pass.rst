@@ -5,7 +5,8 @@ Both levels again from the frozen RTL, with the scan outputs gated by
 ``test_mode`` at stitching and the fixes below, each found in the first full
 pass. ``ore_lanes`` was built with the flow of commit 75af34b and its fill,
 final database and views again at commit b2bc078 (below). ``ore`` was placed
-and given its clock tree at commit 75af34b and routed at commit bd4e175.
+and given its clock tree at commit 75af34b, routed at commit bd4e175 and
+finished at commit 71523a8.
 Every stage ran with 8 threads, the top's detailed routing with 14. Timing
 figures are sign-off's unless a flow report is named.
 
@@ -135,7 +136,8 @@ and 124 of the nets reported there. It is local crowding, not a corridor
 across the design.
 
 At global route the worst paths are the long detours that the partition
-forces, and repair after global route is still left out (first pass, DPL-0036):
+forces. Repair after global route is still left out, as in the first pass
+(DPL-0036):
 
 - the clamp enable from ``u_power.iso_n_q`` to the object stream's clamps
   and on to ``obj_tdata`` (two-cycle path): -436 ps. The enable goes around
