@@ -21,11 +21,13 @@ project_files = $(patsubst $(PROJECT_DIR)/%,%,$(sort $(wildcard $(addprefix $(PR
 all: ore-place
 
 # INPUTS BY STAGE
-SYNTH_INPUTS_ore_lanes := $(call project_files,flow/ore_lanes/config.mk rtl/*.sv constraints/ore_lanes.*.sdc)
+LANES_RTL := $(addprefix rtl/,ore_pkg.sv ore_lanes.sv ore_lane.sv ore_arbiter.sv ore_clock_gate.sv \
+  ore_reset_sync.sv ore_sram_64x256.sv)
+SYNTH_INPUTS_ore_lanes := $(call project_files,flow/ore_lanes/config.mk $(LANES_RTL) constraints/ore_lanes.*.sdc)
 FLOORPLAN_INPUTS_ore_lanes := $(call project_files,flow/scripts/floorplan_ore_lanes.tcl \
   flow/scripts/pdn_ore_lanes.tcl flow/scripts/scan_swap.tcl)
 PLACE_INPUTS_ore_lanes := $(call project_files,flow/ore_lanes/config.mk flow/scripts/scan_stitch.tcl)
-CTS_INPUTS_ore_lanes := $(call project_files,flow/scripts/cts_prepare.tcl flow/scripts/post_cts.tcl)
+CTS_INPUTS_ore_lanes := $(call project_files,flow/ore_lanes/config.mk flow/scripts/cts_prepare.tcl flow/scripts/post_cts.tcl)
 ROUTE_INPUTS_ore_lanes := $(call project_files,flow/ore_lanes/config.mk)
 
 SYNTH_INPUTS_ore := $(call project_files,flow/ore/config.mk rtl/*.sv constraints/ore.*.sdc)
@@ -33,7 +35,7 @@ FLOORPLAN_INPUTS_ore := $(call project_files,flow/scripts/floorplan_ore.tcl \
   flow/scripts/pdn_ore.tcl flow/scripts/pdn_pins.tcl flow/scripts/scan_swap.tcl)
 PLACE_INPUTS_ore := $(call project_files,flow/scripts/strip_buffers.tcl flow/scripts/channel_buffers.tcl \
   flow/scripts/scan_stitch.tcl)
-CTS_INPUTS_ore := $(call project_files,flow/scripts/cts_prepare.tcl flow/scripts/post_cts.tcl flow/scripts/channel_buffers.tcl \
+CTS_INPUTS_ore := $(call project_files,flow/ore/config.mk flow/scripts/cts_prepare.tcl flow/scripts/post_cts.tcl flow/scripts/channel_buffers.tcl \
   flow/scripts/cts_prepare_ore.tcl flow/scripts/post_cts_ore.tcl)
 ROUTE_INPUTS_ore := $(call project_files,flow/ore/config.mk flow/scripts/global_route_ore.tcl \
   flow/scripts/route_around.tcl)

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 34000
+cells = 44000
 
 [[corner]]
 name = "SS"
@@ -81,3 +81,8 @@ min = 1000
 [[goal]]
 figure = "bench_max_hit_to_read_cycles"
 max = 7
+
+[[goal]]
+figure = "die_area_um2"
+min = 55000
+max = 55090

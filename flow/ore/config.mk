@@ -91,6 +91,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts_ore.tcl
 export HOLD_SLACK_MARGIN = 10
 
+# Each SRAM's own clock buffer hangs this many tree levels above the register
+# leaf nearest to it, so the SRAM is clocked ahead of the registers that
+# write it.
+export SRAM_CLOCK_LEVELS = 1
+
 # FINISH
 # The static drop is judged at sign-off with the bumps as sources, so the
 # flow's own analysis, which feeds every strap, is left out.

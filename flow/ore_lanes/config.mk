@@ -6,9 +6,11 @@ export PLATFORM = asap7
 export DESIGN_NAME = ore_lanes
 export DESIGN_NICKNAME = ore_lanes
 
-# Every RTL file is read, package first, and the top named elaborates.
+# The partition's own RTL, package first. The top's files are left out, so a
+# change there does not rebuild the partition.
 RTL_DIR := $(PROJECT_DIR)/rtl
-export VERILOG_FILES = $(RTL_DIR)/ore_pkg.sv $(filter-out $(RTL_DIR)/ore_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+export VERILOG_FILES = $(addprefix $(RTL_DIR)/,ore_pkg.sv ore_lanes.sv ore_lane.sv ore_arbiter.sv \
+  ore_clock_gate.sv ore_reset_sync.sv ore_sram_64x256.sv)
 export SDC_FILE = $(PROJECT_DIR)/constraints/ore_lanes.func.sdc
 # The flow unsets SDC_FILE after synthesis. The clock tree hook and the
 # partition's views read the constraints again under this name.
@@ -67,6 +69,11 @@ export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# Each SRAM's own clock buffer hangs this many tree levels above the register
+# leaf nearest to it, so the SRAM is clocked ahead of the registers that
+# write it.
+export SRAM_CLOCK_LEVELS = 1
 
 # FINISH
 # The static drop is judged at sign-off with the bumps as sources, so the

@@ -76,10 +76,13 @@ $partition setPlacementStatus FIRM
 
 # The tap cell step does not cut rows at a blockage, so the rows through the
 # keep-out are split around it here, or taps and endcaps would land inside.
+# A row whose rail only touches the keep-out is split too: pdngen cuts that
+# rail at the keep-out, and a tap under it would be left without VSS.
 lassign [microns_to_dbu $keepout] keepout_lx keepout_ly keepout_ux keepout_uy
+set rail_half [expr {int(0.009 * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $keepout_ly || [$box yMin] >= $keepout_uy} continue
+  if {[$box yMax] + $rail_half <= $keepout_ly || [$box yMin] - $rail_half >= $keepout_uy} continue
   set site [$row getSite]
   set site_width [$site getWidth]
   set origin_x [$box xMin]

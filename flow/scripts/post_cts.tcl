@@ -1,8 +1,13 @@
 # SRAM CLOCK PINS
-# Each SRAM clock pin joins the leaf net of its own clock whose registers lie
-# nearest to it. The search follows the tree's buffers from the original
-# net and stops at clock gates, whose leaves carry another enable.
+# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the
+# tree above the register leaf nearest to it. The SRAM is then clocked ahead
+# of the registers that write it, which covers its hold requirement with the
+# registers' clock-to-output instead of delay buffers, and the long wire to
+# the pin no longer loads a register leaf. SRAM_CLOCK_LEVELS counts the tree
+# levels above that leaf. The search follows the tree's buffers from the
+# original net and stops at clock gates, whose leaves carry another enable.
 set block [ord::get_db_block]
+set levels $::env(SRAM_CLOCK_LEVELS)
 
 proc leaf_nets {root} {
   set leaves {}
@@ -20,7 +25,7 @@ proc leaf_nets {root} {
         if {$output ne "NULL"} {
           lappend pending $output
         }
-      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
         lappend leaves $net
       }
     }
@@ -43,6 +48,17 @@ proc sink_center {net} {
   list [expr {$sum_x / max($count, 1)}] [expr {$sum_y / max($count, 1)}]
 }
 
+proc tree_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+set clock_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set index 0
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name net_name
   set pin [[$block findInst $inst_name] findITerm clk]
@@ -64,9 +80,28 @@ foreach entry $::sram_clock_pins {
   if {$best eq "NULL"} {
     utl::error FLW 922 "$inst_name: no register leaf on $net_name."
   }
-  $pin connect $best
-  utl::info FLW 923 "$inst_name/clk on [$best getName], [expr {$best_distance / 1000.0}] um from its registers."
+
+  set source $best
+  set climbed 0
+  while {$climbed < $levels} {
+    set driver [tree_buffer $source]
+    if {$driver eq "NULL"} break
+    set source [[$driver findITerm A] getNet]
+    incr climbed
+  }
+
+  set buffer [odb::dbInst_create $block $clock_buffer clkbuf_sram_$index]
+  set output [odb::dbNet_create $block clknet_sram_$index]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
+  $buffer setLocation [expr {int($pin_x) - 4000}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 923 "$inst_name/clk on [$buffer getName] from [$source getName], $climbed levels above [$best getName]."
+  incr index
 }
+global_connect
 
 # TIMING REPAIR AFTER THE TREE
 # Port budgets count from the clock's mean arrival at the registers, which is

@@ -55,6 +55,38 @@ proc serpentine {flops band_height going_down} {
   lmap entry [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] {lindex $entry 2}
 }
 
+# Keeps the flops of each clock gate together, and orders the gates' groups
+# by where they lie. A chain that hops between gated branches shifts across
+# their skew, and those hops took over 2,000 hold buffers in the partition.
+proc gate_groups {flops band_height going_down} {
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  dict for {net members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [center $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $members]
+    set band [expr {$sum_y / $count / $band_height}]
+    if {$going_down} {
+      set band [expr {-$band}]
+    }
+    set key_x [expr {($band % 2 == 0) ? $sum_x / $count : -$sum_x / $count}]
+    lappend keyed [list $band $key_x $members]
+  }
+  set order {}
+  foreach entry [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] {
+    lappend order {*}[serpentine [lindex $entry 2] $band_height $going_down]
+  }
+  return $order
+}
+
 # FLOPS BY CLOCK
 set plan $::env(SCAN_CHAIN_PLAN)
 dict for {clock chains} $plan {
@@ -88,8 +120,8 @@ dict for {clock chains} $plan {
     set chain [lindex $chains $index]
     set column [lrange $by_x [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
     set half [expr {[llength $column] / 2}]
-    set order [concat [serpentine [lrange $column 0 [expr {$half - 1}]] $band_height 1] \
-      [serpentine [lrange $column $half end] $band_height 0]]
+    set order [concat [gate_groups [lrange $column 0 [expr {$half - 1}]] $band_height 1] \
+      [gate_groups [lrange $column $half end] $band_height 0]]
 
     # A chain must not end on a synchronizer's first stage, whose output
     # would then be captured at scan_out straight from a crossing.
@@ -124,13 +156,22 @@ dict for {clock chains} $plan {
       }
       odb::dbInst_destroy $tie
     }
+    # A buffer beside the port drives it, as every other output has one.
     set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] scan_out_gate_$chain]
+    set gated [odb::dbNet_create $block scan_out_gated_$chain]
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $test_mode
-    [$gate findITerm Y] connect $port_net
+    [$gate findITerm Y] connect $gated
     lassign [center [lindex $order end]] x y
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
+
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_R] scan_out_buffer_$chain]
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $port_net
+    set port_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+    $buffer setLocation [$port_box xMin] [$port_box yMin]
+    $buffer setPlacementStatus PLACED
     utl::info FLW 913 "Chain $chain on $clock: $position flops."
   }
 }
