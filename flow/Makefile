@@ -40,15 +40,13 @@ CTS_INPUTS_ore := $(call project_files,flow/ore/config.mk flow/scripts/cts_prepa
 ROUTE_INPUTS_ore := $(call project_files,flow/ore/config.mk flow/scripts/global_route_ore.tcl \
   flow/scripts/route_around.tcl)
 
-# The top's global route takes its own layer adjustments, and ends after its
-# congestion iterations with whatever overflow is left, which detailed
-# routing then clears or reports. Its repair after global route is left out:
-# repair put repeaters over the partition, which legalization could not
-# bring back to a row within its reach (DPL-0036). So is its antenna repair,
-# after which the routes were gone (EST-0005); the kit has no antenna rules.
+# The top's global route takes its own layer adjustments. Repair after it
+# keeps margins for the extracted wires, as the partition's does, and its
+# repeaters are moved off the partition and the keep-out before each
+# legalization. Antenna repair is left out: the kit has no antenna rules.
 GRT_VARS_ore := PRE_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/global_route_ore.tcl \
   GLOBAL_ROUTE_ARGS="-congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose" \
-  SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR=1
+  SKIP_ANTENNA_REPAIR=1 SLEW_MARGIN=20 CAP_MARGIN=20 SETUP_SLACK_MARGIN=20
 
 # Its detailed routing stops after 15 passes, and what is left is reported.
 # It runs alone after the partition is done, so it takes 14 threads.

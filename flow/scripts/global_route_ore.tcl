@@ -24,19 +24,50 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 941 "Non-default rules taken off $released nets."
 
-# INCREMENTAL ROUTES
-# With repair after global route left out and no power recovery, the flow's
-# incremental route around power recovery has nothing to route. Ended with
-# the overflow that the first route left, it drops every route (EST-0005),
-# so it is skipped.
-if {[info commands ::ore_global_route] eq ""} {
-  rename ::global_route ::ore_global_route
-  proc ::global_route {args} {
-    if {("-start_incremental" in $args || "-end_incremental" in $args)
-        && $::env(SKIP_INCREMENTAL_REPAIR) && $::env(RECOVER_POWER) == 0} {
-      utl::info FLW 942 "Incremental route skipped, since nothing has changed."
-      return
+# CELLS OVER THE PARTITION AND THE KEEP-OUT
+# Repair after global route puts its repeaters along the routes, and some
+# land over the partition or the keep-out, where no row is (DPL-0036). Each
+# is moved just outside, across the nearest edge, before the detailed placer
+# legalizes it. A cell moved east joins the always-on strip, whose rows hold
+# only the strip's own cells.
+proc ::ore_evict_cells {} {
+  set block [ord::get_db_block]
+  set strip [$block findGroup aon_strip]
+  set strip_x [[lindex [[$strip getRegion] getBoundaries] 0] xMin]
+  set keepouts [list [[$block findInst u_lanes] getBBox]]
+  foreach blockage [$block getBlockages] {
+    lappend keepouts [$blockage getBBox]
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach keepout $keepouts {
+      if {[$box xMax] <= [$keepout xMin] || [$box xMin] >= [$keepout xMax]
+          || [$box yMax] <= [$keepout yMin] || [$box yMin] >= [$keepout yMax]} continue
+      set width [expr {[$box xMax] - [$box xMin]}]
+      set height [expr {[$box yMax] - [$box yMin]}]
+      set moves [list \
+        [list [expr {[$box xMax] - [$keepout xMin]}] [expr {[$keepout xMin] - $width}] [$box yMin]] \
+        [list [expr {[$keepout xMax] - [$box xMin]}] [$keepout xMax] [$box yMin]] \
+        [list [expr {[$box yMax] - [$keepout yMin]}] [$box xMin] [expr {[$keepout yMin] - $height}]] \
+        [list [expr {[$keepout yMax] - [$box yMin]}] [$box xMin] [$keepout yMax]]]
+      lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+      $inst setLocation $x $y
+      if {$x >= $strip_x && [$inst getGroup] eq "NULL"} {
+        $strip addInst $inst
+      }
+      incr moved
+      break
     }
-    ::ore_global_route {*}$args
+  }
+  utl::info FLW 943 "$moved cells moved off the partition and the keep-out."
+}
+
+if {[info commands ::ore_detailed_placement] eq ""} {
+  rename ::detailed_placement ::ore_detailed_placement
+  proc ::detailed_placement {args} {
+    ::ore_evict_cells
+    ::ore_detailed_placement {*}$args
   }
 }
