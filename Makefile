@@ -39,11 +39,19 @@ OWN_CHECKS := isolation power-sim reset-x scan-shift flat-timing targets clock-t
 signoff: ore_lanes-abstract ore-finish
 	$(MAKE) --no-print-directory -j3 handoff signoff-levels signoff-checks
 
+# The figures are compared with runs/signoff.csv. After a change that moves
+# them, 'make record' writes them there, to be committed.
+RECORD ?=
+
 signoff-levels:
 	status=0; \
-	$(SIGNOFF) run signoff/ore_lanes.toml --record || status=1; \
-	$(SIGNOFF) run signoff/ore.toml --record || status=1; \
+	$(SIGNOFF) run signoff/ore_lanes.toml $(RECORD) || status=1; \
+	$(SIGNOFF) run signoff/ore.toml $(RECORD) || status=1; \
 	exit $$status
+
+.PHONY: record
+record: ore_lanes-abstract ore-finish
+	$(MAKE) --no-print-directory signoff-levels RECORD=--record
 
 signoff-checks:
 	mkdir -p build/checks

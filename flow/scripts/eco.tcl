@@ -5,7 +5,7 @@
 # pins changed or moved are routed again.
 utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
@@ -15,9 +15,9 @@ set_propagated_clock [all_clocks]
 # EXTRACTION
 proc extract {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+  write_spef $::env(RESULTS_DIR)/5_route_eco.spef
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_route_eco.spef
   }
 }
 extract
@@ -26,7 +26,17 @@ set hold_before [sta::worst_slack_cmd min]
 utl::info FLW 951 [format "Before the ECO: setup %.1f ps, hold %.1f ps." \
   [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}]]
 
+# A clean database is written back unchanged: a detailed route of the whole
+# block costs several minutes even for a few nets.
+set margin_setup [expr {$::env(ECO_SETUP_MARGIN) * 1e-12}]
+set margin_hold [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}]
+if {$setup_before >= $margin_setup && $hold_before >= $margin_hold} {
+  utl::info FLW 955 "No ECO: setup and hold are met with their margins."
+  exit
+}
+
 # REPAIR
+remove_fillers
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -80,14 +90,16 @@ if {[llength $changed] > 0} {
   global_route -end_incremental
 
   # ROUTE
-  set arguments [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
+  set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
   if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }
   detailed_route {*}$arguments
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
 
   extract
   utl::info FLW 954 [format "After the ECO: setup %.1f ps, hold %.1f ps." \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 }
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
