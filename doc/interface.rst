@@ -404,10 +404,14 @@ it arrives after it.
 Registers
 ---------
 
-APB3 with 32-bit data. Every access takes two ``pclk`` cycles
-(``apb_pready`` is high in the access phase). ``apb_pslverr`` is set for an
-address that is not listed, which reads 0. Values from the core reach the
-register file within 16 ``pclk`` cycles.
+APB3 with 32-bit data. Every access takes two ``pclk`` cycles, and
+``apb_pready`` is high in its access phase, with ``apb_prdata`` and
+``apb_pslverr`` from registers. A read returns the register as it stood at
+the end of the setup phase, and a write takes effect at the end of the
+access phase. An access whose setup phase falls into ``presetn`` is
+answered with one wait state. ``apb_pslverr`` is set for an address that is
+not listed, which reads 0. Values from the core reach the register file
+within 16 ``pclk`` cycles.
 
 .. list-table::
    :header-rows: 1

@@ -7,10 +7,7 @@ module ore_apb
 
   // APB3
   input  logic                      psel,
-  // The phases are told apart by pready, so penable is not used
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                      penable,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                      pwrite,
   input  logic [11:0]               paddr,
   input  logic [31:0]               pwdata,
@@ -78,6 +75,7 @@ module ore_apb
 
   // DECODE
   logic                      capture;
+  logic                      complete;
   logic                      write;
   logic [3:0]                counter_index;
   logic                      counter_hit;
@@ -98,11 +96,12 @@ module ore_apb
   logic                      snap_take;
 
   // ADDRESS DECODE
-  // An access is captured in any cycle with psel high that is not already
-  // being answered, so an access whose setup phase fell into the reset is
-  // captured in its access phase and answered a cycle later.
-  assign capture = psel && !pready;
-  assign write = capture && pwrite;
+  // Read data and the error are captured in the setup phase, or in the access
+  // phase when its setup phase fell into the reset. The access completes in
+  // the next cycle with pready high, and a write takes effect then.
+  assign capture = psel && !(penable && pready);
+  assign complete = psel && penable && pready;
+  assign write = complete && pwrite;
   assign counter_index = paddr[5:2];
   assign counter_hit = (paddr[11:6] == COUNTER_BLOCK) && (paddr[1:0] == 2'b00)
                        && (counter_index < 4'(COUNTERS));
@@ -132,8 +131,8 @@ module ore_apb
   end
 
   // APB RESPONSE
-  // Read data, ready and error are taken in the setup phase and driven from
-  // flops in the access phase, because the port has half the period as output delay.
+  // Read data, ready and error are driven from flops in the access phase,
+  // because the port has half the period as output delay.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pready <= 1'b0;
