@@ -8,9 +8,10 @@ create_clock -name pclk -period $apb_period [get_ports pclk]
 # Functional operation holds test_mode low.
 set_case_analysis 0 [get_ports test_mode]
 
-# With VDD_SW off the power sequencer holds the clamp enable low, so every
-# output of the partition is clamped to zero and none of its paths reaches the
-# top. The partition's own paths are timed in its func and shift modes.
+# With VDD_SW off the clamp enable register in the east strip holds every
+# clamp closed, so each output of the partition is zero and none of its paths
+# reaches the top. The partition's own paths are timed in its func and shift
+# modes.
 set_case_analysis 0 [get_pins u_clamp_*/B]
 
 source constraints/ore.ports.sdc

@@ -41,8 +41,9 @@ add_power_state PD_LANES -domain \
 # no tool adds another. The bits of a clamp follow the concatenation on its d
 # input, whose last signal takes bit 0.
 #
-# The enable iso_n comes from the power sequencer and is also forced high by
-# test_mode, which releases the clamps for scan shift with VDD_SW on.
+# The enable iso_n is the output of the register clamp_enable_q in the east
+# strip beside the clamps, forced high by test_mode, which releases the clamps
+# for scan shift with VDD_SW on.
 proc clamp_cells {clamp signals} {
   set pairs {}
   set bit 0

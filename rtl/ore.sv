@@ -183,12 +183,16 @@ module ore
 
   // POWER
   logic       lanes_on;
-  logic       iso_n;
+  logic       clamp_open;
   logic       sw_rst_n;
   logic       lane_clk_en;
   logic       lane_clk;
   logic [2:0] power_state;
-  logic       obj_done;
+
+  // EAST STRIP REGISTERS
+  logic       clamp_enable_q;   // low clamps every partition output
+  logic       iso_n;
+  logic       obj_done_q;
 
   // RESET SYNCHRONIZERS
   // Every clk_core unit registers core_rst_n once more, so it enters and
@@ -405,6 +409,20 @@ module ore
     .rsp_credit      (lane_rsp_credit)
   );
 
+  // CLAMP ENABLE
+  // Registered beside the clamps, so that the enable reaches all 317 of them
+  // in one cycle. It resets with the core one edge ahead of the sequencer,
+  // so a core reset closes the clamps before it drops the partition's reset.
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      clamp_enable_q <= 1'b0;
+    end else begin
+      clamp_enable_q <= clamp_open;
+    end
+  end
+
+  assign iso_n = clamp_enable_q | test_mode;
+
   // ISOLATION CLAMPS
   ore_iso_clamp #(
     .WIDTH (1 + DATA_W + KEEP_W + 18 + 1)
@@ -432,9 +450,15 @@ module ore
 
   assign scan_out[TOP_CHAINS-1:0] = '0;
 
-  // POWER SEQUENCER
-  assign obj_done = obj_tvalid && obj_tready && obj_tlast;
+  // RESPONSE DONE
+  // Registered beside the object stream ports before it travels west. It
+  // needs no reset, because the clamps are closed for the whole of a core
+  // reset and the sequencer leaves reset a cycle after the core.
+  always_ff @(posedge clk_core) begin
+    obj_done_q <= obj_tvalid && obj_tready && obj_tlast;
+  end
 
+  // POWER SEQUENCER
   ore_power u_power (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
@@ -442,11 +466,11 @@ module ore
     .pwr_request   (pwr_request),
     .pwr_sw_good   (pwr_sw_good),
     .req_accept    (req_accept),
-    .obj_done      (obj_done),
+    .obj_done      (obj_done_q),
     .merge_empty   (merge_empty),
     .dispatch_idle (dispatch_idle),
     .lanes_on      (lanes_on),
-    .iso_n         (iso_n),
+    .clamp_open    (clamp_open),
     .sw_rst_n      (sw_rst_n),
     .lane_clk_en   (lane_clk_en),
     .pwr_sw_en     (pwr_sw_en),
@@ -454,21 +478,18 @@ module ore
   );
 
   // CLAMP ENABLE CHECK
-  // The clamp enable is given two cycles to reach the clamps. That holds
-  // because it changes only while every partition output is zero, and they
-  // stay zero in the following cycle. A core reset sets the clamps with the
-  // partition running, so the check starts after it.
-  logic iso_n_last;
-  logic iso_n_settling;
+  // The clamp enable changes only while every partition output is zero, so
+  // opening or closing the clamps never cuts a transfer or a credit. A core
+  // reset closes the clamps with the partition running, so the check starts
+  // after it.
+  logic clamp_enable_last;
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
-      iso_n_last <= 1'b0;
-      iso_n_settling <= 1'b0;
+      clamp_enable_last <= 1'b0;
     end else begin
-      iso_n_last <= iso_n;
-      iso_n_settling <= iso_n != iso_n_last;
-      if ((iso_n != iso_n_last) || iso_n_settling) begin
+      clamp_enable_last <= clamp_enable_q;
+      if (clamp_enable_q != clamp_enable_last) begin
         assert ({lane_obj_tvalid, lane_obj_tdata, lane_obj_tkeep, lane_obj_tuser, lane_obj_tlast,
                  lane_beat_credit, lane_object_credit, lane_rsp_credit, lane_scan_out} == '0);
       end

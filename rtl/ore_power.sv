@@ -12,7 +12,7 @@ module ore_power
   input  logic       merge_empty,
   input  logic       dispatch_idle,
   output logic       lanes_on,
-  output logic       iso_n,
+  output logic       clamp_open,
   output logic       sw_rst_n,
   output logic       lane_clk_en,
   output logic       pwr_sw_en,
@@ -22,6 +22,7 @@ module ore_power
   localparam int OUTSTANDING_W = 17;     // 2**16 distinct tags at most
   localparam int TIMER_W = $clog2(RAMP_CYCLES + 1);
   localparam int RESET_LAST = SW_RESET_CYCLES + SW_RELEASE_CYCLES - 1;
+  localparam int CLAMP_LEAD = 2;         // FALL cycles before the rail, reset and clock drop
 
   logic                     good;
   logic                     accept_q;
@@ -34,7 +35,8 @@ module ore_power
   logic [TIMER_W-1:0]       timer;
   logic [TIMER_W-1:0]       timer_next;
 
-  logic                     iso_n_q;
+  logic                     clamp_open_q;
+  logic                     clamp_lead;
   logic                     sw_rst_n_q;
   logic                     lane_clk_en_q;
   logic                     pwr_sw_en_q;
@@ -59,6 +61,9 @@ module ore_power
   );
 
   // OUTSTANDING REQUESTS
+  // obj_done arrives registered beside the object stream ports, so a response
+  // is counted three cycles after its last beat. Until then the request still
+  // counts as outstanding, and drained also waits for both stages in between.
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
       accept_q <= 1'b0;
@@ -75,7 +80,7 @@ module ore_power
     end
   end
 
-  assign drained = (outstanding == '0) && !accept_q && !done_q && merge_empty && dispatch_idle;
+  assign drained = (outstanding == '0) && !accept_q && !obj_done && !done_q && merge_empty && dispatch_idle;
 
   // NEXT STATE
   always_comb begin
@@ -121,8 +126,12 @@ module ore_power
       end
 
       POWER_FALL: begin
-        if (!good) begin
+        if (timer != TIMER_W'(CLAMP_LEAD)) begin
+          timer_next = timer + 1'b1;
+        end else if (!good) begin
           state_next = POWER_OFF;
+        end else begin
+          timer_next = timer;
         end
       end
 
@@ -135,29 +144,39 @@ module ore_power
   // STATE AND CONTROLS
   // The controls are decoded from the next state and registered, so the
   // clamps and the regulator enable never glitch on a state change.
+  //
+  // The clamp enable is registered once more beside the clamps, so the
+  // clamps follow clamp_open one cycle late. The rail, reset and clock
+  // controls keep their values for the first two cycles of FALL, so they
+  // change only after the clamps have been closed for a full cycle.
+  assign clamp_lead = (state_next == POWER_FALL) && (timer_next < TIMER_W'(CLAMP_LEAD));
+
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
       state <= POWER_OFF;
       timer <= '0;
-      iso_n_q <= 1'b0;
+      clamp_open_q <= 1'b0;
       sw_rst_n_q <= 1'b0;
       lane_clk_en_q <= 1'b0;
       pwr_sw_en_q <= 1'b0;
     end else begin
       state <= state_next;
       timer <= timer_next;
-      iso_n_q <= (state_next == POWER_ON) || (state_next == POWER_DRAIN);
-      sw_rst_n_q <= (state_next == POWER_ON) || (state_next == POWER_DRAIN)
-                    || ((state_next == POWER_RESET) && (timer_next >= TIMER_W'(SW_RESET_CYCLES)));
-      lane_clk_en_q <= (state_next == POWER_RESET) || (state_next == POWER_ON) || (state_next == POWER_DRAIN);
-      pwr_sw_en_q <= (state_next != POWER_OFF) && (state_next != POWER_FALL);
+      clamp_open_q <= (state_next == POWER_ON) || (state_next == POWER_DRAIN);
+      if (!clamp_lead) begin
+        sw_rst_n_q <= (state_next == POWER_ON) || (state_next == POWER_DRAIN)
+                      || ((state_next == POWER_RESET) && (timer_next >= TIMER_W'(SW_RESET_CYCLES)));
+        lane_clk_en_q <= (state_next == POWER_RESET) || (state_next == POWER_ON) || (state_next == POWER_DRAIN);
+        pwr_sw_en_q <= (state_next != POWER_OFF) && (state_next != POWER_FALL);
+      end
     end
   end
 
   // OUTPUTS
   // Test mode forces the partition on after the flops, so a pattern shifted
-  // through this block never clamps the partition's chains or moves the rail.
-  assign iso_n = iso_n_q | test_mode;
+  // through this block never moves the rail. The clamps are forced open in the
+  // top, after their own register.
+  assign clamp_open = clamp_open_q;
   assign sw_rst_n = sw_rst_n_q | test_mode;
   assign lane_clk_en = lane_clk_en_q | test_mode;
   assign pwr_sw_en = pwr_sw_en_q | test_mode;
