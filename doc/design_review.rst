@@ -7,6 +7,7 @@ covered the merge rules, the power sequence and the resets. Each row gives
 the fix that was taken and the testbench run (``+test=NAME``) or other run
 that covers it. Two further faults were found by the protocol models, and
 they are given with their decisions in Protocol models, section Decisions.
+Row 20 comes from the sign-off timing of the second full pass.
 
 First review
 ------------
@@ -128,3 +129,8 @@ Second review
      - High
      - The reset puts the power state in ``OFF`` with the clamps on, ``sw_rst_n`` asserted and ``pwr_sw_en`` low, and power-up waits for ``pwr_sw_good`` low first.
      - ``power``: ``rst_core_n`` in each power state with the regulator slow to fall
+   * - 20
+     - The clamp enable runs from the sequencer in the south-west to 317 clamps at the east edge, and synthesis merges the sequencer's local reset with ``obj_done`` from the east ports, so that reset path goes to the east edge and back. At the slow corner the clamp path fails by 287 ps even under a two-cycle exception, and the reset path by 323 ps.
+     - High
+     - The clamp enable and ``obj_done`` are registered in the east strip. The sequencer counts a response three cycles after its last beat, opens the clamps in the second cycle of ``ON``, and drops ``sw_rst_n``, the partition clock and ``pwr_sw_en`` one cycle after the clamps close.
+     - ``power``: every power-down and power-up, built with assertions on so that the clamp enable check runs

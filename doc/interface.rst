@@ -355,7 +355,7 @@ and is 1 after reset.
    * - 3
      - ``ON``
      - may be 1
-     - off
+     - off from the second cycle
      - 1
    * - 4
      - ``DRAIN``: no new requests, waiting for every accepted request to be answered and the engine to be empty
@@ -363,17 +363,26 @@ and is 1 after reset.
      - off
      - 1
    * - 5
-     - ``FALL``: clamps on, ``sw_rst_n`` low, clock stopped, waiting for ``pwr_sw_good`` low
+     - ``FALL``: clamps on, then ``sw_rst_n`` low and clock stopped, waiting for ``pwr_sw_good`` low
      - 0
-     - on
-     - 0
+     - on from the second cycle
+     - 0 from the third cycle
 
 ``OFF`` goes to ``RAMP`` once ``PWR_CTRL.on`` is 1 and the synchronized
 ``pwr_sw_good`` is low. ``ON`` goes to ``DRAIN`` when ``PWR_CTRL.on`` is 0.
 ``DRAIN`` goes to ``FALL`` when the count of accepted requests equals the
 count of responses sent, the merge table and pipeline are empty and every
 lane credit has returned. ``FALL`` goes to ``OFF`` when ``pwr_sw_good`` is
-low. The index and the update port stay live in every state.
+low, at the earliest after three cycles. The index and the update port stay
+live in every state.
+
+The clamp enable is registered beside the clamps, so the clamps follow the
+state one cycle late. They open in the second cycle of ``ON``, 9 cycles
+after ``sw_rst_n`` rises, and close in the second cycle of ``FALL``.
+``sw_rst_n``, the partition clock and ``pwr_sw_en`` fall in the third cycle
+of ``FALL``, when the clamps have been closed for a full cycle. A response
+is counted as sent three cycles after its last transfer, so ``FALL``
+starts in the fourth cycle after it at the earliest.
 
 Resets
 ------

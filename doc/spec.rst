@@ -280,19 +280,45 @@ and leaves ``OFF`` only once the synchronized ``pwr_sw_good`` is low, so a
 core reset never releases the clamps onto a rail that is off or still
 falling. On power-up it waits for ``pwr_sw_good`` to rise and then 64
 cycles, runs the partition clock with ``sw_rst_n`` low for 16 cycles,
-releases it and keeps the clamps on for 8 more cycles while the lanes'
+releases it and keeps the clamps on for 9 more cycles while the lanes'
 input registers fill with idle values.
 
 Power-down starts by refusing requests. It waits until the count of
 accepted requests equals the count of responses sent (``obj_tlast``
 transfers at the port), the merge table, the pipeline and the miss queue
 are empty, and every lane credit has returned. Only then are the clamps
-set. The index and its update port stay live throughout, so the index
-stays warm.
+set. ``sw_rst_n``, the partition clock and ``pwr_sw_en`` follow a cycle
+after the clamps have closed. The index and its update port stay live
+throughout, so the index stays warm.
 
 Every output of ``u_lanes`` passes one ``ore_iso_clamp``, an AND of the
-signal with the inverted clamp enable built from the kit's AND2 cell,
-placed in the always-on strip along the east edge and clamped to zero.
+signal with the clamp enable built from the kit's AND2 cell, placed in the
+always-on strip along the east edge and clamped to zero.
+
+The sequencer stands in the south-west, far from the strip, so the signals
+between them are registered in the strip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Reset
+     - Function
+   * - ``clamp_enable_q``
+     - 0, with ``rst_core_n``
+     - clamp enable of all 317 clamps, taken from the sequencer's ``clamp_open`` one cycle late. ``test_mode`` forces it high after the register.
+   * - ``obj_done_q``
+     - none
+     - the last-beat transfer ``obj_tvalid && obj_tready && obj_tlast`` at the ports, which the sequencer registers again and counts
+
+The clamp enable therefore opens the clamps in the second cycle of ``ON``
+and closes them in the second cycle of ``FALL``. It resets with the core
+one cycle ahead of the sequencer's own reset, so a core reset closes the
+clamps before it asserts ``sw_rst_n``. A response is counted three cycles
+after its last transfer, and the request stays outstanding until then.
+No path from a partition output reaches the sequencer without a register
+in the strip, apart from the credits, which the dispatcher registers in
+the south channel.
 
 Test
 ----

@@ -114,7 +114,7 @@ The project's own checks cover what `signoff` does not measure:
 | `flat-timing` | both final netlists with their SPEF in `sta`, every mode and corner |
 | `targets` | SLVT share, utilization and placed-instance count over both levels |
 | `clock-tree` | skew and insertion delay at the port registers of each level and across the boundary, and clock slew where the SDC limits it |
-| `assertions` | the twelve bench runs built with assertions on, so that the clamp-enable assertion behind the two-cycle clamp path is evaluated (also in CI) |
+| `assertions` | the twelve bench runs built with assertions on, so that the clamp-enable assertion is evaluated (also in CI) |
 
 Results go to `build/`, which may be a link to a cache folder.
 
