@@ -193,12 +193,12 @@ module scan_shift_tb;
     end
 
     // CLAMP ENABLE FLOP
-    // u_power.iso_n_q sits on a chain. Both values must pass it, and test_mode
+    // clamp_enable_q sits on a chain. Both values must pass it, and test_mode
     // must keep the clamps released and the rail on meanwhile.
-    $display("FIGURE clamp_enable_flop u_power.iso_n_q at chain %0d position %0d, held 0: %0d, held 1: %0d",
+    $display("FIGURE clamp_enable_flop clamp_enable_q at chain %0d position %0d, held 0: %0d, held 1: %0d",
              CLAMP_CHAIN, CLAMP_POSITION, clamp_flop_seen[1], clamp_flop_seen[0]);
     if (!clamp_flop_seen[0] || !clamp_flop_seen[1])
-      $display("ERROR u_power.iso_n_q did not hold both values during the shift");
+      $display("ERROR clamp_enable_q did not hold both values during the shift");
     if (pwr_sw_en_low > 0)
       $display("ERROR pwr_sw_en left 1 in %0d shift cycles", pwr_sw_en_low);
     $display("FIGURE shift_edges %0d", EDGES);

@@ -258,7 +258,7 @@ def power(arguments):
     kept = [leaf for leaf in always_on if SEQUENTIAL.match(leaf[0])]
     kept_srams = [leaf for leaf in always_on if leaf[0] in SRAMS]
     outputs = [port for direction, port in modules["ore_lanes"].ports if direction == "output"]
-    clamp_flop = [leaf for leaf in kept if base_name(leaf[1]) == "u_power.iso_n_q"]
+    clamp_flop = [leaf for leaf in kept if base_name(leaf[1]) == "clamp_enable_q"]
     if not lost or not kept or not outputs or len(clamp_flop) != 1:
         fail(f"netlists not as expected: {len(lost)} partition registers, {len(kept)} always-on registers, "
              f"{len(outputs)} partition outputs, {len(clamp_flop)} clamp enable flops")
@@ -391,9 +391,9 @@ def scan(arguments):
     if problems:
         fail(f"{problems} problems between the chain files and the netlists")
 
-    clamp = [flop for chain in chains.values() for flop in chain if base_name(flop.full_name) == "u_power.iso_n_q"]
+    clamp = [flop for chain in chains.values() for flop in chain if base_name(flop.full_name) == "clamp_enable_q"]
     if len(clamp) != 1:
-        fail(f"{len(clamp)} clamp enable flops (u_power.iso_n_q) on the chains")
+        fail(f"{len(clamp)} clamp enable flops (clamp_enable_q) on the chains")
 
     with open(Path(arguments.out) / "scan_chains.svh", "w") as include:
         include.write(f"localparam int CHAINS = {arguments.chains};\n")

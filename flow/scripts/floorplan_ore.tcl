@@ -113,6 +113,58 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The clamp enable's register and the gates between it and the clamps join
+# them, and so do the register of a finished object and the gate in front of
+# it, so that both always-on controls are registered beside what they serve.
+proc join_strip {group inst} {
+  if {[$inst getGroup] eq "NULL"} {
+    $group addInst $inst
+  }
+}
+foreach name {clamp_enable_q obj_done_q} {
+  set register NULL
+  foreach inst [$block getInsts] {
+    if {[string match "${name}\$*" [$inst getName]]} {
+      set register $inst
+    }
+  }
+  if {$register eq "NULL"} {
+    utl::error FLW 915 "No register $name for the always-on strip."
+  }
+  join_strip $clamps $register
+  foreach iterm [$register getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    if {$name eq "clamp_enable_q" && [$iterm isOutputSignal]} {
+      set gates 0
+      set pending [list $net]
+      while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach load [$net getITerms] {
+          set gate [$load getInst]
+          if {![$load isInputSignal] || [$gate getGroup] ne "NULL" || [[$gate getMaster] isSequential]} continue
+          join_strip $clamps $gate
+          if {[incr gates] > 8} {
+            utl::error FLW 916 "More than 8 gates between the clamp enable's register and the clamps."
+          }
+          foreach output [$gate getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend pending [$output getNet]
+            }
+          }
+        }
+      }
+    } elseif {$name eq "obj_done_q" && [[$iterm getMTerm] getName] eq "D"} {
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          join_strip $clamps [$driver getInst]
+        }
+      }
+    }
+  }
+}
+
 # PINS
 # West: request and index update beside intake and the index, page read and
 # page data below them toward the dispatcher. East: the object stream at
