@@ -112,9 +112,11 @@ module ore
   logic [DESCRIPTORS-1:0][ENTRY_W-1:0]      desc_entry;
   logic [DESCRIPTORS-1:0][13:0]             desc_offset;
   logic [DESCRIPTORS-1:0][9:0]              desc_length;
-  logic [DESCRIPTORS-1:0][1:0]              desc_tag_count;
-  logic [DESCRIPTORS-1:0][MAX_TAGS-1:0][15:0] desc_tags;
   logic [DESCRIPTORS-1:0]                   desc_free;
+  logic [LANES-1:0][DESC_W-1:0]             read_desc;
+  logic [LANES-1:0][1:0]                    read_tag_count;
+  logic [LANES-1:0][MAX_TAGS-1:0][15:0]     read_tags;
+  logic [DESCRIPTORS-1:0]                   row_release;
   logic                                     miss_valid;
   logic [15:0]                              miss_tag;
   logic [1:0]                               miss_status;
@@ -268,6 +270,7 @@ module ore
   ore_merge u_merge (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .req_accept     (req_accept),
     .s0_valid       (s0_valid),
     .s1_valid       (s1_valid),
@@ -296,9 +299,11 @@ module ore
     .desc_entry     (desc_entry),
     .desc_offset    (desc_offset),
     .desc_length    (desc_length),
-    .desc_tag_count (desc_tag_count),
-    .desc_tags      (desc_tags),
     .desc_free      (desc_free),
+    .read_desc      (read_desc),
+    .read_tag_count (read_tag_count),
+    .read_tags      (read_tags),
+    .row_release    (row_release),
     .miss_valid     (miss_valid),
     .miss_tag       (miss_tag),
     .miss_status    (miss_status),
@@ -340,9 +345,11 @@ module ore
     .desc_entry        (desc_entry),
     .desc_offset       (desc_offset),
     .desc_length       (desc_length),
-    .desc_tag_count    (desc_tag_count),
-    .desc_tags         (desc_tags),
     .desc_free         (desc_free),
+    .read_desc         (read_desc),
+    .read_tag_count    (read_tag_count),
+    .read_tags         (read_tags),
+    .row_release       (row_release),
     .miss_valid        (miss_valid),
     .miss_tag          (miss_tag),
     .miss_status       (miss_status),

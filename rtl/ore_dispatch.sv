@@ -22,9 +22,13 @@ module ore_dispatch
   input  logic [DESCRIPTORS-1:0][ENTRY_W-1:0] desc_entry,
   input  logic [DESCRIPTORS-1:0][13:0] desc_offset,
   input  logic [DESCRIPTORS-1:0][9:0] desc_length,
-  input  logic [DESCRIPTORS-1:0][1:0] desc_tag_count,
-  input  logic [DESCRIPTORS-1:0][MAX_TAGS-1:0][15:0] desc_tags,
   output logic [DESCRIPTORS-1:0] desc_free,
+
+  // TAG POOL
+  output logic [LANES-1:0][DESC_W-1:0] read_desc,
+  input  logic [LANES-1:0][1:0] read_tag_count,
+  input  logic [LANES-1:0][MAX_TAGS-1:0][15:0] read_tags,
+  output logic [DESCRIPTORS-1:0] row_release,
 
   // MISS QUEUE
   input  logic miss_valid,
@@ -82,8 +86,6 @@ module ore_dispatch
     logic [DESC_W-1:0] index;
     logic [13:0] offset;
     logic [9:0] length;
-    logic [1:0] tag_count;
-    logic [MAX_TAGS-1:0][15:0] tags;
   } object_t;
 
   localparam int OBJECT_BITS = $bits(object_t);
@@ -361,7 +363,7 @@ module ore_dispatch
 
   always_comb begin
     for (int d = 0; d < DESCRIPTORS; d++) begin
-      table_objects[d] = {DESC_W'(d), desc_offset[d], desc_length[d], desc_tag_count[d], desc_tags[d]};
+      table_objects[d] = {DESC_W'(d), desc_offset[d], desc_length[d]};
       for (int b = 0; b < OBJECT_BITS; b++) begin
         table_columns[b][d] = table_objects[d][b];
       end
@@ -435,10 +437,15 @@ module ore_dispatch
   logic [SLOTS-1:0] slot_done;
   logic slots_clear;
   logic beat_done;
+  logic [SLOTS-1:0] refuse;            // slot answered with error status
+  logic [SLOTS-1:0] error_slot;        // one-hot, slot of the refused object
+  logic error_busy;
 
   assign slots_clear = &slot_done;
   assign group_valid = picked_valid & ~(hold_spanning ? picked_spanning : '0);
-  assign lane_ready = ~beat_valid | slots_clear;
+  // The refused object's tags are read from the pool through its slot, so no
+  // new group enters the slots from its refusal to its last error response.
+  assign lane_ready = (~beat_valid | slots_clear) & ~error_busy & ~(|refuse);
   assign beat_done = beat_valid & slots_clear & beat_final;
 
   always_ff @(posedge clk) begin
@@ -483,6 +490,15 @@ module ore_dispatch
       for (int i = 0; i < SLOTS; i++) begin
         slot_size[i] <= SIZE_W'(picked[i].length[9:5]) + SIZE_W'(|picked[i].length[4:0]);
       end
+    end
+  end
+
+  // TAG READS
+  // The slots' descriptor indices address the merge table's tag pool, and the
+  // tags come back in the same cycle for the lane commands and responses.
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      read_desc[i] = slot[i].index;
     end
   end
 
@@ -603,11 +619,8 @@ module ore_dispatch
   // When every lane holds an object that goes on past this beat, waiting
   // would stall the beats that free them, so the lowest waiting slot is
   // answered with error status instead.
-  logic error_busy;
   logic jam;
   logic [SLOTS-1:0] first_slot;
-  logic [SLOTS-1:0] refuse;
-  object_t refused;
 
   assign jam = beat_valid & (&blocked) & ~error_busy;
 
@@ -619,10 +632,6 @@ module ore_dispatch
       end
       refuse[i] = jam & first_slot[i];
       slot_done[i] = ~slot_valid[i] | fit[i] | refuse[i];
-    end
-    refused = '0;
-    for (int i = 0; i < SLOTS; i++) begin
-      refused = refused | (first_slot[i] ? slot[i] : '0);
     end
   end
 
@@ -722,19 +731,31 @@ module ore_dispatch
         if (take[i][l]) begin
           lane_start_byte[l] <= slot[i].offset[4:0];
           lane_end_byte[l] <= slot_single[i] ? slot_end[i][4:0] : 5'd31;
-          lane_tag_count[l] <= slot[i].tag_count;
-          lane_tags[l] <= slot[i].tags;
+          lane_tag_count[l] <= read_tag_count[i];
+          lane_tags[l] <= read_tags[i];
         end
       end
     end
   end
 
-  // DESCRIPTOR AND ENTRY RELEASE
+  // DESCRIPTOR, ROW AND ENTRY RELEASE
+  // A row goes back to the pool once its tags are in a lane command, which
+  // for an object that spans beats is well before its descriptor, or with
+  // the last error response of a refused object.
+  logic error_done;
+
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
       desc_free <= '0;
+      row_release <= '0;
       entry_free <= '0;
     end else begin
+      row_release <= '0;
+      for (int i = 0; i < SLOTS; i++) begin
+        if (fit[i] || (error_done && error_slot[i])) begin
+          row_release[slot[i].index] <= 1'b1;
+        end
+      end
       desc_free <= '0;
       for (int i = 0; i < SLOTS; i++) begin
         if ((fit[i] && slot_single[i]) || refuse[i]) begin
@@ -761,13 +782,26 @@ module ore_dispatch
   logic response_room;
   logic send_error;
 
+  assign error_busy = |error_slot;
   assign response_room = response_credits != '0;
   assign send_error = error_busy & response_room;
+  assign error_done = send_error & (error_next == error_last);
   assign miss_pop = ~error_busy & miss_valid & response_room;
+
+  always_comb begin
+    error_tags = '0;
+    error_last = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (error_slot[i]) begin
+        error_tags = error_tags | read_tags[i];
+        error_last = error_last | read_tag_count[i];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
-      error_busy <= 1'b0;
+      error_slot <= '0;
       error_next <= '0;
       ev_object_error <= 1'b0;
       rsp_valid <= 1'b0;
@@ -775,12 +809,12 @@ module ore_dispatch
     end else begin
       ev_object_error <= |refuse;
       if (|refuse) begin
-        error_busy <= 1'b1;
+        error_slot <= refuse;
         error_next <= '0;
       end else if (send_error) begin
         error_next <= error_next + 1'b1;
-        if (error_next == error_last) begin
-          error_busy <= 1'b0;
+        if (error_done) begin
+          error_slot <= '0;
         end
       end
       rsp_valid <= send_error | miss_pop;
@@ -790,10 +824,6 @@ module ore_dispatch
   end
 
   always_ff @(posedge clk) begin
-    if (|refuse) begin
-      error_tags <= refused.tags;
-      error_last <= refused.tag_count;
-    end
     rsp_tag <= send_error ? error_tags[error_next] : miss_tag;
     rsp_status <= send_error ? STATUS_ERROR : miss_status;
   end
@@ -825,6 +855,17 @@ module ore_dispatch
   assert property (@(posedge clk) disable iff (!rst_n)
                    !(response_returned && response_credits == RESPONSE_CREDIT_W'(RSP_DEPTH)));
   assert property (@(posedge clk) disable iff (!rst_n) (refuse & (refuse - 1'b1)) == '0);
+
+  assert property (@(posedge clk) disable iff (!rst_n) (error_slot & (error_slot - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) !(error_busy && (handoff || (refuse != '0))));
+  assert property (@(posedge clk) disable iff (!rst_n) (error_slot & slot_valid) == '0);
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_release_check
+    for (genvar j = i + 1; j < SLOTS; j++) begin : g_pair
+      assert property (@(posedge clk) disable iff (!rst_n)
+                       !((fit[i] || error_slot[i]) && (fit[j] || error_slot[j]) && slot[i].index == slot[j].index));
+    end
+  end
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry_check
     assert property (@(posedge clk) disable iff (!rst_n) entry_beats[e] <= COUNT_W'(BEATS_PER_PAGE));

@@ -4,6 +4,7 @@ module ore_merge
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic req_accept,
   input  logic s0_valid,
   input  logic s1_valid,
@@ -32,9 +33,11 @@ module ore_merge
   output logic [DESCRIPTORS-1:0][ENTRY_W-1:0] desc_entry,
   output logic [DESCRIPTORS-1:0][13:0] desc_offset,
   output logic [DESCRIPTORS-1:0][9:0] desc_length,
-  output logic [DESCRIPTORS-1:0][1:0] desc_tag_count,
-  output logic [DESCRIPTORS-1:0][MAX_TAGS-1:0][15:0] desc_tags,
   input  logic [DESCRIPTORS-1:0] desc_free,
+  input  logic [LANES-1:0][DESC_W-1:0] read_desc,
+  output logic [LANES-1:0][1:0] read_tag_count,
+  output logic [LANES-1:0][MAX_TAGS-1:0][15:0] read_tags,
+  input  logic [DESCRIPTORS-1:0] row_release,
   output logic miss_valid,
   output logic [15:0] miss_tag,
   output logic [1:0] miss_status,
@@ -110,6 +113,8 @@ module ore_merge
   logic [DESCRIPTORS-1:0] desc_first;               // lowest free descriptor after the last edge
   logic [DESCRIPTORS-1:0] desc_second;              // next free descriptor above it
   logic [DESCRIPTORS-1:0] desc_pick;                // one-hot, free descriptor for the next object
+  logic [DESCRIPTORS-1:0][1:0] desc_tag_count;      // tags in the descriptor's row, less one
+  logic [DESCRIPTORS-1:0] row_held;                 // row has tags not yet handed on
   logic [MISS_DEPTH-1:0][15:0] miss_tags;
   logic [MISS_W-1:0] miss_head;
   logic [MISS_W-1:0] miss_tail;
@@ -324,8 +329,9 @@ module ore_merge
   // be taken by the next lookup. The slot that this decision opens is still
   // among them, and the next decision takes the second slot when the first
   // one was just opened. No search over the free vectors follows a decision.
+  // A descriptor is taken again only once its tag row is released as well.
   assign entry_vacant = ~entry_open | entry_free;
-  assign desc_vacant = ~object_valid | desc_free;
+  assign desc_vacant = (~object_valid | desc_free) & (~row_held | row_release);
 
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
@@ -392,16 +398,72 @@ module ore_merge
         desc_offset[d] <= look_offset;
         desc_length[d] <= look_length;
         desc_tag_count[d] <= '0;
-        desc_tags[d][0] <= look_tag;
       end else if (add_target[d]) begin
         desc_tag_count[d] <= desc_tag_count[d] + 2'd1;
       end
       if (pending_alloc[d]) begin
         desc_entry[d] <= pending_entry;
       end
+    end
+  end
+
+  // TAG POOL
+  // Row d holds the tags of descriptor d. Each tag slot is written once, by
+  // the hit that opens the descriptor or by the join that adds the tag, and
+  // sits behind its own clock gate instead of a hold multiplexer on every bit.
+  // Slot 0 is written from every hit into the picked row, like the object
+  // fields, and only the decision makes the row held.
+  logic [DESCRIPTORS-1:0][MAX_TAGS-1:0][15:0] pool_tags;
+  logic [DESCRIPTORS-1:0][MAX_TAGS-1:0] slot_write;
+
+  always_comb begin
+    for (int d = 0; d < DESCRIPTORS; d++) begin
+      slot_write[d][0] = look_hit & desc_pick[d];
       for (int k = 1; k < MAX_TAGS; k++) begin
-        if (add_target[d] & (desc_tag_count[d] == 2'(k - 1))) begin
-          desc_tags[d][k] <= pending_tag;
+        slot_write[d][k] = add_target[d] & (desc_tag_count[d] == 2'(k - 1));
+      end
+    end
+  end
+
+  for (genvar d = 0; d < DESCRIPTORS; d++) begin : g_row
+    for (genvar k = 0; k < MAX_TAGS; k++) begin : g_slot
+      logic slot_clk;
+      logic [15:0] slot_tag;
+
+      ore_clock_gate u_slot_gate (
+        .clk     (clk),
+        .en      (slot_write[d][k]),
+        .test_en (scan_en),
+        .gclk    (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        slot_tag <= (k == 0) ? look_tag : pending_tag;
+      end
+
+      assign pool_tags[d][k] = slot_tag;
+    end
+  end
+
+  // A row is held from the decision that opens its descriptor until the
+  // dispatcher has handed its tags on, to a lane or as error responses.
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      row_held <= '0;
+    end else begin
+      row_held <= (row_held & ~row_release) | pending_alloc;
+    end
+  end
+
+  // POOL READ
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      read_tags[i] = '0;
+      read_tag_count[i] = '0;
+      for (int d = 0; d < DESCRIPTORS; d++) begin
+        if (read_desc[i] == DESC_W'(d)) begin
+          read_tags[i] = read_tags[i] | pool_tags[d];
+          read_tag_count[i] = read_tag_count[i] | desc_tag_count[d];
         end
       end
     end
@@ -449,10 +511,22 @@ module ore_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (miss_push) begin
-      miss_tags[miss_tail] <= s3_tag;
+  for (genvar q = 0; q < MISS_DEPTH; q++) begin : g_miss
+    logic miss_clk;
+    logic [15:0] queue_tag;
+
+    ore_clock_gate u_miss_gate (
+      .clk     (clk),
+      .en      (miss_push & (miss_tail == MISS_W'(q))),
+      .test_en (scan_en),
+      .gclk    (miss_clk)
+    );
+
+    always_ff @(posedge miss_clk) begin
+      queue_tag <= s3_tag;
     end
+
+    assign miss_tags[q] = queue_tag;
   end
 
   // RESERVATIONS
@@ -478,7 +552,7 @@ module ore_merge
       entries_sum = entries_sum + ROOM_W'(!entry_open[e]);
     end
     for (int d = 0; d < DESCRIPTORS; d++) begin
-      descs_sum = descs_sum + ROOM_W'(!object_valid[d]);
+      descs_sum = descs_sum + ROOM_W'(!object_valid[d] && !row_held[d]);
     end
     if (!local_rst_n) begin
       entries_counted <= '0;
@@ -527,7 +601,8 @@ module ore_merge
     if (!local_rst_n) begin
       merge_empty <= 1'b0;
     end else begin
-      merge_empty <= ~(|entry_open) & ~(|object_valid) & ~miss_valid & ~look_hit & ~s3_valid & ~s2_valid;
+      merge_empty <= ~(|entry_open) & ~(|object_valid) & ~(|row_held) & ~miss_valid & ~look_hit & ~s3_valid
+                     & ~s2_valid;
     end
   end
 
@@ -552,5 +627,16 @@ module ore_merge
       assert (!issued_valid || (entry_state[issued_entry] == ENTRY_QUEUED));
     end
   end
+
+  // POOL CHECKS
+  // A row outlives its descriptor only while a refused object is answered,
+  // and a descriptor outlives its row only while a lane holds its object.
+  assert property (@(posedge clk) disable iff (!rst_n) (pending_alloc & row_held) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) (row_release & ~row_held) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) (row_release & pending_alloc) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) (add_target & ~row_held) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) (desc_pick & row_held) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) $countones(row_held & ~desc_valid) <= 1);
+  assert property (@(posedge clk) disable iff (!rst_n) $countones(desc_valid & ~row_held) <= LANES);
 
 endmodule
