@@ -276,7 +276,8 @@ dropped and counted in ``BEATS_DROPPED``. The entry becomes free after its
 512th beat.
 
 ``pd_tready`` falls only while the lanes have no room for the objects that
-start in the waiting beats. A beat in which at most three (``LANES``) objects start or
+start in the waiting beats, or while an object answered with error status
+sends its error responses. A beat in which at most three (``LANES``) objects start or
 end passes in one cycle, and each further object costs a cycle.
 
 Relocation

@@ -123,7 +123,11 @@ Merge table and descriptors
    * - descriptors
      - 32
      - flops
-     - offset, length, read, up to 4 tags
+     - offset, length, read, tag count
+   * - tag pool
+     - 32 rows of 4 tags
+     - flops behind clock gates
+     - request tags, one row a descriptor
    * - miss queue
      - 8
      - flops
@@ -144,7 +148,7 @@ state of the read, so a join can never race the first beat of an issued
 read.
 
 A second request for an object that already has a descriptor in the read
-adds its tag to that descriptor. The descriptor is identified by its offset
+adds its tag to that descriptor's row of the tag pool. The descriptor is identified by its offset
 and length, not by set and way, because an index update can give a set and
 way to another object while the read is open. The tag is added under the
 same margin as a new descriptor, so the tags are complete when the object's
@@ -155,15 +159,71 @@ The first two free slots of each table are registered and the merge
 decision chooses between them, so allocations in consecutive cycles never
 take one slot.
 
+Tag pool
+--------
+
+Every tag of a hit is written once, into the tag pool of ``ore_merge``,
+and stays there until it is handed on. The pool holds 32 rows of four
+16-bit slots, one row for each descriptor, and the descriptor keeps only
+the count of its tags. The hit that opens a descriptor writes slot 0 of its
+row and each join writes the next slot. Every slot sits behind its own clock
+gate instead of a hold multiplexer on each bit, as the lanes' object queues
+do. The eight tag slots of the miss queue are built the same way.
+
+The dispatcher carries descriptor indices through its match, select and
+lane stages, never tags. Its three slots address the pool, and each slot's
+row comes back in the same cycle for the lane command, where
+``lane_tag_count`` and ``lane_tags`` are registered. A refused object is
+read through its slot as well, one tag for each error response on
+``rsp_tag``, so no new group of objects enters the slots until its last
+error response has left.
+
+A row is released when its tags have been handed on, either with the
+object's lane command or with the last error response of a refused object.
+An object that spans beats therefore releases its row at its first beat
+and its descriptor at its last. A descriptor is taken again only when both
+it and its row are free, and only such descriptors are counted for
+``req_ready``. Rows live in always-on logic and are released at the
+hand-off into the partition, not on a credit from it, so the partition's
+power state never holds a row. ``rst_core_n`` empties the pool with the
+descriptors, and ``merge_empty`` stays low while any row is held, so
+``DRAIN`` waits for the pool to empty.
+
+We keep a descriptor's tags together in one row because the lane stage
+hands on up to three objects in a cycle with up to four tags each, so
+twelve tags are read at once. With rows, each read selects one of 32 rows.
+A pool of single slots shared by all descriptors would need a select over
+the whole pool at each of the twelve tag outputs, which for the size below
+(at least 104 slots) is over three times the select logic of the rows. A row
+can serve no other descriptor, because every descriptor holds at least one
+tag, so the head index of a row is its descriptor's index and is not
+stored. A stored head index would add 160 flops and a second free list
+without adding room.
+
+The pool is sized from the sustained workload of one lookup per cycle.
+While ``req_ready`` stays high, at least eight descriptors, and with them
+eight rows, are free, because the free count must exceed the up to seven
+requests in flight (section Reservations and outstanding requests). In the lookup burst every object carries four tags, and
+24 objects hold 96 tags while no page data returns. The pool therefore
+needs 24 full rows and 8 free ones, 32 rows or 128 tag slots, which keeps
+the burst at 1000 lookups per 1000 cycles.
+
+The pool was added after the RTL freeze, for size. At sign-off the top
+synthesized to 58,392 cells, the router's markers and shorts lie north-west
+of the keep-out, where the nets of the merge table and the dispatcher
+crowd, and both levels placed 114,112 instances against a target of about
+48,000 (run "Second full pass"). Its effect on the cell count is in the run
+record "Tag pool".
+
 Reservations and outstanding requests
 -------------------------------------
 
 A request is in flight from its transfer to the merge decision. With the
 compare stage and the free counts that are registered a cycle early, up to
 seven requests are counted. ``req_ready`` for the
-next transfer is high only while the free entries, free descriptors and
-free miss-queue slots, each counted after the current edge, exceed the
-requests in flight after it. An accepted request therefore always finds a
+next transfer is high only while the free entries, free descriptors with
+free pool rows and free miss-queue slots, each counted after the current
+edge, exceed the requests in flight after it. An accepted request therefore always finds a
 slot, and the pipeline never stalls after acceptance.
 
 The number of outstanding requests follows from the tables. Up to 32
@@ -510,7 +570,7 @@ count moves much, so 3 lanes come nearest 48,000, and ``LANES`` is set to 3.
 The buffer SRAMs are then six, and the block holds ten SRAMs in all.
 
 Neither lane count reaches the target. Most of the excess is in ``ore``,
-where the merge table (24,892 cells) and the dispatcher (23,890) hold and
-select four 16-bit tags for each of 32 descriptors, and in the lanes'
-object queues, which hold the same tags again. Moving the extra tags into a
-shared pool, as first planned, is the next change for size.
+where the merge table (24,892 cells) and the dispatcher (23,890) held and
+selected four 16-bit tags for each of 32 descriptors, and in the lanes'
+object queues, which hold the same tags again. The tag pool (above) now
+holds each tag once in the top, and the lanes' copies remain.

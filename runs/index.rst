@@ -95,7 +95,16 @@ Runs
      - 525 left after 15 iterations
      - 648 router markers, 19 shorts
      - 114,112 placed instances over both levels
+   * - Tag pool, ``ore``
+     - df0fb76
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 48,874 cells without the partition (53,994 before, same script)
 
 Each run that decided something has a record beside this table: Trial
-placement, Lane count, Three-lane placement, First full pass and Second
-full pass.
+placement, Lane count, Three-lane placement, First full pass, Second full
+pass and Tag pool.

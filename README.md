@@ -30,6 +30,12 @@ on the frozen netlist. The measurement is 52.03% at the floorplan stage
 From now on an RTL change needs a reason from a report, a review row or a
 failing test, and is recorded with it.
 
+The RTL was changed after the freeze to hold each request tag once, in a
+tag pool of the merge table, because the top synthesized to 58,392 cells at
+sign-off, the router crowded north-west of the keep-out where the merge
+table's and dispatcher's nets meet, and both levels placed 114,112
+instances against about 48,000 (run record "Tag pool").
+
 ## Targets and measured results
 
 | Target | Limit | Measured | Run |
