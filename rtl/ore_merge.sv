@@ -1,4 +1,4 @@
-// Open page reads, their object descriptors and the miss queue.
+// Open page reads, their object descriptors and tag pool, and the miss queue.
 module ore_merge
   import ore_pkg::*;
 (
