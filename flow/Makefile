@@ -57,8 +57,8 @@ DRT_VARS_ore := DETAILED_ROUTE_END_ITERATION=15 NUM_CORES=14
 # after global route keeps a margin for the extracted wires.
 GRT_VARS_ore_lanes := SLEW_MARGIN=20 CAP_MARGIN=20 SETUP_SLACK_MARGIN=40
 
-# The post-route ECO repairs to 5 ps of setup and hold slack.
-ECO_VARS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5
+# The post-route ECO swaps threshold voltages to 5 ps of setup slack.
+ECO_VARS := ECO_SETUP_MARGIN=5
 
 # STAGES
 # A stage reruns when the hash of its inputs changes, whatever their dates.
@@ -76,7 +76,7 @@ $(call hash_rule,$(1),floorplan,$(FLOORPLAN_INPUTS_$(1)))
 $(call hash_rule,$(1),place,$(PLACE_INPUTS_$(1)))
 $(call hash_rule,$(1),cts,$(CTS_INPUTS_$(1)))
 $(call hash_rule,$(1),route,$(ROUTE_INPUTS_$(1)),$(GRT_VARS_$(1)) $(DRT_VARS_$(1)))
-$(call hash_rule,$(1),eco,flow/scripts/eco.tcl,$(ECO_VARS) $(DRT_VARS_$(1)))
+$(call hash_rule,$(1),eco,flow/scripts/eco.tcl,$(ECO_VARS))
 
 $(BUILD_DIR)/$(1)/synth.done: $(BUILD_DIR)/$(1)/synth.hash $(2)
 	$$(call orfs,$(1)) clean_synth
@@ -107,10 +107,10 @@ $(BUILD_DIR)/$(1)/route.done: $(BUILD_DIR)/$(1)/grt.done
 	$$(call orfs,$(1)) do-5_route do-5_route.sdc
 	cp $$< $$@
 
-# Setup and hold misses left after routing are repaired on the routed
+# Setup misses left after routing are repaired on the routed
 # database. A clean one is left as it is.
 $(BUILD_DIR)/$(1)/eco.done: $(BUILD_DIR)/$(1)/eco.hash $(BUILD_DIR)/$(1)/route.done
-	$$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco.tcl $(ECO_VARS) $(DRT_VARS_$(1))
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco.tcl $(ECO_VARS)
 	cp $$< $$@
 
 $(BUILD_DIR)/$(1)/finish.done: $(BUILD_DIR)/$(1)/eco.done $(4)

@@ -1,8 +1,9 @@
 # POST-ROUTE ECO
-# The last setup and hold misses are repaired on the routed database, timed
-# on its own extraction at each corner. Cells that were placed stay where
-# they are, only new and resized cells are legalized, and only the nets whose
-# pins changed or moved are routed again.
+# The last setup misses are repaired on the routed database, timed on its own
+# extraction at each corner, by threshold-voltage swaps only. A swap keeps
+# the cell's outline and pins, so no wire moves and no net is routed again.
+# A full detailed route of the block after a few new cells cost as long as
+# the first one, and left the routed block with violations everywhere.
 utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -20,86 +21,69 @@ proc extract {} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_route_eco.spef
   }
 }
+proc slacks {} {
+  list [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]
+}
 extract
-set setup_before [sta::worst_slack_cmd max]
-set hold_before [sta::worst_slack_cmd min]
-utl::info FLW 951 [format "Before the ECO: setup %.1f ps, hold %.1f ps." \
-  [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}]]
+lassign [slacks] setup_before hold_before
+utl::info FLW 951 [format "Before the ECO: setup %.1f ps, hold %.1f ps." $setup_before $hold_before]
 
-# A clean database is written back unchanged: a detailed route of the whole
-# block costs several minutes even for a few nets.
-set margin_setup [expr {$::env(ECO_SETUP_MARGIN) * 1e-12}]
-set margin_hold [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}]
-if {$setup_before >= $margin_setup && $hold_before >= $margin_hold} {
-  utl::info FLW 955 "No ECO: setup and hold are met with their margins."
+if {$setup_before >= $::env(ECO_SETUP_MARGIN)} {
+  utl::info FLW 955 "No ECO: setup is met with its margin."
   exit
 }
 
-# REPAIR
-remove_fillers
+# SWAPS
 set masters [dict create]
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
+  dict set masters [$inst getName] [$inst getMaster]
 }
 
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+# Each cell on a failing path moves to the next faster threshold voltage,
+# the worst path first, until setup meets its margin or nothing is left to
+# swap. The resizer's own swap move stops in the global router's callbacks
+# on a routed database that was read back, so the swaps are made here.
+set margin [expr {$::env(ECO_SETUP_MARGIN) * 1e-12}]
+for {set round 0} {$round < 20} {incr round} {
+  set ends [find_timing_paths -path_delay max -group_path_count 200 -slack_max $margin -sort_by_slack]
+  if {[llength $ends] == 0} break
+  set moves 0
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      if {![$pin is_driver]} continue
+      set inst [$pin instance]
+      if {$inst eq "NULL"} continue
+      set library_cell [$inst liberty_cell]
+      if {$library_cell eq "NULL"} continue
+      set cell [$library_cell name]
+      if {![regexp {^(.*_ASAP7_75t)_(R|L)$} $cell -> base flavor]} continue
+      set target [expr {$flavor eq "R" ? "${base}_L" : "${base}_SL"}]
+      if {[get_lib_cells */$target] eq ""} continue
+      replace_cell [get_full_name $inst] [lindex [get_lib_cells */$target] 0]
+      incr moves
+    }
+  }
+  utl::info FLW 958 "ECO round $round: $moves swaps on [llength $ends] paths."
+  if {$moves == 0} break
+}
 
-# New and resized cells are legalized, the rest stay locked.
-set changed {}
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
+  if {![dict exists $masters $name]} {
+    utl::error FLW 956 "The ECO added $name, which would need routing."
   }
+  set before [dict get $masters $name]
+  set after [$inst getMaster]
+  if {$before eq $after} continue
+  if {[$before getWidth] != [$after getWidth] || [$before getHeight] != [$after getHeight]} {
+    utl::error FLW 957 "$name changed outline from [$before getName] to [$after getName]."
+  }
+  incr swapped
 }
-utl::info FLW 952 "[llength $changed] cells new or resized."
 
-if {[llength $changed] > 0} {
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  check_placement -verbose
-
-  set nets {}
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  utl::info FLW 953 "[dict size $nets] nets routed again."
-  global_route -end_incremental
-
-  # ROUTE
-  set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
-  if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-    lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-  }
-  detailed_route {*}$arguments
-  filler_placement $::env(FILL_CELLS)
-  check_placement -verbose
-
-  extract
-  utl::info FLW 954 [format "After the ECO: setup %.1f ps, hold %.1f ps." \
-    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
-}
+extract
+lassign [slacks] setup_after hold_after
+utl::info FLW 954 [format "After the ECO: %d cells swapped, setup %.1f ps, hold %.1f ps." \
+  $swapped $setup_after $hold_after]
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
