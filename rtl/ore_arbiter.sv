@@ -265,7 +265,17 @@ module ore_arbiter
   assign obj_tlast = head.last;
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (!rst_n) !(pending_valid && buffer_count == 2'd2));
-  assert property (@(posedge clk) disable iff (!rst_n) obj_tvalid || (head == '0));
+  // Armed at the first edge in reset, because a random start can leave rst_n
+  // high before any reset has reached the partition.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(pending_valid && buffer_count == 2'd2));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) obj_tvalid || (head == '0));
 
 endmodule

@@ -298,7 +298,17 @@ module ore_lane
   assign read_data = bank_rdata[read_bank];
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // Armed at the first edge in reset, because a random start can leave rst_n
+  // high before any reset has reached the partition.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
                    (queue_head == queue_settled) || ({read_tag, read_last, read_bytes, final_copy} == held));
 
 endmodule
