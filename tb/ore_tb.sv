@@ -360,8 +360,26 @@ module ore_tb;
 
   // TAGS
   // Random over all 16 bits, so every tag bit of the descriptors, lanes and miss queue sees both values
+  bit [15:0]  tag_values [$];                // when set, new tags come only from these
+
+  function automatic bit tag_available();
+    if (tag_values.size() == 0)
+      return 1'b1;
+    foreach (tag_values[i])
+      if (!expected.exists(int'(tag_values[i])))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic bit [15:0] next_tag();
     bit [15:0] tag;
+    bit [15:0] free [$];
+    if (tag_values.size() > 0) begin
+      foreach (tag_values[i])
+        if (!expected.exists(int'(tag_values[i])))
+          free.push_back(tag_values[i]);
+      return free[$urandom_range(free.size() - 1)];
+    end
     do
       tag = 16'($urandom) | tag_ones;
     while (expected.exists(int'(tag)));
@@ -644,7 +662,7 @@ module ore_tb;
 
     // REQUEST DRIVER
     if (req_fire || !req_valid) begin
-      if (request_queue.size() > 0 && $urandom_range(99) >= req_gap_percent) begin
+      if (request_queue.size() > 0 && tag_available() && $urandom_range(99) >= req_gap_percent) begin
         request_t request;
         request = request_queue.pop_front();
         req_valid_next = 1'b1;
@@ -790,6 +808,49 @@ module ore_tb;
       fail($sformatf("APB access to %h took %0d wait states", address, waits));
     if ($isunknown({rdata, slverr}))
       fail($sformatf("APB access to %h returned unknown data", address));
+    apb_busy = 1'b0;
+  endtask
+
+  // The setup phase is held for setup_cycles, then the access phase until pready, however many
+  // wait states that takes. Every cycle with pready high while psel is high counts as a completion.
+  task automatic apb_held_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+                                 input int setup_cycles, output bit [31:0] rdata, output bit slverr,
+                                 output int setup_completions, output int access_completions);
+    int waits;
+    while (apb_busy)
+      @(posedge pclk);
+    apb_busy = 1'b1;
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    setup_completions = 0;
+    access_completions = 0;
+    repeat (setup_cycles) begin
+      @(posedge pclk);
+      if (apb_pready === 1'b1)
+        setup_completions++;
+    end
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    waits = 0;
+    forever begin
+      @(posedge pclk);
+      if (apb_pready === 1'b1)
+        break;
+      if (++waits > 40) begin
+        fail($sformatf("APB access to %h with a held setup never completed", address));
+        break;
+      end
+    end
+    access_completions = 1;
+    rdata = apb_prdata;
+    slverr = apb_pslverr;
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
     apb_busy = 1'b0;
   endtask
 
@@ -1032,11 +1093,26 @@ module ore_tb;
   endtask
 
   // START AND RESETS
-  task automatic start_up(bit [63:0] seed_value = '0);
-    pclk_cycles(3);
-    #2.1 presetn = 1'b1;
-    cycles(6);
-    #(period_ns * 0.3) rst_core_n = 1'b1;
+  // With minimum set, both resets end after their minimum lengths, counted from the assertion
+  // just after time 0, so the design leaves its start state on the shortest legal resets.
+  task automatic start_up(bit [63:0] seed_value = '0, bit minimum = 1'b0);
+    if (minimum) begin
+      fork
+        begin
+          repeat (2) @(posedge pclk);
+          #1.7 presetn = 1'b1;
+        end
+        begin
+          repeat (4) @(posedge clk_core);
+          #(period_ns * 0.3) rst_core_n = 1'b1;
+        end
+      join
+    end else begin
+      pclk_cycles(3);
+      #2.1 presetn = 1'b1;
+      cycles(6);
+      #(period_ns * 0.3) rst_core_n = 1'b1;
+    end
     wait_status_ready();
     if (seed_value != 0)
       commit_seed(seed_value);
@@ -1115,6 +1191,7 @@ module ore_tb;
   endtask
 
   task automatic set_defaults();
+    tag_values.delete();
     req_gap_percent = 0;
     upd_gap_percent = 0;
     obj_ready_percent = 100;

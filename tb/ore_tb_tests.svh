@@ -223,6 +223,8 @@
                           '{33, 31}, '{63, 1}, '{4095, 700}};
     int objects [$];
     int worst;
+    int early_clears;
+    int clears;
 
     start_up();
 
@@ -292,6 +294,72 @@
     end
     wait_quiet();
     check_counters("geometry");
+
+    // HELD SETUP PHASE
+    // Each access keeps psel high with penable low for several pclk cycles before its access
+    // phase. Nothing may change before the access phase, and each access completes once in it.
+    obj_ready_percent = 100;
+    held_access(1'b1, REG_SEED_LO, 32'hC3A5_5A3C, 6, data);
+    expect_register(REG_SEED_LO, 32'hC3A5_5A3C);
+    held_access(1'b0, REG_COUNTERS + 12'(4 * COUNT_LOOKUPS), '0, 5, data);
+    if (data !== count_lookups)
+      fail($sformatf("LOOKUPS read %0d with a held setup, expected %0d", data, count_lookups));
+
+    // A clear reaches the core within a few pclk cycles of its capture, so upd_ready falls during
+    // a setup phase of eight cycles if the write is taken there.
+    model.clear();
+    plan_clear(plan_seed);
+    fork
+      held_access(1'b1, REG_INDEX_CTRL, 32'h2, 8, data);
+      count_clears(early_clears, clears);
+    join
+    if (early_clears != 0)
+      fail("index clear started before the access phase of its write");
+    if (clears != 1)
+      fail($sformatf("one clear write started %0d index clears", clears));
+    wait_status_ready();
+  endtask
+
+  task automatic held_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+                             input int setup_cycles, output bit [31:0] rdata);
+    bit slverr;
+    int setup_completions;
+    int access_completions;
+    apb_held_access(write, address, wdata, setup_cycles, rdata, slverr, setup_completions, access_completions);
+    if (setup_completions != 0)
+      fail($sformatf("APB access to %h answered with pready %0d times in its setup phase", address,
+                     setup_completions));
+    if (access_completions != 1 || slverr)
+      fail($sformatf("APB access to %h completed %0d times in its access phase (pslverr %b)", address,
+                     access_completions, slverr));
+  endtask
+
+  // Counts runs of upd_ready low that are long enough for a clear, and those that begin while
+  // the APB bus is in a setup phase
+  task automatic count_clears(output int early, output int total);
+    int low_run;
+    bit early_run;
+    early = 0;
+    total = 0;
+    low_run = 0;
+    early_run = 1'b0;
+    repeat (2 * CLEAR_CYCLES + 600) begin
+      @(posedge clk_core);
+      if (upd_ready === 1'b0) begin
+        if (low_run == 0)
+          early_run = apb_psel && !apb_penable;
+        low_run++;
+      end else begin
+        if (low_run >= CLEAR_CYCLES) begin
+          total++;
+          if (early_run)
+            early++;
+        end
+        low_run = 0;
+      end
+    end
+    if (low_run >= CLEAR_CYCLES)
+      total++;
   endtask
 
   // DUPLICATES AND ALLOCATION RACES
@@ -305,6 +373,8 @@
     int filling [$];
     int spread [$];
     int full_object;
+    int crowd [$];
+    int loaded [$];
     int reads;
     int sent;
     bit [31:0] errors_before;
@@ -466,6 +536,85 @@
         joins_after - joins_before != 6)
       fail($sformatf("nine copies took %0d page reads (PAGE_READS up %0d, JOINS up %0d), expected 3 and 6 joins",
                      fabric_reads_issued - reads, page_reads_after - page_reads_before, joins_after - joins_before));
+
+    // SIX REQUESTERS FOR EACH OF FOUR OBJECTS
+    // Requests go round the objects, so tags are added to each descriptor between those of the
+    // others. Each object takes four tags in the first read and its last two in a second read.
+    page = random_page();
+    for (int i = 0; i < 4; i++)
+      crowd.push_back(add_object(page, 2000 + 1500 * i, $urandom_range(300, 40)));
+    wait_updates();
+    read_counter(COUNT_JOINS, joins_before);
+    read_counter(COUNT_PAGE_READS, page_reads_before);
+    reads = fabric_reads_issued;
+    sent = responses;
+    fabric_hold_reads = 1'b1;
+    repeat (6)
+      foreach (crowd[i])
+        request_object(crowd[i]);
+    wait_requests();
+    cycles(20);
+    fabric_hold_reads = 1'b0;
+    wait_quiet();
+    read_counter(COUNT_JOINS, joins_after);
+    read_counter(COUNT_PAGE_READS, page_reads_after);
+    if (fabric_reads_issued - reads != 2 || page_reads_after - page_reads_before != 2 ||
+        joins_after - joins_before != 22)
+      fail($sformatf("24 requests for four objects took %0d page reads (PAGE_READS up %0d, JOINS up %0d), expected 2 and 22 joins",
+                     fabric_reads_issued - reads, page_reads_after - page_reads_before, joins_after - joins_before));
+    if (responses - sent != 24)
+      fail($sformatf("%0d responses for 24 requests", responses - sent));
+
+    // ONE TAG VALUE AGAIN AND AGAIN
+    // Each request waits for the answer to the one before, which carried the same tag, and
+    // consecutive requests expect different answers, so a late or repeated answer is seen.
+    for (int value = 0; value < 2; value++) begin
+      tag_values = '{value == 0 ? 16'h0000 : 16'hFFFF};
+      sent = responses;
+      foreach (crowd[i]) begin
+        request_object(crowd[i]);
+        request(absent_key());
+        request_object(crowd[(i + 2) % crowd.size()]);
+      end
+      wait_quiet();
+      if (responses - sent != 3 * crowd.size())
+        fail($sformatf("%0d responses for %0d requests on tag %h", responses - sent, 3 * crowd.size(),
+                       tag_values[0]));
+    end
+
+    // TAGS FREED AND TAKEN UNDER LOAD
+    // Twenty tag values serve several hundred requests, so every value is freed and taken again
+    // many times while joins, misses and backpressure go on.
+    tag_values.delete();
+    while (tag_values.size() < 20) begin
+      bit [15:0] value;
+      bit known;
+      value = 16'($urandom);
+      known = 1'b0;
+      foreach (tag_values[i])
+        if (tag_values[i] == value)
+          known = 1'b1;
+      if (!known)
+        tag_values.push_back(value);
+    end
+    loaded.delete();
+    for (int p = 0; p < 3; p++)
+      loaded = {loaded, fill_page(random_page(), 8, 200, 0, 16384)};
+    wait_updates();
+    sent = responses;
+    obj_ready_percent = 70;
+    fabric_interleave = 1'b1;
+    fabric_gap_percent = 20;
+    for (int i = 0; i < 300; i++) begin
+      if ($urandom_range(4) == 0)
+        request(absent_key());
+      else
+        request_object(loaded[$urandom_range(loaded.size() - 1)]);
+    end
+    wait_quiet(80000);
+    if (responses - sent != 300)
+      fail($sformatf("%0d responses for 300 requests on 20 tag values", responses - sent));
+    set_defaults();
     check_counters("duplicates");
   endtask
 
@@ -709,6 +858,53 @@
       request(even_key ^ 64'h1);
       wait_quiet();
     end
+
+    // SET FILLED PAST FOUR WAYS
+    // Keys that differ from a base key in bit 9k + r share one set, each with its own key tag. Six
+    // of them go into one set, the last two over the ways of the first two, and all six are looked
+    // up, so both the update hash and the lookup hash fold the seed into that set.
+    begin
+      bit [63:0] crowd [6];
+      int bit_offset;
+      bit [8:0] crowd_set;
+      bit found;
+      int clashes_before;
+      clashes_before = model.clashes;
+      found = 1'b0;
+      repeat (4000) begin
+        if (!found) begin
+          key = {$urandom, $urandom};
+          bit_offset = $urandom_range(8);
+          crowd_set = hash_set(key ^ (64'h1 << bit_offset), plan_seed);
+          found = 1'b1;
+          for (int w = 0; w < WAYS; w++)
+            if (plan_used[crowd_set][w])
+              found = 1'b0;
+        end
+      end
+      if (!found)
+        fail("no empty set for the crowded set");
+      for (int k = 0; k < 6; k++)
+        crowd[k] = key ^ (64'h1 << (9 * k + bit_offset));
+      for (int w = 0; w < WAYS; w++) begin
+        plan_used[crowd_set][w] = 1'b1;
+        plan_tag[crowd_set][w] = hash_key_tag(crowd[w < 2 ? w + 4 : w], plan_seed);
+      end
+      for (int k = 0; k < 4; k++)
+        queue_update(crowd[k], k, random_page(), 512 * k + 64, 100 + k);
+      wait_updates();
+      for (int k = 0; k < 4; k++)
+        request(crowd[k]);
+      wait_quiet();
+      for (int k = 4; k < 6; k++)
+        queue_update(crowd[k], k - 4, random_page(), 4000 + 512 * k, 200 + k);
+      wait_updates();
+      for (int k = 0; k < 6; k++)
+        request(crowd[k]);
+      wait_quiet();
+      if (model.clashes != clashes_before)
+        fail($sformatf("model counted %0d clashes in the crowded set", model.clashes - clashes_before));
+    end
     check_counters("index");
   endtask
 
@@ -905,7 +1101,58 @@
     for (int i = 0; i < 20; i++)
       request_object(objects[$urandom_range(objects.size() - 1)]);
     wait_quiet();
+
+    // POWER DOWN WITH TAGS OUTSTANDING
+    // Objects carry up to four tags each and requests stay offered through the whole power cycle,
+    // so the first waiting request meets the first cycle of req_ready after the partition reset.
+    // The same sixteen tag values are used before and after.
+    for (int i = 0; i < 16; i++)
+      tag_values.push_back(16'h0F00 + 16'(17 * i));
+    fabric_latency_min = 40;
+    fabric_latency_max = 100;
+    obj_ready_percent = 50;
+    lookups_before = count_lookups;
+    for (int i = 0; i < 6; i++)
+      repeat (1 + i % 4)
+        request_object(objects[i]);
+    repeat (4)
+      request(absent_key());
+    for (int waited = 0; count_lookups - lookups_before < 12 && waited < 4000; waited++)
+      cycles(1);
+    if (expected.size() == 0)
+      fail("no tag outstanding at the power-down request");
+    apb_write(REG_PWR_CTRL, 32'h0);
+    for (int i = 0; i < 12; i++)
+      request_object(objects[$urandom_range(objects.size() - 1)]);
+    wait_power_state(0);
+    if (expected.size() != 0)
+      fail($sformatf("%0d requests unanswered once VDD_SW is off", expected.size()));
+    if (!req_valid)
+      fail("no request waiting at the port through the power-down");
+    apb_write(REG_PWR_CTRL, 32'h1);
+    first_ready_taken(20000);
+    wait_quiet();
+    tag_values.delete();
+    set_defaults();
     check_counters("power");
+  endtask
+
+  // Waits for req_ready and checks that a waiting request is taken in that first cycle
+  task automatic first_ready_taken(int limit);
+    int waited;
+    waited = 0;
+    forever begin
+      @(posedge clk_core);
+      #(period_ns * 0.25);
+      if (req_ready === 1'b1)
+        break;
+      if (++waited > limit) begin
+        fail("req_ready never rose after power-up");
+        return;
+      end
+    end
+    if (req_valid !== 1'b1)
+      fail("no request waiting in the first cycle of req_ready");
   endtask
 
   // RESETS
@@ -925,7 +1172,7 @@
     int fresh [$];
 
     committed = random_seed();
-    start_up(committed);
+    start_up(committed, 1'b1);
     for (int p = 0; p < 3; p++)
       objects = {objects, fill_page(random_page(), 8, 200, 0, 16384)};
     wait_updates();
@@ -1013,9 +1260,54 @@
     wait_quiet();
     check_counters("both resets");
 
-    // CORE RESET ACROSS A SEED TRANSFER
+    // CORE RESET WITH TAGS OUTSTANDING
+    // obj_tready is held low, so the reset of minimum length meets tags in the descriptors, the
+    // lane queues and the miss queue, and the lanes are reset through the power sequencer while
+    // they hold objects. The same tag values are taken again after it.
+    committed = random_seed();
+    commit_seed(committed);
+    catalog.delete();
+    objects.delete();
+    for (int p = 0; p < 2; p++)
+      objects = {objects, fill_page(random_page(), 8, 120, 0, 4096)};
+    wait_updates();
+    for (int i = 0; i < 12; i++)
+      tag_values.push_back(16'h8000 | 16'(i << 8) | 16'(i));
     req_gap_percent = 0;
-    for (int offset = 0; offset <= 100; offset += 5) begin
+    fabric_latency_min = 4;
+    fabric_latency_max = 12;
+    obj_ready_percent = 0;
+    for (int i = 0; i < 3; i++)
+      repeat (4)
+        request_object(objects[i]);
+    mixed_requests(objects, 20);
+    for (int waited = 0; obj_tvalid !== 1'b1 && waited < 4000; waited++)
+      cycles(1);
+    cycles(40);
+    if (expected.size() < 8)
+      fail($sformatf("only %0d tags outstanding at the core reset", expected.size()));
+    pulse_core_reset();
+    obj_ready_percent = 70;
+    catalog.delete();
+    objects.delete();
+    plan_clear(committed);
+    wait_status_ready();
+    wait_quiet();
+    for (int p = 0; p < 2; p++)
+      objects = {objects, fill_page(random_page(), 8, 200, 0, 16384)};
+    wait_updates();
+    for (int i = 0; i < 3; i++)
+      repeat (4)
+        request_object(objects[i]);
+    mixed_requests(objects, 40);
+    wait_quiet();
+    tag_values.delete();
+    check_counters("core reset with tags outstanding");
+
+    // CORE RESET ACROSS A SEED TRANSFER
+    // The reset is swept over every cycle in which the transfer is live at clk_core.
+    req_gap_percent = 0;
+    for (int offset = 0; offset <= 100; offset += (offset >= 24 && offset < 84) ? 1 : 6) begin
       committed = random_seed();
       apb_write(REG_SEED_LO, committed[31:0]);
       apb_write(REG_SEED_HI, committed[63:32]);
@@ -1243,14 +1535,37 @@
 
   // RANDOM TRAFFIC
   bit polling = 0;
+  int unsigned lookups_at_pclk [32];          // count_lookups at the last 32 pclk edges
+  int pclk_edges = 0;
 
+  always @(posedge pclk) begin
+    lookups_at_pclk[pclk_edges % 32] = count_lookups;
+    pclk_edges++;
+  end
+
+  // A LOOKUPS read must lie between the count 16 pclk cycles before the access and the count at
+  // its end, and never fall below an earlier read, whichever snapshot it meets.
   task automatic poll_registers();
     bit [31:0] data;
+    bit [31:0] last_lookups;
     bit slverr;
+    int index;
+    int start;
+    last_lookups = 0;
     while (polling) begin
-      apb_access(1'b0, REG_COUNTERS + 12'(4 * $urandom_range(COUNTERS - 1)), '0, data, slverr);
+      index = $urandom_range(COUNTERS - 1);
+      if ($urandom_range(1))
+        index = COUNT_LOOKUPS;
+      start = pclk_edges;
+      apb_access(1'b0, REG_COUNTERS + 12'(4 * index), '0, data, slverr);
       if (slverr)
         fail("pslverr on a counter read");
+      if (index == COUNT_LOOKUPS && start > 32) begin
+        if (data < lookups_at_pclk[(start - 16) % 32] || data > count_lookups || data < last_lookups)
+          fail($sformatf("LOOKUPS read %0d, counted %0d 16 pclk cycles before and %0d now, read %0d before",
+                         data, lookups_at_pclk[(start - 16) % 32], count_lookups, last_lookups));
+        last_lookups = data;
+      end
       pclk_cycles($urandom_range(10));
     end
   endtask
