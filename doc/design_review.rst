@@ -24,12 +24,12 @@ First review
      - Five requests for one object on beats 3 to 9 join one read. Four lanes take four copies at beat 3 and keep them to beat 9, so the fifth copy holds beat 3 for good.
      - High
      - A request for an object already described in the read adds its tag to that descriptor, and the object is sent once for each tag. A beat is never held for a lane that only a later beat frees. Such an object is answered with error status.
-     - ``duplicates``: ``LANES`` + 2 requests for one multi-beat key, and four copies ahead of a short object in the same beat
+     - ``duplicates``: ``LANES`` + 2 requests for one multi-beat key, four copies ahead of a short object in the same beat, and six requesters for each of four objects of one page
    * - 2
      - Two allocations in consecutive cycles pick the same free descriptor or entry, because the second pick was made before the first was written.
      - High
      - The first two free slots of each vector are registered and the decision picks between them.
-     - ``duplicates``: back-to-back hits on one page, back-to-back new pages, and a descriptor freed and taken again. Also the pipeline model.
+     - ``duplicates``: back-to-back hits on one page, back-to-back new pages, a descriptor freed and taken again, and twenty tag values reused over 300 requests. Also the pipeline model.
    * - 3
      - With 31 of 32 descriptors in use, ``req_ready`` stays high for the cycles before the decision, and requests reach the merge stage with nothing free.
      - High
@@ -74,7 +74,7 @@ First review
      - ``rst_core_n`` alone clears the core's copy of the configuration while the register file keeps it, and beats of old reads return on reused IDs.
      - Medium
      - The register file resends every value after either reset and the core waits for them. ``rst_core_n`` also resets the fabric's return path, and beats for a read that is not open are dropped and counted.
-     - ``resets``: each reset alone in mid-traffic and in each cycle of a crossing handshake, then an access in the first cycle after it
+     - ``resets``: both resets at their minimum lengths from the start, each reset alone in mid-traffic and in each cycle of a crossing handshake, then an access in the first cycle after it, and a core reset with responses held in the lanes
    * - 12
      - An entry at offset 16383 with length 1023 wraps its end beat, and an early or missing ``pd_tlast`` leaves a read open.
      - Medium
@@ -117,7 +117,7 @@ Second review
      - Power-down starts while a response is on its way into the lanes, so the merge table is empty but the response is lost with the rail.
      - High
      - The always-on side counts accepted requests and sent responses, and ``DRAIN`` ends only with none outstanding.
-     - ``power``: ``PWR_CTRL.on`` cleared as the last response enters the lanes with ``obj_tready`` low
+     - ``power``: ``PWR_CTRL.on`` cleared as the last response enters the lanes with ``obj_tready`` low, and with objects of up to four tags outstanding and requests waiting through the power cycle
    * - 18
      - ``presetn`` alone returns the staged seed to 0 while the core keeps another seed, so the index and the seed no longer agree.
      - Medium
