@@ -414,12 +414,13 @@ it arrives after it.
 Registers
 ---------
 
-APB3 with 32-bit data. Every access takes two ``pclk`` cycles, and
-``apb_pready`` is high in its access phase, with ``apb_prdata`` and
+APB3 with 32-bit data. Every access takes three ``pclk`` cycles: the
+setup phase and an access phase with one wait state. ``apb_pready`` is
+high only in the access phase's second cycle, with ``apb_prdata`` and
 ``apb_pslverr`` from registers. A read returns the register as it stood at
-the end of the setup phase, and a write takes effect at the end of the
-access phase. An access whose setup phase falls into ``presetn`` is
-answered with one wait state. ``apb_pslverr`` is set for an address that is
+the end of the access phase's first cycle, and a write takes effect at the
+end of the access. An access whose access phase begins in ``presetn`` waits
+until the register file has left its reset. ``apb_pslverr`` is set for an address that is
 not listed, which reads 0. Values from the core reach the register file
 within 16 ``pclk`` cycles.
 

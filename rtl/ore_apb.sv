@@ -96,10 +96,12 @@ module ore_apb
   logic                      snap_take;
 
   // ADDRESS DECODE
-  // Read data and the error are captured in the setup phase, or in the access
-  // phase when its setup phase fell into the reset. The access completes in
-  // the next cycle with pready high, and a write takes effect then.
-  assign capture = psel && !(penable && pready);
+  // Read data and the error are captured in the first cycle of the access
+  // phase, and the access completes in the next with pready high, when a
+  // write takes effect. pready comes from a register, so it cannot follow
+  // penable within the cycle, and one wait state keeps it low in any setup
+  // phase.
+  assign capture = psel && penable && !pready;
   assign complete = psel && penable && pready;
   assign write = complete && pwrite;
   assign counter_index = paddr[5:2];

@@ -804,8 +804,8 @@ module ore_tb;
     @(negedge pclk);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
-    if (waits > 0 && !at_once)
-      fail($sformatf("APB access to %h took %0d wait states", address, waits));
+    if (waits != 1 && !at_once)
+      fail($sformatf("APB access to %h took %0d wait states, not one", address, waits));
     if ($isunknown({rdata, slverr}))
       fail($sformatf("APB access to %h returned unknown data", address));
     apb_busy = 1'b0;

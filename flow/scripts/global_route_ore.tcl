@@ -36,7 +36,9 @@ proc ::ore_evict_cells {} {
   set strip_x [[lindex [[$strip getRegion] getBoundaries] 0] xMin]
   set keepouts [list [[$block findInst u_lanes] getBBox]]
   foreach blockage [$block getBlockages] {
-    lappend keepouts [$blockage getBBox]
+    if {[$blockage getMaxDensity] == 0} {
+      lappend keepouts [$blockage getBBox]
+    }
   }
   set moved 0
   foreach inst [$block getInsts] {
