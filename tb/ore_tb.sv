@@ -1130,6 +1130,7 @@ module ore_tb;
   endtask
 
   `include "ore_tb_tests.svh"
+  `include "ore_tb_review.svh"
 
   // MAIN
   initial begin
@@ -1154,7 +1155,7 @@ module ore_tb;
       "resets": test_resets();
       "errors": test_errors();
       "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: test_review(test_name);
     endcase
     wait_quiet();
     foreach (group_expected_errors[group]) begin
