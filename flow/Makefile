@@ -28,7 +28,7 @@ FLOORPLAN_INPUTS_ore_lanes := $(call project_files,flow/scripts/floorplan_ore_la
   flow/scripts/pdn_ore_lanes.tcl flow/scripts/scan_swap.tcl)
 PLACE_INPUTS_ore_lanes := $(call project_files,flow/ore_lanes/config.mk flow/scripts/scan_stitch.tcl)
 CTS_INPUTS_ore_lanes := $(call project_files,flow/ore_lanes/config.mk flow/scripts/cts_prepare.tcl flow/scripts/post_cts.tcl)
-ROUTE_INPUTS_ore_lanes := $(call project_files,flow/ore_lanes/config.mk)
+ROUTE_INPUTS_ore_lanes := $(call project_files,flow/ore_lanes/config.mk flow/scripts/evict_cells.tcl)
 
 SYNTH_INPUTS_ore := $(call project_files,flow/ore/config.mk rtl/*.sv constraints/ore.*.sdc)
 FLOORPLAN_INPUTS_ore := $(call project_files,flow/scripts/floorplan_ore.tcl \
@@ -38,7 +38,7 @@ PLACE_INPUTS_ore := $(call project_files,flow/scripts/strip_buffers.tcl flow/scr
 CTS_INPUTS_ore := $(call project_files,flow/ore/config.mk flow/scripts/cts_prepare.tcl flow/scripts/post_cts.tcl flow/scripts/channel_buffers.tcl \
   flow/scripts/cts_prepare_ore.tcl flow/scripts/post_cts_ore.tcl)
 ROUTE_INPUTS_ore := $(call project_files,flow/ore/config.mk flow/scripts/global_route_ore.tcl \
-  flow/scripts/route_around.tcl)
+  flow/scripts/route_around.tcl flow/scripts/evict_cells.tcl)
 
 # The top's global route takes its own layer adjustments. Repair after it
 # keeps margins for the extracted wires, as the partition's does, and its
@@ -55,7 +55,8 @@ DRT_VARS_ore := DETAILED_ROUTE_END_ITERATION=15 NUM_CORES=14
 # The partition's first routed pass missed the slew limit on 68 pins and setup
 # by 49 ps at sign-off, against clean estimates at global route, so repair
 # after global route keeps a margin for the extracted wires.
-GRT_VARS_ore_lanes := SLEW_MARGIN=20 CAP_MARGIN=20 SETUP_SLACK_MARGIN=40
+GRT_VARS_ore_lanes := SLEW_MARGIN=20 CAP_MARGIN=20 SETUP_SLACK_MARGIN=40 \
+  PRE_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/evict_cells.tcl
 
 # The post-route ECO swaps threshold voltages to 5 ps of setup slack.
 ECO_VARS := ECO_SETUP_MARGIN=5
