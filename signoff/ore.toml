@@ -38,10 +38,93 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after floorplan and stitched after global placement"
 
+# CROSSINGS
+# Shift bypasses the reset synchronizers and is not searched, so the reset
+# entries name the functional modes only.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.meta", "u_core_reset_sync.released"]
+modes = ["func", "func_iso"]
+reason = "the core reset is asserted asynchronously and released through its own two-flop reset synchronizer on clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.meta", "u_apb_reset_sync.released"]
+modes = ["func", "func_iso"]
+reason = "the APB reset is asserted asynchronously and released through its own two-flop reset synchronizer on pclk"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["pwr_sw_good"]
-reason = "the regulator's power-good is asynchronous to clk_core"
+to = ["u_power.u_good_sync.meta"]
+reason = "the regulator's power-good is asynchronous to clk_core and is read by the power sequencer only after a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.cfg_req", "u_csr.cfg_ack"]
+to = ["u_csr.u_cfg_req_sync.meta", "u_apb.u_cfg_ack_sync.meta"]
+reason = "four-phase request and acknowledge of the configuration, each a level held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.snap_req", "u_apb.snap_ack"]
+to = ["u_apb.u_snap_req_sync.meta", "u_csr.u_snap_ack_sync.meta"]
+reason = "four-phase request and acknowledge of the status snapshot, each a level held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.cfg_sync_only"]
+to = ["u_csr.u_sync_only_sync.meta"]
+reason = "a level that falls once per APB reset, at the acknowledge of the first configuration"
+
+# configuration bundle, taken by the core on the synchronized cfg_req
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.cfg_seed", "u_apb.cfg_clear_toggle"]
+to = ["u_csr.seed", "u_csr.clear_wait", "u_csr.cfg_ready", "u_csr.clear_toggle_seen"]
+reason = "the seed and clear toggle are loaded a pclk cycle before cfg_req rises and held until cfg_ack has fallen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.cfg_reloc_page", "u_apb.cfg_start_toggle"]
+to = ["u_csr.reloc_page", "u_csr.reloc_active", "u_csr.reloc_done", "u_csr.reloc_settle", "u_csr.start_toggle_seen"]
+reason = "the relocation page and start toggle are loaded a pclk cycle before cfg_req rises and held until cfg_ack has fallen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.cfg_power_on"]
+to = ["u_csr.pwr_request"]
+reason = "the power request is loaded a pclk cycle before cfg_req rises and held until cfg_ack has fallen"
+
+# status snapshot, taken by the register file on the synchronized snap_req
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.snap_counters"]
+to = ["u_apb.counters"]
+reason = "the counter snapshot is loaded with snap_req and held until snap_ack has fallen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.snap_seed", "u_csr.snap_ready", "u_csr.snap_clearing", "u_csr.snap_power_state"]
+to = ["u_apb.seed_active", "u_apb.status_ready", "u_apb.status_clearing", "u_apb.status_power_state"]
+reason = "the status snapshot is loaded with snap_req and held until snap_ack has fallen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.snap_configured", "u_csr.snap_reloc_done", "u_csr.snap_reloc_toggle"]
+to = ["u_apb.send_pending", "u_apb.reloc_done", "u_apb.reloc_wait"]
+reason = "the configured and relocation flags are loaded with snap_req and held until snap_ack has fallen"
+
+# The partition's Liberty view has no arc to its scan outputs, so they are
+# taken as asynchronous at the top.
+[[crossing]]
+scheme = "static"
+from = ["u_lanes.scan_out"]
+to = ["scan_out[4]", "scan_out[5]"]
+modes = ["func"]
+reason = "the partition ANDs each scan output with test_mode, which func holds low, so both are constant 0"
 
 [[timing.port]]
 name = ["req_*", "upd_*"]
