@@ -114,11 +114,50 @@ set_input_delay {*}$core_clock -max [expr {0.1 * $core_period}] [get_ports scan_
 set_input_delay {*}$core_clock -min [expr {0.1 * $core_period}] [get_ports scan_en]
 
 # CLOCK CROSSINGS
-# Configuration and counters cross between pclk and clk_core by request and
-# acknowledge handshakes behind two-flop synchronizers, and the data is held
-# for at least two cycles of the receiving clock. One core period bounds the
-# skew between the data and its request.
-set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk] $core_period
-set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core] $core_period
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
+# Only the planned crossings are bounded. Any other path between clk_core and
+# pclk is timed on the nearest pair of edges (312.5 ps apart in func) and
+# keeps its hold check.
+
+# synchronizer first stages
+# Each request, acknowledge or level enters its two-flop synchronizer bounded
+# to one core period, with no hold check.
+set apb_to_core_levels [get_cells {u_apb/cfg_req* u_apb/cfg_sync_only* u_apb/snap_ack*}]
+set apb_to_core_first [get_cells {u_csr/u_cfg_req_sync.meta* u_csr/u_sync_only_sync.meta* u_csr/u_snap_ack_sync.meta*}]
+set_max_delay -ignore_clock_latency -from $apb_to_core_levels -to $apb_to_core_first $core_period
+set_false_path -hold -from $apb_to_core_levels -to $apb_to_core_first
+
+# the same from clk_core into pclk
+set core_to_apb_levels [get_cells {u_csr/cfg_ack* u_csr/snap_req*}]
+set core_to_apb_first [get_cells {u_apb/u_cfg_ack_sync.meta* u_apb/u_snap_req_sync.meta*}]
+set_max_delay -ignore_clock_latency -from $core_to_apb_levels -to $core_to_apb_first $core_period
+set_false_path -hold -from $core_to_apb_levels -to $core_to_apb_first
+
+# configuration bundle
+# A bundle is launched with or before its request, and the receiver takes it
+# two or more edges after its first stage has seen the request, which is at least
+# 1875 ps after the request at clk_core and 20 ns at pclk. Bounding the bundle
+# to one core period (937.5 ps) leaves it a core period of setup margin. The
+# sender holds the bundle until the acknowledge has fallen, so there is no
+# hold check.
+set config_bundle [get_cells {u_apb/cfg_seed* u_apb/cfg_clear_toggle* u_apb/cfg_reloc_page*
+  u_apb/cfg_start_toggle* u_apb/cfg_power_on*}]
+set config_capture [get_cells {u_csr/seed* u_csr/clear_wait* u_csr/cfg_ready* u_csr/clear_toggle_seen*
+  u_csr/reloc_page* u_csr/reloc_active* u_csr/reloc_done* u_csr/reloc_settle* u_csr/start_toggle_seen*
+  u_csr/pwr_request*}]
+set_max_delay -ignore_clock_latency -from $config_bundle -to $config_capture $core_period
+set_false_path -hold -from $config_bundle -to $config_capture
+
+# status and counter snapshot, bounded alike
+set status_bundle [get_cells {u_csr/snap_counters* u_csr/snap_seed* u_csr/snap_ready* u_csr/snap_clearing*
+  u_csr/snap_power_state* u_csr/snap_configured* u_csr/snap_reloc_done* u_csr/snap_reloc_toggle*}]
+set status_capture [get_cells {u_apb/counters* u_apb/seed_active* u_apb/status_ready* u_apb/status_clearing*
+  u_apb/status_power_state* u_apb/send_pending* u_apb/reloc_done* u_apb/reloc_wait*}]
+set_max_delay -ignore_clock_latency -from $status_bundle -to $status_capture $core_period
+set_false_path -hold -from $status_bundle -to $status_capture
+
+# scan enable into pclk flops
+# scan_en is timed against clk_core and is static outside shift. Its paths to
+# the pclk flops keep the one-period bound and have no hold check.
+set apb_registers [all_registers -clock pclk]
+set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to $apb_registers $core_period
+set_false_path -hold -from [get_ports scan_en] -to $apb_registers
