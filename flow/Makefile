@@ -186,9 +186,11 @@ $(PROJECT_DIR)/runs/%_place.png: $(BUILD_DIR)/%/place.done $(PROJECT_DIR)/flow/s
 
 # HAND-OFF VIEWS
 # GDS, LEF, pin order, netlist, SPEF and the UPF of the routed top, with a
-# Liberty view and constraints for each functional mode at every corner.
+# Liberty view and constraints for each functional mode at every corner, and
+# the constraints of scan shift.
 HANDOFF_DIR := $(PROJECT_DIR)/build/handoff
 HANDOFF_MODES := func func_iso
+HANDOFF_SDC_MODES := shift
 HANDOFF_CORNERS := slow typical fast
 
 .PHONY: handoff
@@ -200,7 +202,9 @@ $(HANDOFF_DIR)/handoff.done: $(BUILD_DIR)/ore/finish.done $(PROJECT_DIR)/flow/sc
 	$(call orfs,ore) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/handoff_layout.tcl HANDOFF_DIR=$(HANDOFF_DIR)
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	  $(call orfs,ore) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/handoff_views.tcl \
-	  HANDOFF_DIR=$(HANDOFF_DIR) VIEW_MODE=$(mode) VIEW_CORNER=$(corner) PROJECT_DIR=$(PROJECT_DIR) &&)) true
+	  HANDOFF_DIR=$(HANDOFF_DIR) VIEW_MODE=$(mode) VIEW_CORNER=$(corner) VIEW_LIBERTY=1 PROJECT_DIR=$(PROJECT_DIR) &&)) true
+	$(foreach mode,$(HANDOFF_SDC_MODES),$(call orfs,ore) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/handoff_views.tcl \
+	  HANDOFF_DIR=$(HANDOFF_DIR) VIEW_MODE=$(mode) VIEW_CORNER=slow VIEW_LIBERTY=0 PROJECT_DIR=$(PROJECT_DIR) &&) true
 	cp $(call results,ore)/6_final.gds $(call results,ore)/6_final.v $(call results,ore)/6_final.spef $(HANDOFF_DIR)/
 	cp $(PROJECT_DIR)/power/ore.upf $(PROJECT_DIR)/power/ore_lanes.upf $(HANDOFF_DIR)/
 	touch $@

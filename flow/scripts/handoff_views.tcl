@@ -16,7 +16,10 @@ read_sdc $::env(PROJECT_DIR)/constraints/ore.$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
-write_timing_model -library_name ore_${mode}_$corner $handoff_dir/ore_${mode}_$corner.lib
+# Scan shift is handed off as constraints only.
+if {$::env(VIEW_LIBERTY)} {
+  write_timing_model -library_name ore_${mode}_$corner $handoff_dir/ore_${mode}_$corner.lib
+}
 
 # MODE CONSTRAINTS
 # Written once a mode, at the slow corner, with the port budgets resolved.
