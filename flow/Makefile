@@ -216,3 +216,45 @@ $(PROJECT_DIR)/runs/%_final.png: $(BUILD_DIR)/%/finish.done $(PROJECT_DIR)/flow/
   $(PROJECT_DIR)/flow/scripts/layout_picture.tcl
 	cd $(PROJECT_DIR) && QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(call results,$*)/6_final.odb PICTURE_FILE=$@ \
 	  PICTURE_WIDTH=$(if $(filter ore,$*),1600,700) openroad -no_init -exit flow/scripts/picture.tcl
+
+# HAND-OFF COMPARISON
+# The Liberty views of func against the final netlists that they model, at the
+# slow and fast corners: one session for the netlists and one for the view
+# alone in a wrapper at each corner, then the table. A session that fails
+# leaves no figures, and the table fails on it.
+COMPARE_DIR ?= $(HANDOFF_DIR)
+COMPARE_LIBERTY_DIR ?= $(HANDOFF_DIR)
+COMPARE_CORNERS ?= slow fast
+COMPARE_PARTITION_RESULTS ?= $(call results,ore_lanes)
+
+handoff_compare = rm -f $(addprefix $(1)/,compare.txt $(foreach corner,$(3),netlist_$(corner).txt liberty_$(corner).txt)); \
+  $(foreach corner,$(3),$(foreach view,netlist liberty, \
+  COMPARE_VIEW=$(view) COMPARE_CORNER=$(corner) HANDOFF_DIR=$(HANDOFF_DIR) COMPARE_DIR=$(1) \
+  COMPARE_LIBERTY_DIR=$(2) COMPARE_LIBERTY="$(FLAT_LIBERTY_$(corner))" \
+  COMPARE_PARTITION_NETLIST=$(COMPARE_PARTITION_RESULTS)/6_final.v \
+  COMPARE_PARTITION_SPEF=$(COMPARE_PARTITION_RESULTS)/6_final.spef \
+  sta -no_init -no_splash -threads 2 -exit $(PROJECT_DIR)/flow/scripts/handoff_compare.tcl \
+  > $(1)/$(view)_$(corner).log 2>&1;)) \
+  COMPARE_VIEW=table COMPARE_CORNERS="$(3)" HANDOFF_DIR=$(HANDOFF_DIR) COMPARE_DIR=$(1) \
+  tclsh $(PROJECT_DIR)/flow/scripts/handoff_compare.tcl; \
+  status=$$?; cat $(1)/compare.txt 2>/dev/null; exit $$status
+
+.PHONY: handoff-compare handoff-compare-fails
+handoff-compare: $(HANDOFF_DIR)/handoff.done
+	mkdir -p $(COMPARE_DIR)
+	$(call handoff_compare,$(COMPARE_DIR),$(COMPARE_LIBERTY_DIR),$(COMPARE_CORNERS))
+
+# CHECK OF THE COMPARISON
+# The slow view of func with the setup of req_valid 50 ps later must fail on
+# that row.
+COMPARE_FAILS_DIR ?= $(PROJECT_DIR)/build/handoff_compare-fails
+
+handoff-compare-fails:
+	mkdir -p $(COMPARE_FAILS_DIR)
+	GOOD_LIBERTY=$(COMPARE_LIBERTY_DIR)/ore_func_slow.lib CHECK_LIBERTY=$(COMPARE_FAILS_DIR)/ore_func_slow.lib \
+	  tclsh $(PROJECT_DIR)/tests/cases/handoff_setup_moved.tcl
+	if ( $(call handoff_compare,$(COMPARE_FAILS_DIR),$(COMPARE_FAILS_DIR),slow) ) > $(COMPARE_FAILS_DIR)/run.log 2>&1; then \
+	  echo "The hand-off comparison passed a view with a setup arc moved by 50 ps."; exit 1; fi
+	grep -Eq '^request +req_valid +setup +slow .* FAIL' $(COMPARE_FAILS_DIR)/compare.txt \
+	  || { echo "The hand-off comparison failed, but not on the moved setup of req_valid."; exit 1; }
+	echo "The hand-off comparison failed on the moved setup arc, as it must."
