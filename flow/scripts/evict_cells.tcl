@@ -2,7 +2,10 @@
 # Repair after global route puts its repeaters along the routes, and some
 # land over a macro (the partition, an SRAM) or a keep-out, where no row is
 # and the detailed placer's reach ends (DPL-0036). Each is moved just
-# outside, across the nearest edge, before the detailed placer legalizes it.
+# outside, across the nearest edge, before the detailed placer legalizes it,
+# and the placer may take a repeater as far as the post-tree legalization
+# does, since a full channel between SRAMs left one with no site in the
+# default reach.
 # At the top, a cell moved into the always-on strip joins its group, whose
 # rows hold only the strip's own cells.
 proc ::ore_evict_cells {} {
@@ -50,6 +53,9 @@ if {[info commands ::ore_detailed_placement] eq ""} {
   rename ::detailed_placement ::ore_detailed_placement
   proc ::detailed_placement {args} {
     ::ore_evict_cells
+    if {[llength $args] == 0} {
+      set args {-max_displacement {2000 400}}
+    }
     ::ore_detailed_placement {*}$args
   }
 }
