@@ -56,18 +56,6 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}[microns_to_dbu $keepout]
 }
 
-# A screen of 40% density 15 um wide on the keep-out's west, north and south
-# sides. Nets between the merge table and the dispatcher turn around its
-# corners, and global route overflowed at the north-west corner.
-lassign $keepout keepout_lx keepout_ly keepout_ux keepout_uy
-set screen 15.0
-foreach region [list \
-  [list [expr {$keepout_lx - $screen}] [expr {$keepout_ly - $screen}] $keepout_lx [expr {$keepout_uy + $screen}]] \
-  [list $keepout_lx $keepout_uy $keepout_ux [expr {$keepout_uy + $screen}]] \
-  [list $keepout_lx [expr {$keepout_ly - $screen}] $keepout_ux $keepout_ly]] {
-  create_blockage -region $region -max_density 40
-}
-
 # LANE PARTITION
 # ore_lanes stands east of center, with the always-on strip for the clamps
 # and the object stream's port buffers east of it. Its lane inputs enter on
