@@ -157,7 +157,11 @@ set_false_path -hold -from $status_bundle -to $status_capture
 
 # scan enable into pclk flops
 # scan_en is timed against clk_core and is static outside shift. Its paths to
-# the pclk flops keep the one-period bound and have no hold check.
-set apb_registers [all_registers -clock pclk]
-set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to $apb_registers $core_period
-set_false_path -hold -from [get_ports scan_en] -to $apb_registers
+# the pclk flops keep the one-period bound and have no hold check. Before the
+# flops are swapped for scan flops scan_en reaches no register, and the bound
+# is left out.
+if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]] > 0} {
+  set apb_registers [all_registers -clock pclk]
+  set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to $apb_registers $core_period
+  set_false_path -hold -from [get_ports scan_en] -to $apb_registers
+}

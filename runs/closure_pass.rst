@@ -1,0 +1,113 @@
+Closure pass
+============
+
+This pass takes both levels through the flow again with the fixes below,
+each aimed at a miss of the second full pass ("Second full pass") at its
+cause. The figures of the final databases and of ``make signoff`` are at the
+end.
+
+Partition hold and the SRAM clocks
+----------------------------------
+
+The second pass put 4,527 hold buffers into ``ore_lanes`` after the tree and
+1,764 more after global route. We counted the loads of the tree step's hold
+buffers on its database: 2,245 sat on scan inputs (``SI``), 510 on flop data
+inputs and most of the rest in chains in front of those. Of the 2,239 scan
+inputs with a hold buffer, 2,130 took their data from a flop behind another
+clock gate: the chains ran by location through the lanes' entry gates, and
+every hop between two gated branches shifted across their skew.
+
+- Scan stitching keeps each clock gate's flops together and orders the
+  gates' groups by location (``scan_stitch.tcl``).
+- Each SRAM gets a BUFx24 of its own beside its clock pin, fed one tree
+  level above the register leaf nearest to it (``post_cts.tcl``,
+  ``SRAM_CLOCK_LEVELS``). In the second pass the SRAM pins hung on register
+  leaves: lane 1's ``beat_credit`` leaf also drove two SRAMs up to 50 um
+  away, which gave that register 74.4 ps of clock slew and the partition's
+  port-register skew miss.
+- Two levels above the leaf clocked the SRAMs so early that the tree step's
+  hold repair ran out of buffers (RSZ-0060) on the second pass's placement,
+  so one level is used.
+
+.. list-table:: Hold buffers in ``ore_lanes``
+   :header-rows: 1
+
+   * - Run
+     - After the tree
+     - After global route
+   * - Second full pass
+     - 4,527
+     - 1,764
+   * - SRAM clock buffers only, on the second pass's placement
+     - 3,845
+     - not run
+   * - This pass (SRAM clock buffers and chains by clock gate)
+     - 1,742
+     - see below
+
+The scan outputs of both levels now leave through a BUFx4f beside the port,
+after their ``test_mode`` gate.
+
+The top's power grid
+--------------------
+
+The partition's VSS pins on M7 met only its own M8 and M9 straps, which the
+top's grid did not reach, so 28 shapes were cut off. ``pdn_pins.tcl`` now
+carries each of the 13 VSS pins north on M7 to the top's VSS strap on M8
+above the partition, and each of the partition's 8 VSS straps on M8 east to
+the strip's VSS strap on M7, found by query. ``check_power_grid`` on the new
+floorplan database finds every shape of VSS, VDD_AON and VDD_SW connected.
+It also showed a tap below the keep-out without VSS: the rail of the row
+that touches the keep-out was cut by pdngen, so that row is now split around
+the keep-out too.
+
+The 13 differences between the partition's LEF and the top's copy of it
+were the obstructions' south edge (1.057 um in the placed view, 0.043 um in
+the routed one). The view now writes every obstruction as the outline.
+
+The top's size and the crowding north-west of the keep-out
+----------------------------------------------------------
+
+Of the 1,945 nets whose pins spanned the 20 um square north-west of the
+keep-out in the second pass, 1,005 were the merge table's and 690 the
+dispatcher's own, and only 34 reached the partition. The crowding was the
+two units' logic folded round the keep-out's corner, not the partition's
+pins.
+
+- The shared tag pool ("Tag pool" run record) stores each tag once and
+  carries descriptor indices through the dispatcher.
+- A partial placement blockage of 40% density, 15 um wide, on the
+  keep-out's west, north and south sides was tried and taken out again:
+  global placement counted its fill as fixed area inside the always-on
+  strip's region (1,219 um2 in 1,088 um2) and diverged (GPL-0305).
+
+Timing at its cause
+-------------------
+
+- The clamp enable is registered in the always-on strip
+  (``clamp_enable_q``) and ``obj_done`` is registered beside the object
+  ports (``obj_done_q``), both placed in the strip's group by the floorplan.
+  The clamp path is one cycle now, and its multicycle exception is gone.
+- Repair after the top's global route runs again. Before each legalization
+  cells over a macro or a keep-out are moved across the nearest edge
+  (``evict_cells.tcl``), which removes the cause of DPL-0036.
+- A post-route ECO stage swaps threshold voltages on failing paths
+  (``eco.tcl``). An ECO that added cells and routed them again left the
+  partition with over a million violations in its first detailed-route
+  pass, and the resizer's own swap move crashed in the global router's
+  callbacks, so the swaps are made by ``replace_cell`` with the outlines
+  checked. On the second pass's routed partition it took setup from
+  -27.4 ps to +13.9 ps with 68 swaps (flow timing on its own extraction).
+
+Function
+--------
+
+- The top's gate-level runs failed because the partition's assertions were
+  evaluated before any reset had reached the partition: from a random start
+  the partition was clocked with ``sw_rst_n`` and its synchronizer high. The
+  netlists matched the RTL at every edge of the top's ports once the
+  partition's reset had acted. The assertions are now armed at their first
+  edge in reset.
+- APB accesses complete in the access phase, with one wait state.
+- The top's crossing list names every synchronizer and handshake, and the
+  SDC bounds only those paths between the two clocks.
