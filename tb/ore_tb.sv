@@ -709,6 +709,44 @@ module ore_tb;
     obj_tready = obj_tready_next;
   end
 
+  // POWER-DOWN MONITOR
+  // A response is counted three cycles after its last transfer and pwr_sw_en falls in the third
+  // cycle of FALL, so no transfer may come in the six cycles before pwr_sw_en is seen low.
+  localparam int FALL_GAP_CYCLES = 6;
+
+  longint last_obj_transfer = -1000;
+  longint last_core_reset = -1000;
+  int     fall_gap = 1000;                   // smallest gap seen at a power-down
+  int     falls = 0;
+  bit     fall_en_last = 1'b0;
+  bit     fall_zero_last = 1'b1;
+
+  always @(posedge clk_core) begin
+    bit zero;
+    int gap;
+    zero = {obj_tvalid, obj_tdata, obj_tkeep, obj_tuser, obj_tlast} === '0;
+    if (!rst_core_n) begin
+      last_core_reset = cycle;
+    end else if (judge) begin
+      if (obj_tvalid === 1'b1 && obj_tready)
+        last_obj_transfer = cycle;
+      if (fall_en_last && pwr_sw_en === 1'b0 && cycle - last_core_reset > 8) begin
+        gap = int'(cycle - last_obj_transfer);
+        falls++;
+        if (gap < fall_gap)
+          fall_gap = gap;
+        if (gap < FALL_GAP_CYCLES)
+          fail($sformatf("pwr_sw_en fell %0d cycles after an object transfer", gap));
+        if (!zero || !fall_zero_last)
+          fail("object stream outputs not zero in the two cycles up to the fall of pwr_sw_en");
+      end
+      if (pwr_sw_en === 1'b0 && !zero)
+        fail("object stream outputs not zero while pwr_sw_en is low");
+    end
+    fall_en_last = pwr_sw_en === 1'b1;
+    fall_zero_last = zero;
+  end
+
   // WAITS
   task automatic cycles(int count);
     repeat (count) @(posedge clk_core);
@@ -773,21 +811,27 @@ module ore_tb;
 
   // APB
   bit apb_busy = 0;
+  int apb_release_edges = 0;                 // pclk edges with presetn high since it last fell
+  int apb_last_held = 0;                     // edges of the last access phase with the register file in reset
 
-  task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
-                            output bit [31:0] rdata, output bit slverr, input bit at_once = 1'b0);
+  always @(posedge pclk or negedge presetn) begin
+    if (!presetn)
+      apb_release_edges = 0;
+    else if (apb_release_edges < 2)
+      apb_release_edges++;
+  end
+
+  always @(posedge pclk) begin
+    if (judge && presetn && apb_pready === 1'b1 && !(apb_psel && apb_penable))
+      fail($sformatf("apb_pready high outside an access phase (psel %b penable %b)", apb_psel, apb_penable));
+  end
+
+  // Every access takes one wait state. The reset synchronizer releases the register file two pclk
+  // edges after presetn rises, and an access phase that begins before then waits for it as well.
+  task automatic apb_access_phase(input bit [11:0] address, output bit [31:0] rdata, output bit slverr);
     int waits;
-    while (apb_busy)
-      @(posedge pclk);
-    apb_busy = 1'b1;
-    if (!at_once)
-      @(negedge pclk);
-    apb_psel = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite = write;
-    apb_paddr = address;
-    apb_pwdata = wdata;
-    @(negedge pclk);
+    int held;
+    held = 2 - apb_release_edges;
     apb_penable = 1'b1;
     waits = 0;
     forever begin
@@ -804,53 +848,73 @@ module ore_tb;
     @(negedge pclk);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
-    if (waits != 1 && !at_once)
-      fail($sformatf("APB access to %h took %0d wait states, not one", address, waits));
+    apb_last_held = held;
+    if (waits < 1 || waits > 1 + held)
+      fail($sformatf("APB access to %h took %0d wait states, expected %0d", address, waits, 1 + held));
     if ($isunknown({rdata, slverr}))
       fail($sformatf("APB access to %h returned unknown data", address));
-    apb_busy = 1'b0;
   endtask
 
-  // The setup phase is held for setup_cycles, then the access phase until pready, however many
-  // wait states that takes. Every cycle with pready high while psel is high counts as a completion.
-  task automatic apb_held_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
-                                 input int setup_cycles, output bit [31:0] rdata, output bit slverr,
-                                 output int setup_completions, output int access_completions);
-    int waits;
-    while (apb_busy)
-      @(posedge pclk);
-    apb_busy = 1'b1;
-    @(negedge pclk);
+  task automatic apb_setup(input bit write, input bit [11:0] address, input bit [31:0] wdata);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = wdata;
+  endtask
+
+  task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit slverr, input bit at_once = 1'b0);
+    while (apb_busy)
+      @(posedge pclk);
+    apb_busy = 1'b1;
+    if (!at_once)
+      @(negedge pclk);
+    apb_setup(write, address, wdata);
+    @(negedge pclk);
+    apb_access_phase(address, rdata, slverr);
+    apb_busy = 1'b0;
+  endtask
+
+  // The setup phase is held for setup_cycles. Every edge with pready high in it counts as a completion.
+  task automatic apb_held_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+                                 input int setup_cycles, output bit [31:0] rdata, output bit slverr,
+                                 output int setup_completions, output int access_completions);
+    while (apb_busy)
+      @(posedge pclk);
+    apb_busy = 1'b1;
+    @(negedge pclk);
+    apb_setup(write, address, wdata);
     setup_completions = 0;
-    access_completions = 0;
     repeat (setup_cycles) begin
       @(posedge pclk);
       if (apb_pready === 1'b1)
         setup_completions++;
     end
     @(negedge pclk);
-    apb_penable = 1'b1;
-    waits = 0;
-    forever begin
-      @(posedge pclk);
-      if (apb_pready === 1'b1)
-        break;
-      if (++waits > 40) begin
-        fail($sformatf("APB access to %h with a held setup never completed", address));
-        break;
-      end
-    end
+    apb_access_phase(address, rdata, slverr);
     access_completions = 1;
-    rdata = apb_prdata;
-    slverr = apb_pslverr;
+    apb_busy = 1'b0;
+  endtask
+
+  // presetn is asserted over the setup phase and released before the access phase, so the access
+  // phase begins while the synchronized reset still holds the register file.
+  task automatic apb_access_in_reset(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+                                     output bit [31:0] rdata, output bit slverr);
+    while (apb_busy)
+      @(posedge pclk);
+    apb_busy = 1'b1;
+    @(posedge pclk);
+    #1.7 presetn = 1'b0;
     @(negedge pclk);
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
+    apb_setup(write, address, wdata);
+    @(posedge pclk);
+    #1.7 presetn = 1'b1;
+    @(negedge pclk);
+    apb_access_phase(address, rdata, slverr);
+    if (apb_last_held != 2)
+      fail($sformatf("APB access to %h began its access phase %0d edges after presetn", address,
+                     2 - apb_last_held));
     apb_busy = 1'b0;
   endtask
 
@@ -1207,7 +1271,6 @@ module ore_tb;
   endtask
 
   `include "ore_tb_tests.svh"
-  `include "ore_tb_review.svh"
 
   // MAIN
   initial begin
@@ -1232,7 +1295,7 @@ module ore_tb;
       "resets": test_resets();
       "errors": test_errors();
       "random": test_random();
-      default: test_review(test_name);
+      default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
     foreach (group_expected_errors[group]) begin

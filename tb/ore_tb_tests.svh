@@ -47,6 +47,55 @@
     return (tags + 3) / 4;
   endfunction
 
+  task automatic count_reads(input int start, input int wanted, input string label);
+    if (fabric_reads_issued - start != wanted)
+      fail($sformatf("%s took %0d page reads, expected %0d", label, fabric_reads_issued - start, wanted));
+  endtask
+
+  // With tag_ones set, few tag values exist, so the outstanding requests are kept below their number.
+  task automatic paced_requests(int objects [$], int count, int limit, int copies_max);
+    for (int i = 0; i < count; i++) begin
+      int copies;
+      int index;
+      index = objects[$urandom_range(objects.size() - 1)];
+      copies = $urandom_range(copies_max, 1);
+      while (expected.size() + request_queue.size() + int'(req_valid) + copies > limit)
+        cycles(1);
+      if ($urandom_range(4) == 0)
+        request(absent_key());
+      else
+        repeat (copies)
+          request_object(index);
+    end
+  endtask
+
+  // Four objects that start in one beat and run on past it, so one of them finds every lane busy
+  function automatic index_list_t refused_cluster();
+    index_list_t objects;
+    bit [31:0] page;
+    page = random_page();
+    for (int i = 0; i <= LANES; i++)
+      objects.push_back(add_object(page, 96 + 4 * i, 200));
+    return objects;
+  endfunction
+
+  task automatic request_cluster(int objects [$], int tags, int group);
+    foreach (objects[i])
+      repeat (tags)
+        request_object(objects[i], group);
+    group_expected_errors[group] = tags;
+    group_tags[group] = tags;
+  endtask
+
+  task automatic power_down_and_up();
+    apb_write(REG_PWR_CTRL, 32'h0);
+    wait_power_state(0);
+    if (expected.size() != 0)
+      fail($sformatf("%0d requests unanswered with VDD_SW off", expected.size()));
+    apb_write(REG_PWR_CTRL, 32'h1);
+    wait_status_ready(6000);
+  endtask
+
   // WORKLOAD
   task automatic test_workload();
     localparam int PAGES = 20;
@@ -225,6 +274,7 @@
     int worst;
     int early_clears;
     int clears;
+    int falls_before;
 
     start_up();
 
@@ -318,6 +368,85 @@
     if (clears != 1)
       fail($sformatf("one clear write started %0d index clears", clears));
     wait_status_ready();
+
+    // ACCESSES BACK TO BACK
+    apb_write(REG_SEED_LO, 32'h5A5A_0F0F);
+    apb_access(1'b0, REG_SEED_LO, '0, data, slverr, 1'b1);
+    if (data !== 32'h5A5A_0F0F || slverr)
+      fail($sformatf("read right after a write gave %h (pslverr %b)", data, slverr));
+    apb_access(1'b1, REG_RELOC_PAGE, 32'h1234_0001, data, slverr, 1'b1);
+    apb_access(1'b1, REG_RELOC_PAGE, 32'h1234_0002, data, slverr, 1'b1);
+    expect_register(REG_RELOC_PAGE, 32'h1234_0002);
+
+    // The seed goes back to 0 first, so that presetn below starts no clear
+    commit_seed('0);
+    objects.delete();
+    for (int p = 0; p < 3; p++)
+      objects = {objects, fill_page(random_page(), 6, 200, 0, 16384)};
+    wait_updates();
+
+    // STATUS POLLS THROUGH A POWER CYCLE
+    fabric_latency_min = 40;
+    fabric_latency_max = 100;
+    obj_ready_percent = 50;
+    mixed_requests(objects, 30);
+    wait_requests();
+    status_polling = 1'b1;
+    fork
+      poll_status();
+    join_none
+    pclk_cycles(5);
+    power_down_and_up();
+    status_polling = 1'b0;
+    wait_quiet();
+
+    // APB RESET IN DRAIN
+    // presetn puts PWR_CTRL.on back to 1, so DRAIN runs on into a full power cycle.
+    falls_before = falls;
+    fabric_hold_data = 1'b1;
+    mixed_requests(objects, 20);
+    wait_requests();
+    apb_write(REG_PWR_CTRL, 32'h0);
+    pclk_cycles(20);
+    apb_access_in_reset(1'b0, REG_ID, '0, data, slverr);
+    if (data !== ID_VALUE || slverr)
+      fail($sformatf("read of ID with its setup phase in presetn gave %h (pslverr %b)", data, slverr));
+    fabric_hold_data = 1'b0;
+    wait_status_ready(6000);
+    expect_register(REG_PWR_CTRL, 1, 32'h1);
+    if (falls == falls_before)
+      fail("no power cycle followed presetn in DRAIN");
+    mixed_requests(objects, 20);
+    wait_quiet();
+
+    // PWR_CTRL WRITTEN AROUND PRESETN
+    mixed_requests(objects, 20);
+    wait_requests();
+    apb_access_in_reset(1'b1, REG_PWR_CTRL, 32'h0, data, slverr);
+    if (slverr)
+      fail("PWR_CTRL write with its setup phase in presetn answered with pslverr");
+    wait_power_state(0);
+    expect_register(REG_PWR_CTRL, 0, 32'h1);
+    if (expected.size() != 0)
+      fail($sformatf("%0d requests unanswered with VDD_SW off", expected.size()));
+    apb_write(REG_PWR_CTRL, 32'h1);
+    wait_status_ready(6000);
+    mixed_requests(objects, 20);
+    wait_quiet();
+    set_defaults();
+  endtask
+
+  bit status_polling = 0;
+
+  task automatic poll_status();
+    bit [31:0] data;
+    bit slverr;
+    while (status_polling) begin
+      apb_access(1'b0, REG_STATUS, '0, data, slverr);
+      if (slverr)
+        fail("pslverr on a STATUS read");
+      pclk_cycles(2);
+    end
   endtask
 
   task automatic held_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
@@ -364,6 +493,10 @@
 
   // DUPLICATES AND ALLOCATION RACES
   task automatic test_duplicates();
+    localparam int FEW_TAG_GROUPS = 60;
+    localparam int SUSTAINED_GROUPS = 100;
+    int copy_counts [2] = '{9, 16};
+    int round_counts [2] = '{6, 9};
     int long_object;
     int copied;
     int short_object;
@@ -519,51 +652,91 @@
       fail($sformatf("OBJECT_ERRORS went from %0d to %0d on interleaved reads", errors_before, errors_after));
     set_defaults();
 
-    // NINE COPIES OF ONE OBJECT
-    read_counter(COUNT_JOINS, joins_before);
-    read_counter(COUNT_PAGE_READS, page_reads_before);
+    // COPIES OF ONE OBJECT
+    // Nine copies leave one tag alone in the third read, and sixteen fill four reads.
+    foreach (copy_counts[k]) begin
+      int copies;
+      copies = copy_counts[k];
+      read_counter(COUNT_JOINS, joins_before);
+      read_counter(COUNT_PAGE_READS, page_reads_before);
+      reads = fabric_reads_issued;
+      fabric_hold_reads = 1'b1;
+      repeat (copies)
+        request_object(full_object);
+      wait_requests();
+      cycles(20);
+      fabric_hold_reads = 1'b0;
+      wait_quiet();
+      read_counter(COUNT_JOINS, joins_after);
+      read_counter(COUNT_PAGE_READS, page_reads_after);
+      if (fabric_reads_issued - reads != reads_for_tags(copies) ||
+          page_reads_after - page_reads_before != reads_for_tags(copies) ||
+          joins_after - joins_before != copies - reads_for_tags(copies))
+        fail($sformatf("%0d copies took %0d page reads (PAGE_READS up %0d, JOINS up %0d), expected %0d and %0d joins",
+                       copies, fabric_reads_issued - reads, page_reads_after - page_reads_before,
+                       joins_after - joins_before, reads_for_tags(copies), copies - reads_for_tags(copies)));
+    end
+
+    // FOURTH COPY APART FROM THE THIRD
+    // The fourth tag meets the third in the decision, in the descriptor write or after it, and
+    // must join in every case.
+    for (int gap = 0; gap <= 8; gap++) begin
+      reads = fabric_reads_issued;
+      fabric_hold_reads = 1'b1;
+      repeat (3)
+        request_object(full_object);
+      wait_requests();
+      cycles(gap);
+      request_object(full_object);
+      wait_requests();
+      cycles(20);
+      fabric_hold_reads = 1'b0;
+      wait_quiet();
+      count_reads(reads, 1, $sformatf("four copies with the fourth %0d cycles late", gap));
+    end
+
+    // NINE COPIES ON A STREAMING READ
     reads = fabric_reads_issued;
-    fabric_hold_reads = 1'b1;
     repeat (9)
       request_object(full_object);
-    wait_requests();
-    cycles(20);
-    fabric_hold_reads = 1'b0;
     wait_quiet();
-    read_counter(COUNT_JOINS, joins_after);
-    read_counter(COUNT_PAGE_READS, page_reads_after);
-    if (fabric_reads_issued - reads != 3 || page_reads_after - page_reads_before != 3 ||
-        joins_after - joins_before != 6)
-      fail($sformatf("nine copies took %0d page reads (PAGE_READS up %0d, JOINS up %0d), expected 3 and 6 joins",
-                     fabric_reads_issued - reads, page_reads_after - page_reads_before, joins_after - joins_before));
+    if (fabric_reads_issued - reads < reads_for_tags(9))
+      fail($sformatf("nine copies on a streaming read took %0d page reads", fabric_reads_issued - reads));
 
-    // SIX REQUESTERS FOR EACH OF FOUR OBJECTS
+    // REQUESTERS FOR EACH OF FOUR OBJECTS
     // Requests go round the objects, so tags are added to each descriptor between those of the
-    // others. Each object takes four tags in the first read and its last two in a second read.
+    // others. With six rounds each object takes four tags in the first read and its last two in a
+    // second read, and with nine the fifth and ninth rounds open reads.
     page = random_page();
     for (int i = 0; i < 4; i++)
       crowd.push_back(add_object(page, 2000 + 1500 * i, $urandom_range(300, 40)));
     wait_updates();
-    read_counter(COUNT_JOINS, joins_before);
-    read_counter(COUNT_PAGE_READS, page_reads_before);
-    reads = fabric_reads_issued;
-    sent = responses;
-    fabric_hold_reads = 1'b1;
-    repeat (6)
-      foreach (crowd[i])
-        request_object(crowd[i]);
-    wait_requests();
-    cycles(20);
-    fabric_hold_reads = 1'b0;
-    wait_quiet();
-    read_counter(COUNT_JOINS, joins_after);
-    read_counter(COUNT_PAGE_READS, page_reads_after);
-    if (fabric_reads_issued - reads != 2 || page_reads_after - page_reads_before != 2 ||
-        joins_after - joins_before != 22)
-      fail($sformatf("24 requests for four objects took %0d page reads (PAGE_READS up %0d, JOINS up %0d), expected 2 and 22 joins",
-                     fabric_reads_issued - reads, page_reads_after - page_reads_before, joins_after - joins_before));
-    if (responses - sent != 24)
-      fail($sformatf("%0d responses for 24 requests", responses - sent));
+    foreach (round_counts[k]) begin
+      int rounds;
+      rounds = round_counts[k];
+      read_counter(COUNT_JOINS, joins_before);
+      read_counter(COUNT_PAGE_READS, page_reads_before);
+      reads = fabric_reads_issued;
+      sent = responses;
+      fabric_hold_reads = 1'b1;
+      repeat (rounds)
+        foreach (crowd[i])
+          request_object(crowd[i]);
+      wait_requests();
+      cycles(20);
+      fabric_hold_reads = 1'b0;
+      wait_quiet();
+      read_counter(COUNT_JOINS, joins_after);
+      read_counter(COUNT_PAGE_READS, page_reads_after);
+      if (fabric_reads_issued - reads != reads_for_tags(rounds) ||
+          page_reads_after - page_reads_before != reads_for_tags(rounds) ||
+          joins_after - joins_before != 4 * rounds - reads_for_tags(rounds))
+        fail($sformatf("%0d requests for four objects took %0d page reads (PAGE_READS up %0d, JOINS up %0d), expected %0d and %0d joins",
+                       4 * rounds, fabric_reads_issued - reads, page_reads_after - page_reads_before,
+                       joins_after - joins_before, reads_for_tags(rounds), 4 * rounds - reads_for_tags(rounds)));
+      if (responses - sent != 4 * rounds)
+        fail($sformatf("%0d responses for %0d requests", responses - sent, 4 * rounds));
+    end
 
     // ONE TAG VALUE AGAIN AND AGAIN
     // Each request waits for the answer to the one before, which carried the same tag, and
@@ -614,6 +787,42 @@
     wait_quiet(80000);
     if (responses - sent != 300)
       fail($sformatf("%0d responses for 300 requests on 20 tag values", responses - sent));
+    set_defaults();
+
+    // FEW TAG VALUES
+    // Sixteen tag values, then 256, with several copies of an object at a time, so every value
+    // returns many times and meets rows released just before.
+    tag_ones = 16'hFFF0;
+    fabric_interleave = 1'b1;
+    fabric_latency_min = 0;
+    fabric_latency_max = 30;
+    obj_ready_percent = 70;
+    paced_requests(loaded, FEW_TAG_GROUPS, 12, 4);
+    wait_quiet();
+    tag_ones = 16'h0F0F;
+    obj_ready_percent = 100;
+    paced_requests(loaded, FEW_TAG_GROUPS, 14, 6);
+    wait_quiet();
+    tag_ones = '0;
+    set_defaults();
+    check_counters("few tag values");
+
+    // SUSTAINED DUPLICATES
+    // Rows are released and taken again while the pool is near full.
+    obj_ready_percent = 60;
+    fabric_gap_percent = 20;
+    fabric_ready_percent = 70;
+    for (int i = 0; i < SUSTAINED_GROUPS; i++) begin
+      int index;
+      index = loaded[$urandom_range(loaded.size() - 1)];
+      repeat ($urandom_range(4, 1))
+        request_object(index);
+      if (i % 7 == 0)
+        request(absent_key());
+      while (request_queue.size() > 8)
+        cycles(1);
+    end
+    wait_quiet(80000);
     set_defaults();
     check_counters("duplicates");
   endtask
@@ -1014,17 +1223,24 @@
 
   // POWER
   task automatic test_power();
+    bit [63:0] committed;
     int objects [$];
+    int cluster [$];
     int late [$];
     int lookups_before;
+    int falls_before;
+    int rise [4] = '{2, 2, 40, 5};
+    int fall [4] = '{1, 3, 40, 300};
     bit ready;
     bit clearing;
     int power_state;
     bit fall_seen;
 
-    start_up(random_seed());
+    committed = random_seed();
+    start_up(committed);
     for (int p = 0; p < 6; p++)
       objects = {objects, fill_page(random_page(), 6, 200, 0, 16384)};
+    cluster = refused_cluster();
     wait_updates();
 
     // POWER DOWN WITH OBJECTS IN FLIGHT
@@ -1134,7 +1350,98 @@
     wait_quiet();
     tag_values.delete();
     set_defaults();
+
+    // POWER-DOWN WRITTEN DURING ACCEPTANCE
+    // The request for power-down is written while copies of objects are still being accepted.
+    falls_before = falls;
+    fabric_latency_min = 40;
+    fabric_latency_max = 120;
+    obj_ready_percent = 40;
+    for (int i = 0; i < 12; i++) begin
+      int index;
+      index = objects[$urandom_range(objects.size() - 1)];
+      repeat ($urandom_range(4, 1))
+        request_object(index);
+    end
+    cycles(10);
+    power_down_and_up();
+    wait_quiet();
+
+    // BACK-TO-BACK POWER CYCLES
+    // Some rounds ask for power-up before the rail is off, with the regulator fast or slow. A rise
+    // of one cycle would beat the bench's own sampling of pwr_sw_good, so two is the fastest.
+    foreach (rise[round]) begin
+      regulator_rise_cycles = rise[round];
+      regulator_fall_cycles = fall[round];
+      for (int i = 0; i < 10; i++)
+        request_object(objects[$urandom_range(objects.size() - 1)]);
+      cycles(15);
+      apb_write(REG_PWR_CTRL, 32'h0);
+      if (round % 2 == 0)
+        wait_power_state(0);
+      apb_write(REG_PWR_CTRL, 32'h1);
+      wait_status_ready(8000);
+    end
+    regulator_rise_cycles = 40;
+    regulator_fall_cycles = 40;
+    wait_quiet();
+
+    // POWER-DOWN ASKED FOR DURING POWER-UP
+    // The request falls at several points after the rail is good, in RAMP, RESET or early ON.
+    for (int point = 0; point < 5; point++) begin
+      apb_write(REG_PWR_CTRL, 32'h0);
+      wait_power_state(0);
+      apb_write(REG_PWR_CTRL, 32'h1);
+      while (good_high_edges < 20 * point + 10)
+        cycles(1);
+      apb_write(REG_PWR_CTRL, 32'h0);
+      wait_power_state(0);
+      apb_write(REG_PWR_CTRL, 32'h1);
+      wait_status_ready(6000);
+    end
+    for (int i = 0; i < 10; i++)
+      request_object(objects[$urandom_range(objects.size() - 1)]);
+    wait_quiet();
+
+    // POWER-DOWN DURING ERROR RESPONSES
+    fabric_in_order = 1'b1;
+    fabric_latency_min = 4;
+    fabric_latency_max = 12;
+    fabric_hold_data = 1'b1;
+    obj_ready_percent = 10;
+    request_cluster(cluster, 4, 30);
+    repeat (4)
+      request(absent_key());
+    wait_requests();
+    cycles(20);
+    fabric_hold_data = 1'b0;
+    power_down_and_up();
+    set_defaults();
+    wait_quiet();
+    if (falls - falls_before < 11)
+      fail($sformatf("only %0d falls of pwr_sw_en were judged", falls - falls_before));
+    $display("power: %0d falls of pwr_sw_en, the nearest %0d cycles after an object transfer", falls, fall_gap);
     check_counters("power");
+
+    // CORE RESET IN DRAIN
+    // Two copies of each object of four pages hold 24 descriptors while the data is held.
+    fabric_hold_data = 1'b1;
+    for (int i = 0; i < 24; i++)
+      repeat (2)
+        request_object(objects[i]);
+    wait_requests();
+    apb_write(REG_PWR_CTRL, 32'h0);
+    pclk_cycles(20);
+    if (expected.size() == 0)
+      fail("no request outstanding in DRAIN");
+    pulse_core_reset();
+    fabric_hold_data = 1'b0;
+    wait_power_state(0);
+    apb_write(REG_PWR_CTRL, 32'h1);
+    refill_after_reset(committed, objects);
+    mixed_requests(objects, 60);
+    wait_quiet();
+    check_counters("after a reset in DRAIN");
   endtask
 
   // Waits for req_ready and checks that a waiting request is taken in that first cycle
@@ -1165,11 +1472,25 @@
     end
   endfunction
 
+  // The catalog is lost with the index, so it is planned and filled again under the committed seed
+  task automatic refill_after_reset(bit [63:0] committed, ref int objects [$]);
+    catalog.delete();
+    objects.delete();
+    plan_clear(committed);
+    fabric_hold_data = 1'b0;
+    fabric_hold_reads = 1'b0;
+    wait_status_ready();
+    for (int p = 0; p < 3; p++)
+      objects = {objects, fill_page(random_page(), 8, 200, 0, 16384)};
+    wait_updates();
+  endtask
+
   task automatic test_resets();
     bit [63:0] committed;
     bit [63:0] staged;
     int objects [$];
     int fresh [$];
+    int cluster [$];
 
     committed = random_seed();
     start_up(committed, 1'b1);
@@ -1303,6 +1624,56 @@
     wait_quiet();
     tag_values.delete();
     check_counters("core reset with tags outstanding");
+
+    // RESET WITH EVERY ROW HELD
+    set_defaults();
+    catalog.delete();
+    objects.delete();
+    for (int p = 0; p < 6; p++)
+      objects = {objects, fill_page(random_page(), 4, 200, 0, 16384)};
+    wait_updates();
+    fabric_hold_data = 1'b1;
+    foreach (objects[i])
+      repeat (4)
+        request_object(objects[i]);
+    repeat (8)
+      request(absent_key());
+    wait_requests();
+    cycles(30);
+    if (expected.size() < 96)
+      fail($sformatf("only %0d requests outstanding before the reset", expected.size()));
+    pulse_core_reset();
+    refill_after_reset(committed, objects);
+
+    // TAG VALUES AGAIN
+    // The same few tags as the stale rows hold, so a row kept over the reset answers a new request.
+    tag_ones = 16'hFFF0;
+    obj_ready_percent = 70;
+    paced_requests(objects, 120, 12, 4);
+    wait_quiet();
+    tag_ones = '0;
+    check_counters("after a reset with every row held");
+
+    // RESET DURING ERROR RESPONSES
+    cluster = refused_cluster();
+    wait_updates();
+    fabric_in_order = 1'b1;
+    fabric_hold_data = 1'b1;
+    obj_ready_percent = 10;
+    request_cluster(cluster, 4, 20);
+    wait_requests();
+    cycles(20);
+    fabric_hold_data = 1'b0;
+    for (int waited = 0; !group_errors.exists(20) && waited < 20000; waited++)
+      cycles(1);
+    if (!group_errors.exists(20))
+      fail("no error response before the reset");
+    pulse_core_reset();
+    set_defaults();
+    refill_after_reset(committed, objects);
+    mixed_requests(objects, 60);
+    wait_quiet();
+    check_counters("after a reset during error responses");
 
     // CORE RESET ACROSS A SEED TRANSFER
     // The reset is swept over every cycle in which the transfer is live at clk_core.
@@ -1503,6 +1874,28 @@
       wait_quiet();
     end
     tag_ones = '0;
+
+    // REFUSED OBJECT WITH FOUR TAGS
+    // Misses wait in their queue while the error responses go out, and the response credits
+    // run out on a slow object stream. Traffic follows on the rows just released.
+    for (int p = 0; p < 4; p++)
+      foreach (objects[p][i])
+        traffic.push_back(objects[p][i]);
+    for (int round = 0; round < 2; round++) begin
+      fabric_hold_data = 1'b1;
+      obj_ready_percent = round == 0 ? 100 : 15;
+      request_cluster(overlapping, 4, 6 + round);
+      repeat (6)
+        request(absent_key());
+      wait_requests();
+      cycles(20);
+      fabric_hold_data = 1'b0;
+      wait_quiet();
+      repeat (8)
+        request_object(traffic[$urandom_range(traffic.size() - 1)]);
+      wait_quiet();
+    end
+    obj_ready_percent = 100;
     fabric_in_order = 1'b0;
 
     // OVERLAP THAT FITS
@@ -1516,9 +1909,6 @@
     check_counters("overlap");
 
     // TRAFFIC AFTERWARDS
-    for (int p = 0; p < 4; p++)
-      foreach (objects[p][i])
-        traffic.push_back(objects[p][i]);
     fabric_interleave = 1'b1;
     fabric_gap_percent = 20;
     obj_ready_percent = 70;
