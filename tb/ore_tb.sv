@@ -5,6 +5,7 @@ module ore_tb;
   timeprecision 1ps;
 
   localparam int LANES = ore_pkg::LANES;
+  localparam int DESCRIPTORS = ore_pkg::DESCRIPTORS;
   localparam int RAMP_TO_ON_CYCLES = 88;         // 64 settling cycles, then 16 + 8 in reset
   localparam int CLEAR_CYCLES = 256;
   localparam int HIT_TO_READ_CYCLES = 6;

@@ -506,6 +506,8 @@
     int filling [$];
     int spread [$];
     int full_object;
+    int fourth;
+    int fillers [$];
     int crowd [$];
     int loaded [$];
     int reads;
@@ -533,6 +535,9 @@
     repeat (LANES + 2)
       spread.push_back(add_object(random_page(), 16, 40));
     full_object = add_object(random_page(), 100, 200);
+    page = random_page();
+    fourth = add_object(page, 100, 200);
+    fillers = fill_page(page, DESCRIPTORS - 2, 100, 1024, 16384);
     wait_updates();
 
     // LANES PLUS TWO COPIES
@@ -678,21 +683,26 @@
     end
 
     // FOURTH COPY APART FROM THE THIRD
-    // The fourth tag meets the third in the decision, in the descriptor write or after it, and
-    // must join in every case.
-    for (int gap = 0; gap <= 8; gap++) begin
+    // Other objects of the page take the lowest descriptors first, so the object moves through
+    // the pool, and the fourth tag comes 0 to 8 cycles after the third. The last descriptor is
+    // left out, because req_ready stays low while no descriptor is free and no read can end.
+    for (int position = 0; position < DESCRIPTORS - 1; position++) begin
+      int gap;
+      gap = position % 9;
       reads = fabric_reads_issued;
       fabric_hold_reads = 1'b1;
+      for (int i = 0; i < position; i++)
+        request_object(fillers[i]);
       repeat (3)
-        request_object(full_object);
+        request_object(fourth);
       wait_requests();
       cycles(gap);
-      request_object(full_object);
+      request_object(fourth);
       wait_requests();
       cycles(20);
       fabric_hold_reads = 1'b0;
       wait_quiet();
-      count_reads(reads, 1, $sformatf("four copies with the fourth %0d cycles late", gap));
+      count_reads(reads, 1, $sformatf("four copies in descriptor %0d with the fourth %0d cycles late", position, gap));
     end
 
     // NINE COPIES ON A STREAMING READ
