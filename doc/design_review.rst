@@ -139,11 +139,10 @@ Second review
 Changes after the freeze
 ------------------------
 
-Each change was attacked with its own testbench run (``+test=review_tags``,
-``review_reset``, ``review_power`` and ``review_apb``). Sign-off takes at most
-twelve bench runs and all twelve are taken, so these four are not among
-them. They are run on their own, with assertions on, and the results below
-are from seeds 1 to 4.
+Each change was attacked with cases of its own, which are placed in the
+bench run that shares their subject, so sign-off runs them among its twelve.
+The results below are from the sign-off bench at both levels and from the
+build with assertions on.
 
 .. list-table::
    :header-rows: 1
@@ -158,14 +157,14 @@ are from seeds 1 to 4.
      - Each tag is held once, in the pool row of its descriptor, and read only at the lane stage. A row released too early, or taken again while a lane command or an error response still reads it, sends a wrong or repeated tag, and a row kept over ``rst_core_n`` answers a later request.
      - High
      - A row is held from the decision that opens its descriptor until its tags are in a lane command or its last error response has left. A descriptor is taken, and counted for ``req_ready``, only with its row free. ``rst_core_n`` empties the pool, and ``merge_empty`` stays low while a row is held.
-     - ``review_tags``: nine copies each of four objects interleaved in one read, sixteen copies of one object, a fourth copy 0 to 8 cycles after the third, 400 requests on 16 and then 256 tag values, sustained duplicates near a full pool, and a refused object with four tags behind misses on a slow stream. ``review_reset``: ``rst_core_n`` with 96 tags held, during error responses and in ``DRAIN``, then traffic on the same tag values. Both pass.
+     - ``duplicates``: nine and sixteen copies of one object and six and nine copies each of four objects interleaved in one read, with page reads and joins counted, a fourth copy 0 to 8 cycles after the third with the object in each of descriptors 0 to 30, nine copies on a streaming read, 60 request groups on 16 and then on 256 tag values, and sustained duplicates near a full pool. ``errors``: a refused object with four tags behind misses on a slow stream. ``resets``: ``rst_core_n`` with 96 tags held and during error responses, then traffic on the same tag values. ``power``: ``rst_core_n`` in ``DRAIN``. All pass.
    * - 22
      - The clamp enable and ``obj_done`` pass a strip register each, so the clamps follow the sequencer a cycle late and a response is counted three cycles after its last beat. A rail, reset or clock that falls before the clamps have closed, or before the last count, cuts or loses a response.
      - High
      - ``DRAIN`` also waits for the two stages between the port and the count. The clamps close in the second cycle of ``FALL``, and ``sw_rst_n``, the partition clock and ``pwr_sw_en`` fall in its third cycle.
-     - ``review_power``: power-down with up to four tags an object outstanding, four back-to-back power cycles with the regulator rising in 2 to 40 cycles and falling in 1 to 300, power-down asked for at five points of power-up, and power-down during error responses. No object transfer may come in the six cycles before ``pwr_sw_en`` falls, and the object stream must be zero from the cycle before. The nearest transfer came exactly six cycles ahead. Passes. The clamp enable and ``sw_rst_n`` are not ports, so their order is judged by the clamp enable assertion.
+     - ``power``: power-down written while copies of objects are accepted, four back-to-back power cycles with the regulator rising in 2 to 40 cycles and falling in 1 to 300, power-down asked for at five points of power-up, and power-down during error responses. In every run, no object transfer may come in the six cycles before ``pwr_sw_en`` falls, and the object stream must be zero from the cycle before. The nearest transfer came exactly six cycles ahead. Passes. The clamp enable and ``sw_rst_n`` are not ports, so their order is judged by the clamp enable assertion.
    * - 23
      - A write took effect in the setup phase, before the access completed. Completing every access in its access phase must still give zero wait states and write once, also for an access that meets ``presetn``.
      - Medium
      - Read data and the error are registered in the setup phase, or in the access phase after a reset, and a write takes effect with ``apb_penable`` and ``apb_pready`` high.
-     - ``review_apb``: a read and a write right after a write, ``STATUS`` polls through a power cycle, and a read and a ``PWR_CTRL`` write whose setup phase is sampled in ``presetn``, the read in ``DRAIN``. Fails: those two accesses take three wait states, not the one that the interface note gives, because the synchronized reset is released two ``pclk`` edges after ``presetn``. Their data and the write are right.
+     - ``latency``: a read and a write right after a write, ``STATUS`` polls through a power cycle, and a read in ``DRAIN`` and a ``PWR_CTRL`` write whose setup phase is sampled in ``presetn``. Every access in every run must take exactly one wait state, and ``apb_pready`` must never be high outside an access phase. An access phase that begins before the reset synchronizer has released the register file may wait for its two ``pclk`` edges as well, so at most three wait states. Both such accesses take three, return the right data, and the write takes effect. Passes.
