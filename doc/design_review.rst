@@ -164,7 +164,7 @@ build with assertions on.
      - ``DRAIN`` also waits for the two stages between the port and the count. The clamps close in the second cycle of ``FALL``, and ``sw_rst_n``, the partition clock and ``pwr_sw_en`` fall in its third cycle.
      - ``power``: power-down written while copies of objects are accepted, four back-to-back power cycles with the regulator rising in 2 to 40 cycles and falling in 1 to 300, power-down asked for at five points of power-up, and power-down during error responses. In every run, no object transfer may come in the six cycles before ``pwr_sw_en`` falls, and the object stream must be zero from the cycle before. The nearest transfer came exactly six cycles ahead. Passes. The clamp enable and ``sw_rst_n`` are not ports, so their order is judged by the clamp enable assertion.
    * - 23
-     - A write took effect in the setup phase, before the access completed. Completing every access in its access phase must still give zero wait states and write once, also for an access that meets ``presetn``.
+     - A write took effect in the setup phase, before the access completed, and ``apb_penable`` was not read. A registered ``apb_pready`` that answers in the cycle after the setup phase is high again in a setup phase held longer, so an access completed in its access phase needs one wait state, and must write once, also when it meets ``presetn``.
      - Medium
-     - Read data and the error are registered in the setup phase, or in the access phase after a reset, and a write takes effect with ``apb_penable`` and ``apb_pready`` high.
+     - Read data and the error are registered in the first cycle of the access phase, ``apb_pready`` is high in its second, and a write takes effect then. Every access takes one wait state.
      - ``latency``: a read and a write right after a write, ``STATUS`` polls through a power cycle, and a read in ``DRAIN`` and a ``PWR_CTRL`` write whose setup phase is sampled in ``presetn``. Every access in every run must take exactly one wait state, and ``apb_pready`` must never be high outside an access phase. An access phase that begins before the reset synchronizer has released the register file may wait for its two ``pclk`` edges as well, so at most three wait states. Both such accesses take three, return the right data, and the write takes effect. Passes.
