@@ -109,10 +109,11 @@ The survivors changed with the draw. The survivor in the slot write
 and a new one is ``~pending_same[d]`` stuck at 0 in ``early_two`` of the
 merge decision (``rtl/ore_merge.sv`` line 189, logic not touched here). With
 it a fourth tag that arrives apart from the third opens a new read instead
-of joining, which no bench run notices. The other four survivors are those
-of the run "Second full pass". The lock check fails before and after because
-``signoff/ore.limits.toml`` differs from the locked copy (44,000 planned
-cells and a die-area goal), a file this change does not touch.
+of joining, which no bench run noticed then; a later case that moves the object through
+descriptors 0 to 30 catches it (26 of 30 at the top since). The other four
+survivors are those of the run "Second full pass". The lock check failed
+before and after because the branch's ``signoff/ore.limits.toml`` predated
+the locked copy (44,000 planned cells and a die-area goal).
 
 ``make check-assertions`` passes, 12 of 12 runs, with the new pool
 assertions compiled in. The runs ``errors``, ``random``, ``pressure``,
@@ -134,9 +135,10 @@ the top with ``-Wall`` gives the same warning as before (unused
 Not checked
 -----------
 
-- The flow's synthesis, placement, timing and routing were not run, so the
-  sign-off size (58,392), the placed-instance count and the crowding north
-  of the keep-out are not measured again.
+- The flow's synthesis, placement, timing and routing were not run for this
+  record. The flow's synthesis of the top then gave 57,561 cells, against
+  64,672 in the second pass; layout figures are in the run record
+  "Closure pass".
 - The 136 clock gates are new to the top's clock tree. Their enables come
   from registers through a few levels of logic, but their timing, the
   tree's skew and the hold buffers behind them are unchecked, and so are
@@ -145,5 +147,3 @@ Not checked
   responses, up to four cycles and any wait for response credits. Only
   overlapping index contents lead there, and the interface note says so.
 - The lanes still hold every tag again in their object queues.
-- The pending list still gives the old survivor list for mutants and the old
-  cause for size.
