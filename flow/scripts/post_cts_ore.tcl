@@ -28,7 +28,19 @@ source [file join [file dirname [info script]] post_cts.tcl]
 
 # NETS ACROSS THE PARTITION
 # Repair adds repeaters that can leave a net with pins on both sides of the
-# partition again.
+# partition again. Such a net may already have been split after placement,
+# so the repeaters of that stage and their nets are renamed first, to keep
+# the names of this stage's free.
+foreach inst [$block getInsts] {
+  if {[string match *_around_* [$inst getName]]} {
+    $inst rename "[$inst getName]_placed"
+  }
+}
+foreach net [$block getNets] {
+  if {[string match *_around_* [$net getName]]} {
+    $net rename "[$net getName]_placed_net"
+  }
+}
 source [file join [file dirname [info script]] channel_buffers.tcl]
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose

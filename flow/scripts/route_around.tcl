@@ -105,8 +105,13 @@ foreach net $crossing {
       set distance [expr {$distance - $leg}]
       lassign $to x y
     }
-    set buffer [odb::dbInst_create $block $channel_master ${name}_around_$index]
-    set output_net [odb::dbNet_create $block ${name}_around_$index]
+    # An earlier stage may have split a net of this name already.
+    set suffix $index
+    while {[$block findInst ${name}_around_$suffix] ne "NULL" || [$block findNet ${name}_around_${suffix}_net] ne "NULL"} {
+      incr suffix $count
+    }
+    set buffer [odb::dbInst_create $block $channel_master ${name}_around_$suffix]
+    set output_net [odb::dbNet_create $block ${name}_around_${suffix}_net]
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
     if {$x >= [$strip_box xMin]} {
