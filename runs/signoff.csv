@@ -21,16 +21,16 @@ ore_lanes,bench_beats_per_kcycle,1000
 ore_lanes,bench_hit_to_read_cycles,6
 ore_lanes,bench_lookups_per_kcycle,1000
 ore_lanes,bench_objects_per_kcycle,1000
-ore_lanes,cell_area_um2,5458.26
+ore_lanes,cell_area_um2,5041.79
 ore_lanes,core_area_um2,25154.7
 ore_lanes,die_area_um2,25852.8
 ore_lanes,excepted_endpoints,286
 ore_lanes,exceptions,5
-ore_lanes,hold_slack_ns,0.00298
+ore_lanes,hold_slack_ns,0.005159
 ore_lanes,max_delays_ns,10.9375
 ore_lanes,period_ns,0.9375
-ore_lanes,power_mw,67.9254
-ore_lanes,setup_slack_ns,-0.027387
-ore_lanes,synth_cells,30233
+ore_lanes,power_mw,67.6862
+ore_lanes,setup_slack_ns,0.005853
+ore_lanes,synth_cells,29057
 ore_lanes,timed_endpoints,26241
-ore_lanes,wire_length_um,581456
+ore_lanes,wire_length_um,625492

@@ -19,6 +19,74 @@ foreach port [get_ports -filter "direction == output" obj_*] {
   }
 }
 
+# The clamp enable's register, the gates and repair buffers from it to the
+# clamps, and the register of a finished object with the gate in front of
+# it, join the strip too. The scan swap after floorplan makes the registers
+# anew, outside any group, so global placement left them where their other
+# pins pulled them, up to 250 um west of the clamps. Each is moved to the
+# strip beside the clamps' mean height.
+set clamp_y 0
+set clamp_count 0
+foreach inst [$strip getInsts] {
+  if {[string match u_clamp_* [$inst getName]]} {
+    incr clamp_y [[$inst getBBox] yMin]
+    incr clamp_count
+  }
+}
+set clamp_y [expr {$clamp_y / max($clamp_count, 1)}]
+set controls {}
+foreach name {clamp_enable_q obj_done_q} {
+  set register NULL
+  foreach inst [$block getInsts] {
+    if {[string match "${name}\$*" [$inst getName]]} {
+      set register $inst
+    }
+  }
+  if {$register eq "NULL"} {
+    utl::error FLW 917 "No register $name for the always-on strip."
+  }
+  lappend controls $register
+  foreach iterm [$register getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+    if {$name eq "clamp_enable_q" && [$iterm isOutputSignal]} {
+      set pending [list $net]
+      while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach load [$net getITerms] {
+          set gate [$load getInst]
+          if {![$load isInputSignal] || [string match u_clamp_* [$gate getName]]
+              || [[$gate getMaster] isSequential] || $gate in $controls} continue
+          lappend controls $gate
+          if {[llength $controls] > 200} {
+            utl::error FLW 918 "Over 200 cells between the clamp enable's register and the clamps."
+          }
+          foreach output [$gate getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend pending [$output getNet]
+            }
+          }
+        }
+      }
+    } elseif {$name eq "obj_done_q" && [[$iterm getMTerm] getName] eq "D"} {
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          lappend controls [$driver getInst]
+        }
+      }
+    }
+  }
+}
+foreach inst $controls {
+  if {[$inst getGroup] eq "NULL"} {
+    $strip addInst $inst
+  }
+  $inst setLocation [$strip_box xMin] $clamp_y
+  incr joined
+}
+utl::info FLW 919 "[llength $controls] clamp-enable and object-done cells moved to the strip."
+
 # Beside the partition the strip's rows begin only past the macro halo. A
 # member left west of its row's first site made the detailed placer push the
 # clamps to the ends of the strip, so it is first moved onto that site.
