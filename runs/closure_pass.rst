@@ -43,7 +43,7 @@ every hop between two gated branches shifted across their skew.
      - not run
    * - This pass (SRAM clock buffers and chains by clock gate)
      - 1,742
-     - see below
+     - 751
 
 The scan outputs of both levels now leave through a BUFx4f beside the port,
 after their ``test_mode`` gate.
@@ -111,3 +111,56 @@ Function
 - APB accesses complete in the access phase, with one wait state.
 - The top's crossing list names every synchronizer and handshake, and the
   SDC bounds only those paths between the two clocks.
+
+``ore_lanes`` results
+---------------------
+
+The partition was routed with 0 router violations; the post-route ECO found
+setup +5.9 ps and hold +5.2 ps on its own extraction and changed nothing.
+``signoff run signoff/ore_lanes.toml --record`` on the layout built from
+commit 082c7b4 gives SIGNOFF OPEN, 26 checks passing, with only the slew
+limit pending::
+
+    fail slew/func/SS: 16 pins over; worst g_lane[2].u_lane/_08980_/B 0.3681 ns (at most 0.32),
+         _1007_/A 0.3414 ns (at most 0.32)
+    SIGNOFF OPEN ore_lanes (not signed off): 26 passed; open: electrical
+
+.. list-table:: ``ore_lanes``, second full pass against this pass
+   :header-rows: 1
+
+   * - Figure
+     - Second full pass
+     - Closure pass
+   * - placed cells (``placed_cells``)
+     - 45,344
+     - 39,344
+   * - hold buffers, tree and global route
+     - 6,291
+     - 2,493
+   * - setup slack, slow corner
+     - -27 ps
+     - +5.9 ps
+   * - hold slack, fast corner
+     - +3.0 ps
+     - +5.2 ps
+   * - port-register skew, slow corner
+     - 49.6 ps
+     - 33.2 ps
+   * - clock slew, typical corner
+     - 74.4 ps
+     - 41.8 ps
+   * - pins over the slew limit
+     - 0
+     - 16 (worst 368 ps)
+   * - scan outputs without a port buffer
+     - 2
+     - 0
+   * - IR drop, VDD and VSS
+     - 0.51%
+     - 0.51% and 0.50%
+   * - power, sustained workload
+     - 67.9 mW
+     - 67.7 mW
+   * - gate-level runs
+     - 24 of 24
+     - 24 of 24

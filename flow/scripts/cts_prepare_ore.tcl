@@ -28,3 +28,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 926 "[llength $::partition_clock_gates] partition clock gates taken off the tree."
+
+# CELLS OVER MACROS, KEEP-OUTS AND THE STRIP
+source [file join [file dirname [info script]] evict_cells.tcl]
