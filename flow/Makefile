@@ -35,10 +35,11 @@ FLOORPLAN_INPUTS_ore := $(call project_files,flow/scripts/floorplan_ore.tcl \
   flow/scripts/pdn_ore.tcl flow/scripts/pdn_pins.tcl flow/scripts/scan_swap.tcl)
 PLACE_INPUTS_ore := $(call project_files,flow/scripts/strip_buffers.tcl flow/scripts/channel_buffers.tcl \
   flow/scripts/scan_stitch.tcl)
-CTS_INPUTS_ore := $(call project_files,flow/ore/config.mk flow/scripts/evict_cells.tcl flow/scripts/cts_prepare.tcl flow/scripts/post_cts.tcl flow/scripts/channel_buffers.tcl \
+CTS_INPUTS_ore := $(call project_files,flow/ore/config.mk flow/scripts/evict_cells.tcl flow/scripts/strip_group.tcl \
+  flow/scripts/cts_prepare.tcl flow/scripts/post_cts.tcl flow/scripts/channel_buffers.tcl \
   flow/scripts/cts_prepare_ore.tcl flow/scripts/post_cts_ore.tcl)
 ROUTE_INPUTS_ore := $(call project_files,flow/ore/config.mk flow/scripts/global_route_ore.tcl \
-  flow/scripts/route_around.tcl flow/scripts/evict_cells.tcl)
+  flow/scripts/route_around.tcl flow/scripts/evict_cells.tcl flow/scripts/strip_group.tcl)
 
 # The top's global route takes its own layer adjustments. Repair after it
 # keeps margins for the extracted wires, as the partition's does, and its

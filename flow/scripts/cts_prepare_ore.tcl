@@ -31,3 +31,4 @@ utl::info FLW 926 "[llength $::partition_clock_gates] partition clock gates take
 
 # CELLS OVER MACROS, KEEP-OUTS AND THE STRIP
 source [file join [file dirname [info script]] evict_cells.tcl]
+source [file join [file dirname [info script]] strip_group.tcl]

@@ -6,10 +6,8 @@
 # and the placer may take a repeater as far as the post-tree legalization
 # does, since a full channel between SRAMs left one with no site in the
 # default reach.
-# At the top, a cell in or moved into the always-on strip joins its group,
-# whose rows hold only the strip's own cells. The tree step needs this as
-# well, since the strip holds the clamp enable's and object-done registers
-# and their clock buffers.
+# At the top, a cell moved into the always-on strip joins its group, whose
+# rows hold only the strip's own cells.
 proc ::ore_evict_cells {} {
   set block [ord::get_db_block]
   set strip [$block findGroup aon_strip]
@@ -26,16 +24,6 @@ proc ::ore_evict_cells {} {
     }
   }
   set moved 0
-  if {$strip ne "NULL"} {
-    set strip_box [lindex [[$strip getRegion] getBoundaries] 0]
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] ne "PLACED" || [$inst getGroup] ne "NULL"} continue
-      set box [$inst getBBox]
-      if {[$box xMax] > [$strip_box xMin] && [$box yMax] > [$strip_box yMin] && [$box yMin] < [$strip_box yMax]} {
-        $strip addInst $inst
-      }
-    }
-  }
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
