@@ -39,7 +39,8 @@ CTS_INPUTS_ore := $(call project_files,flow/ore/config.mk flow/scripts/evict_cel
   flow/scripts/cts_prepare.tcl flow/scripts/post_cts.tcl flow/scripts/channel_buffers.tcl \
   flow/scripts/cts_prepare_ore.tcl flow/scripts/post_cts_ore.tcl)
 ROUTE_INPUTS_ore := $(call project_files,flow/ore/config.mk flow/scripts/global_route_ore.tcl \
-  flow/scripts/route_around.tcl flow/scripts/evict_cells.tcl flow/scripts/strip_group.tcl)
+  flow/scripts/route_around.tcl flow/scripts/evict_cells.tcl flow/scripts/strip_group.tcl \
+  flow/scripts/repair_ore.tcl)
 
 # The top's global route takes its own layer adjustments. Repair after it
 # keeps margins for the extracted wires, as the partition's does, and its

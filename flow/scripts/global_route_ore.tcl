@@ -27,3 +27,4 @@ utl::info FLW 941 "Non-default rules taken off $released nets."
 # CELLS OVER THE PARTITION AND THE KEEP-OUT
 source [file join [file dirname [info script]] evict_cells.tcl]
 source [file join [file dirname [info script]] strip_group.tcl]
+source [file join [file dirname [info script]] repair_ore.tcl]
