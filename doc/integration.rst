@@ -388,10 +388,29 @@ each from the path with the worst slack at the port. The table goes to
 8 ps, the hold uncertainty. ``make handoff-compare-fails`` shows that it
 rejects a view in which one setup arc was moved by 50 ps.
 
-The figures of the final databases will be filled in here.
+On the hand-off of run "Closure pass", 37 of 144 figures differ by more
+than 8 ps, and the target fails. No compared path passes an SRAM.
 
-On the hand-off of run "Second full pass", 58 of 144 figures differ by more
-than 8 ps. No compared path passes an SRAM. Typical rows:
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner, within 8 ps
+     - Fast corner, within 8 ps
+   * - setup of an input
+     - 17 of 20
+     - 19 of 20
+   * - hold of an input
+     - 16 of 19
+     - 19 of 19
+   * - clock to output, latest
+     - 16 of 16
+     - 16 of 16
+   * - clock to output, earliest
+     - 0 of 16
+     - 2 of 16
+
+Typical rows:
 
 .. list-table::
    :header-rows: 1
@@ -405,54 +424,50 @@ than 8 ps. No compared path passes an SRAM. Typical rows:
    * - ``req_valid``
      - setup
      - slow
-     - 54.6
-     - 57.0
-     - 2.4
-   * - ``upd_valid``
-     - hold
-     - slow
-     - 196.5
-     - 182.4
-     - -14.1
-   * - ``req_ready``
-     - clock to output, earliest
-     - slow
-     - 502.4
-     - 825.2
-     - 322.8
-   * - ``obj_tvalid``
-     - clock to output, latest
-     - slow
-     - 664.1
-     - 860.9
-     - 196.8
+     - 116.4
+     - 118.0
+     - 1.6
    * - ``obj_tdata[0]``
      - clock to output, latest
      - fast
-     - 370.3
-     - 1197.3
-     - 827.0
-   * - ``pwr_sw_en``
-     - clock to output, latest
+     - 433.3
+     - 432.5
+     - -0.8
+   * - ``obj_tdata[0]``
+     - clock to output, earliest
+     - fast
+     - 339.8
+     - 431.4
+     - 91.6
+   * - ``upd_ready``
+     - clock to output, earliest
      - slow
-     - 526.6
-     - 526.1
-     - -0.5
+     - 452.7
+     - 728.6
+     - 275.9
+   * - ``obj_tready``
+     - hold
+     - slow
+     - 214.8
+     - 201.2
+     - -13.6
+   * - ``pwr_sw_good``
+     - setup
+     - slow
+     - -198.7
+     - -165.3
+     - 33.4
 
-The differences fall into four groups:
+The latest clock to output now agrees everywhere, the object stream
+included, and the clamp path is a one-cycle arc. Two groups differ:
 
-* Inputs differ by the driver delay, up to 15 ps at the slow corner, because
-  the view already holds it and the wrapper adds it again. Setup is then
-  pessimistic and hold optimistic by the same amount.
-* The earliest clock to output of every output is late by up to 1.35 ns,
-  because the view holds the latest arrival only.
-* The object stream's latest clock to output is 140 to 323 ps late, apart
-  from ``obj_tdata[0]``. With a view of ``ore_lanes`` written again from the
-  same final database, the top's netlist gives these latest figures within
-  11 ps of the flat netlist, so the error lies in the partition view that
-  the hand-off session read.
-* On ``obj_tdata[0]`` the view holds the two-cycle path from the clamp
-  enable as a plain arc, so the chip's top would time it in one cycle.
+* The earliest clock to output of every output but two is late by up to
+  276 ps, because the view holds the latest arrival only. A hold check at
+  the chip's top against the view is optimistic by that much, so hold into
+  a neighbour must be judged on the netlist and SPEF.
+* A few inputs differ by 9 to 14 ps (the driver delay that the view already
+  holds and the wrapper adds again), and ``pwr_sw_good``, which enters a
+  synchronizer, by 13 to 33 ps. Its hold check has no path on either side.
 
 Open items
 ----------
@@ -462,5 +477,5 @@ Open items
   results.
 * No route into the keep-out is reserved. The monitor's signals can reach it
   only across the outline, which the LEF obstructs on every layer.
-* The Liberty comparison fails on the hand-off of the second full pass, for
-  the reasons above. It must be run again on the final databases.
+* The Liberty comparison fails on the closure pass's hand-off, on the
+  earliest clock to output above all, for the reasons above.

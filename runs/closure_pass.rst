@@ -164,3 +164,116 @@ limit pending::
    * - gate-level runs
      - 24 of 24
      - 24 of 24
+
+``ore`` results
+---------------
+
+The top was taken from synthesis to GDS with the commits up to c6f0d0c
+(flow inputs) and routed with 14 threads. Three stops on the way were fixed
+at their cause and are in the history:
+
+- The tree step found a channel repeater's name taken, because repair had
+  left a net that was split after placement crossing the partition again.
+- After the tree and after global route, the clock buffer, a load and two
+  setup-repair buffers stood in the strip or over the partition, where the
+  detailed placer could not reach a row (DPL-0036). Cells in the strip now
+  join its group, and setup and hold repair run in two steps with
+  legalization through the hooks between.
+- A first global route missed setup by 562 ps on the clamp path, because the
+  scan swap had made ``clamp_enable_q`` anew outside the strip's group and
+  global placement left it 250 um west of the clamps. It is moved into the
+  strip before legalization now.
+
+Global route ended with no overflow on any layer (525 in the second pass),
+setup +8.4 ps in the flow's report after repair, and 775 plus 406 hold
+buffers. Detailed routing went 28,258, 7,196, 635, 124, 60 and down to 1
+marker in 15 passes (about 36 minutes), against 648 left in the second pass.
+The post-route ECO found setup -63.4 ps on its own extraction and swapped 428
+cells, to -54.1 ps; the rest of the failing paths had no faster cell.
+
+``make signoff`` ran end to end on these databases. ``ore_lanes`` is OPEN
+(slew), and ``ore`` fails::
+
+    SIGNOFF FAIL ore (not signed off): 16 passed; failed: gatesim, size,
+      structure, macros, grid, record; open: routing, ir, drc, lvs, slack,
+      clocks, electrical, levels
+
+The failures under gatesim, size, structure, macros and grid are their
+pending rows, which nothing fails any more: gate-level runs 24 of 24, 52,295
+cells against 66,000, ``apb_penable`` read, the partition's LEF equal to the
+layout's copy and VSS in one piece. ``record`` failed because the figures
+moved; ``signoff run --record`` was run afterwards.
+
+.. list-table:: ``ore``, second full pass against this pass
+   :header-rows: 1
+
+   * - Figure
+     - Second full pass
+     - Closure pass
+   * - synthesized cells (flow)
+     - 64,672
+     - 57,561
+   * - cells at sign-off (buffers and ties aside)
+     - 58,392
+     - 52,295
+   * - placed cells
+     - 68,768
+     - 62,286
+   * - global-route overflow
+     - 525
+     - 0
+   * - router markers after 15 passes
+     - 648
+     - 1
+   * - setup, slow corner
+     - -323 ps
+     - -15.5 ps
+   * - hold, fast corner
+     - -20.6 ps
+     - +0.3 ps
+   * - port-register skew, slow corner
+     - 94.5 ps
+     - 85.1 ps (2 registers)
+   * - clock slew, typical corner
+     - 233 ps
+     - 28.2 ps
+   * - pins over the slew limit, slow corner
+     - 309
+     - 19
+   * - gate-level runs
+     - 0 of 24
+     - 24 of 24
+   * - unlisted crossings
+     - 735
+     - 0
+   * - IR drop
+     - not judged
+     - 23.0% VSS, 21.0% VDD_SW, 12.2% VDD_AON
+   * - rule-check violations on the routed database
+     - not counted alike
+     - 34,028
+   * - deck violations
+     - 66
+     - 32,535
+
+The worst setup path runs from ``u_dispatch/read_desc[10]`` through the tag
+pool's row select in the merge table to ``u_dispatch/rsp_tag[14]``: the pool
+moved the 32-row select into the response path. The worst slew is the
+``test_mode`` net and the gates that OR it into the sequencer's outputs.
+
+What failed or went unchecked
+-----------------------------
+
+- The routed top carries 34,028 rule-check violations and the deck 32,535,
+  mostly corner spacing on M2 and M3 and V1 enclosure by M2, while the
+  router counted 1. Only 208 of 2,000 sampled violations lie within 1.5 um
+  of an ECO-swapped cell. The cause is not found.
+- Static IR drop fails on every supply at the top; the grid and the bump
+  plan were not changed in this pass.
+- Six M2 shapes of the database are missing from the GDS (LVS gds/wires).
+- The partition's 16 slew pins and the top's 19 are not repaired.
+- Both levels place 101,630 cells against about 48,000 after the three
+  planned attempts (lane count, tag pool, SRAM clocking).
+- A congestion picture of the top at global route was not produced: the
+  GUI's estimated-congestion heat map stayed empty in the offscreen session.
+  Global route's own report is above (0 overflow on M2 to M7).

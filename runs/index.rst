@@ -104,7 +104,26 @@ Runs
      -
      -
      - 48,874 cells without the partition (53,994 before, same script)
+   * - Closure pass, ``ore_lanes``
+     - 082c7b4
+     - GDS, sign-off OPEN
+     - +5.9
+     - 0
+     - +5.2
+     - 0
+     - 0 router, deck pass
+     - 5,042 um2, 39,344 cells
+   * - Closure pass, ``ore``
+     - c6f0d0c
+     - GDS, sign-off FAIL
+     - -15.5
+     - -0.09
+     - +0.3
+     - 0
+     - 1 router marker, 34,028 rule-check and 32,535 deck violations
+     - 9,195 um2, 62,286 cells (101,630 over both levels)
 
 Each run that decided something has a record beside this table: Trial
 placement, Lane count, Three-lane placement, First full pass, Second full
-pass and Tag pool.
+pass, Tag pool and Closure pass, with the domain results of the closure pass
+in their own record.

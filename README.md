@@ -11,14 +11,15 @@ and the output arbiter) on the switched supply VDD_SW.
 
 ![ore after routing, with ore_lanes east of the keep-out](runs/ore_final.png)
 
-**The design is not signed off.** In the second full pass both levels were
-taken to GDS and `make signoff` ran end to end (run "Second full pass").
-`ore_lanes` comes out of `signoff` OPEN, with its setup (-27 ps), clock and
-port-buffer misses pending. The top `ore` fails: it was routed with 648
-router markers left near the keep-out, its VSS grid does not reach the
-partition, its timing was not repaired after global route, and its
-gate-level runs fail. Every miss stands in `signoff/pending` with its
-figure.
+**The design is not signed off.** In the closure pass both levels were
+taken to GDS again with the fixes of the run record "Closure pass", and
+`make signoff` ran end to end on them (run "Closure pass", layouts from
+commits 082c7b4 and c6f0d0c). `ore_lanes` comes out of `signoff` OPEN: every
+check passes except the slew limit on 16 pins. The top `ore` fails: setup
+misses by 15.5 ps on 10 endpoints, static IR drop is 12 to 23% against
+1.8%, and its routed database carries 34,028 rule-check violations that the
+router did not count. Release 1.0 was not made. Every miss stands in
+`signoff/pending` with its figure and cause.
 
 ## RTL freeze
 
@@ -34,7 +35,14 @@ The RTL was changed after the freeze to hold each request tag once, in a
 tag pool of the merge table, because the top synthesized to 58,392 cells at
 sign-off, the router crowded north-west of the keep-out where the merge
 table's and dispatcher's nets meet, and both levels placed 114,112
-instances against about 48,000 (run record "Tag pool").
+instances against about 48,000 (run record "Tag pool"). Three more changes
+followed, each with its reason in the run record "Closure pass": APB
+accesses complete in the access phase with one wait state (`apb_penable`
+was unread), the clamp enable and the finished-object flag are registered
+in the always-on strip (the paths between the power sequencer and the strip
+missed setup by up to 323 ps), and the partition's assertions are armed at
+their first edge in reset (the top's gate-level runs failed on them from a
+random start).
 
 ## Targets and measured results
 
@@ -44,14 +52,15 @@ instances against about 48,000 (run record "Tag pool").
 | page beats per 1000 cycles | at least 1000 | 1000 | signoff bench `workload` |
 | objects per 1000 cycles | at least 1000 | 1000 | signoff bench `objects` |
 | hit to `prd_valid` | at most 7 cycles | 6 | signoff bench `latency` |
-| utilization at RTL freeze | 52% | 52.03% | First full pass |
-| placed instances, both levels | about 48,000 | 114,112 with taps and SRAMs (45,344 cells in `ore_lanes`) | Second full pass |
-| SLVT share of instances | at most 32% | 15.0% | Second full pass |
-| setup, slow corner, routed | 0 ps | -27 ps (`ore_lanes`), -323 ps (`ore`), -323.5 ps flat | Second full pass |
-| hold, fast corner, routed | 0 ps | +3.0 ps (`ore_lanes`), -20.6 ps (`ore`, and flat) | Second full pass |
-| static IR drop | 1.8% `ore`, 0.6% `ore_lanes` | 0.51% (`ore_lanes`); `ore` not judged, its VSS is not in one piece | Second full pass |
-| DRC and LVS | clean | `ore_lanes` clean; `ore` 66 deck violations and 19 shorts near the keep-out, and a VSS open | Second full pass |
-| line and branch coverage | at least 90% | 99.5% and 99.3% (`ore`), 100% (`ore_lanes`) | signoff coverage |
+| utilization at RTL freeze | 52% | 52.03% on the frozen netlist (50.80% on the present one) | First full pass (Closure pass) |
+| placed cells, both levels (taps, endcaps, fill and decap left out) | about 48,000 | 101,630 (39,344 in `ore_lanes`, 62,286 in `ore`) | Closure pass |
+| SLVT share of instances | at most 32% | 17.6% | Closure pass |
+| setup, slow corner, routed | 0 ps | +5.9 ps (`ore_lanes`), -15.5 ps (`ore`), -16.2 ps flat | Closure pass |
+| hold, fast corner, routed | 0 ps | +5.2 ps (`ore_lanes`), +0.3 ps (`ore`), met flat | Closure pass |
+| static IR drop | 1.8% `ore`, 0.6% `ore_lanes` | 0.51% (`ore_lanes`); `ore` 23.0% VSS, 21.0% VDD_SW, 12.2% VDD_AON | Closure pass |
+| DRC and LVS | clean | `ore_lanes` clean; `ore` 32,535 deck violations and 6 M2 shapes missing from the GDS | Closure pass |
+| line and branch coverage | at least 90% | 99.7% and 99.6% (`ore`), 100% (`ore_lanes`) | signoff coverage |
+| mutants caught at `ore` | at least 26 of 30 | 26 of 30 | signoff mutants |
 
 Timing is sign-off's, with extracted parasitics, 5% derates and the
 uncertainty of the specification. The SRAM views are typical only, so every
@@ -60,33 +69,33 @@ figure that rests on them is an estimate.
 ## What is closed and what is open
 
 Closed:
-- the specification, interface, review record and protocol models
-  (`doc/`, `make model`)
+- the specification, interface, review record (with the changes after the
+  freeze) and protocol models (`doc/`, `make model`), and the integration
+  notes (`doc/integration.rst`)
 - the full-size RTL, passing its twelve testbench runs at both levels, with
-  line and branch coverage over 99% in CI
-- constraints for `func`, `func_iso` and `shift` at both levels
-- scan stitching, clock trees, routing and GDS of both levels, the
-  partition's views, the top's hand-off views, the UPF of both domains, and
-  the project's own sign-off scripts, each seen to fail on a bad input
-- on the final databases: isolation (317 of 317 clamps in the strip on
-  VDD_AON), the power-off simulation, the reset simulation, the scan shift
-  through all six chains, the clock-tree check and the assertion runs pass
+  coverage over 99% and 26 of 30 mutants caught at the top
+- constraints for `func`, `func_iso` and `shift` at both levels, with the
+  top's crossing list complete
+- `ore_lanes` signed off but for 16 slew pins: timing, clocks, gate-level
+  runs, power, IR drop, DRC and LVS pass
+- at the top: gate-level runs 24 of 24, size (52,295 cells against 66,000),
+  VSS in one piece, the partition's view equal to its layout copy, global
+  route without overflow, hold met, and the isolation, power-off simulation,
+  reset, scan-shift, clock-tree and assertion checks on the final databases
+  (runs "Closure pass" and "Domain results on the closure pass")
 
 Open (each with its figure in `signoff/pending`):
-- the top's crowding north-west of the keep-out, where its detailed routing
-  left 648 markers and sign-off found 19 shorts
-- the partition's VSS pins on M7 are not joined to the top's grid, so the
-  top's VSS is open and its IR drop cannot be judged
-- the top's timing (setup -323 ps, hold -20.6 ps, 309 slew misses), with no
-  repair after global route, and the long paths around the partition (clamp
-  enable, idle flags)
-- the top's gate-level runs fail on an assertion in lane 0 from seed 3, not
-  yet diagnosed, and its crossing list has not been written
-- setup (-27 ps) and clock figures of `ore_lanes`, and the scan outputs'
-  port buffers at both levels
-- the placed-instance count is over twice the target. The tags of joined
-  requests are stored and selected several times over, and hold repair in
-  front of the SRAMs adds thousands of buffers.
+- the top's routed database: 34,028 rule-check and 32,535 deck violations,
+  mostly corner spacing on M2 and M3 and V1 enclosure, cause not found, and
+  6 M2 shapes missing from the GDS
+- the top's static IR drop on every supply, and the bump plan behind it
+- setup at the top (-15.5 ps through the tag pool's row select), the slew
+  of the `test_mode` net and its gates, and one port register's skew
+- 16 slew pins in `ore_lanes`
+- the placed-cell count, 101,630 against about 48,000, after the lane
+  count, the shared tag pool and the SRAM clocking
+- the Liberty views' earliest clock to output (`make handoff-compare`)
+- release 1.0
 
 ## Running it
 
@@ -103,7 +112,9 @@ with assertions on (and shows that run reject a bad case). Other targets:
 | Target | What it does |
 |---|---|
 | `make signoff` | both levels to GDS, the hand-off views, `signoff run` on `ore_lanes` and `ore`, and the project's own checks (hours) |
-| `make handoff` | the top's GDS, LEF, Liberty for `func` and `func_iso` at each corner, netlist, SPEF, SDC, UPF and pin order in `build/handoff/` |
+| `make handoff` | the top's GDS, LEF, Liberty for `func` and `func_iso` at each corner, netlist, SPEF, the SDC of each mode, UPF and pin order in `build/handoff/` |
+| `make handoff-compare` | the Liberty views against the netlists and SPEF at a few ports of each interface |
+| `make record` | `signoff run --record` on both levels, after a change that moves the figures |
 | `make ore_lanes-finish`, `make ore-finish` | one level to GDS |
 | `make check-NAME` | one own check (below); `make check-NAME-fails` shows it fail on a bad input |
 | `make model` | builds and runs the two Rumur protocol models |
