@@ -202,7 +202,10 @@ The failures under gatesim, size, structure, macros and grid are their
 pending rows, which nothing fails any more: gate-level runs 24 of 24, 52,295
 cells against 66,000, ``apb_penable`` read, the partition's LEF equal to the
 layout's copy and VSS in one piece. ``record`` failed because the figures
-moved; ``signoff run --record`` was run afterwards.
+moved; ``signoff run signoff/ore.toml --record`` was run afterwards on the
+same databases and wrote the top's figures to ``runs/signoff.csv`` (it read
+the pending list from before the rows above were removed, so it repeats the
+same verdict).
 
 .. list-table:: ``ore``, second full pass against this pass
    :header-rows: 1

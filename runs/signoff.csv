@@ -3,20 +3,19 @@ ore,bench_beats_per_kcycle,1000
 ore,bench_hit_to_read_cycles,6
 ore,bench_lookups_per_kcycle,1000
 ore,bench_objects_per_kcycle,1000
-ore,cell_area_um2,9569.32
+ore,cell_area_um2,9195.11
 ore,core_area_um2,54010.2
 ore,die_area_um2,55043.5
-ore,excepted_endpoints,10342
-ore,exceptions,17
-ore,hold_slack_ns,-0.020649
+ore,excepted_endpoints,9708
+ore,exceptions,21
+ore,hold_slack_ns,0.000302
 ore,max_delays_ns,10.9375
-ore,multicycles,3
 ore,period_ns,0.9375
-ore,power_mw,130.931
-ore,setup_slack_ns,-0.323452
-ore,synth_cells,64667
-ore,timed_endpoints,84325
-ore,wire_length_um,705708
+ore,power_mw,124.317
+ore,setup_slack_ns,-0.015482
+ore,synth_cells,57561
+ore,timed_endpoints,83437
+ore,wire_length_um,554489
 ore_lanes,bench_beats_per_kcycle,1000
 ore_lanes,bench_hit_to_read_cycles,6
 ore_lanes,bench_lookups_per_kcycle,1000
