@@ -28,7 +28,8 @@ FLOORPLAN_INPUTS_ore_lanes := $(call project_files,flow/scripts/floorplan_ore_la
   flow/scripts/pdn_ore_lanes.tcl flow/scripts/scan_swap.tcl)
 PLACE_INPUTS_ore_lanes := $(call project_files,flow/ore_lanes/config.mk flow/scripts/scan_stitch.tcl)
 CTS_INPUTS_ore_lanes := $(call project_files,flow/ore_lanes/config.mk flow/scripts/cts_prepare.tcl flow/scripts/post_cts.tcl)
-ROUTE_INPUTS_ore_lanes := $(call project_files,flow/ore_lanes/config.mk flow/scripts/evict_cells.tcl)
+ROUTE_INPUTS_ore_lanes := $(call project_files,flow/ore_lanes/config.mk flow/scripts/evict_cells.tcl \
+  flow/scripts/global_route_ore_lanes.tcl flow/scripts/constant_nets.tcl)
 
 SYNTH_INPUTS_ore := $(call project_files,flow/ore/config.mk rtl/*.sv constraints/ore.*.sdc)
 FLOORPLAN_INPUTS_ore := $(call project_files,flow/scripts/floorplan_ore.tcl \
@@ -37,10 +38,10 @@ PLACE_INPUTS_ore := $(call project_files,flow/scripts/strip_buffers.tcl flow/scr
   flow/scripts/scan_stitch.tcl)
 CTS_INPUTS_ore := $(call project_files,flow/ore/config.mk flow/scripts/evict_cells.tcl flow/scripts/strip_group.tcl \
   flow/scripts/cts_prepare.tcl flow/scripts/post_cts.tcl flow/scripts/channel_buffers.tcl \
-  flow/scripts/cts_prepare_ore.tcl flow/scripts/post_cts_ore.tcl)
+  flow/scripts/cts_prepare_ore.tcl flow/scripts/post_cts_ore.tcl flow/scripts/strip_clock.tcl)
 ROUTE_INPUTS_ore := $(call project_files,flow/ore/config.mk flow/scripts/global_route_ore.tcl \
   flow/scripts/route_around.tcl flow/scripts/evict_cells.tcl flow/scripts/strip_group.tcl \
-  flow/scripts/repair_ore.tcl)
+  flow/scripts/repair_ore.tcl flow/scripts/constant_nets.tcl)
 
 # The top's global route takes its own layer adjustments. Repair after it
 # keeps margins for the extracted wires, as the partition's does, and its
@@ -58,10 +59,11 @@ DRT_VARS_ore := DETAILED_ROUTE_END_ITERATION=15 NUM_CORES=14
 # by 49 ps at sign-off, against clean estimates at global route, so repair
 # after global route keeps a margin for the extracted wires.
 GRT_VARS_ore_lanes := SLEW_MARGIN=20 CAP_MARGIN=20 SETUP_SLACK_MARGIN=40 \
-  PRE_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/evict_cells.tcl
+  PRE_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/global_route_ore_lanes.tcl
 
-# The post-route ECO swaps threshold voltages to 5 ps of setup slack.
-ECO_VARS := ECO_SETUP_MARGIN=5
+# The post-route ECO swaps threshold voltages to 5 ps of setup slack, and
+# drives the nets of pins over 300 ps of slew (the limit is 320) harder.
+ECO_VARS := ECO_SETUP_MARGIN=5 ECO_SLEW_LIMIT=300
 
 # STAGES
 # A stage reruns when the hash of its inputs changes, whatever their dates.
@@ -79,7 +81,7 @@ $(call hash_rule,$(1),floorplan,$(FLOORPLAN_INPUTS_$(1)))
 $(call hash_rule,$(1),place,$(PLACE_INPUTS_$(1)))
 $(call hash_rule,$(1),cts,$(CTS_INPUTS_$(1)))
 $(call hash_rule,$(1),route,$(ROUTE_INPUTS_$(1)),$(GRT_VARS_$(1)) $(DRT_VARS_$(1)))
-$(call hash_rule,$(1),eco,flow/scripts/eco.tcl,$(ECO_VARS))
+$(call hash_rule,$(1),eco,flow/scripts/eco.tcl flow/scripts/eco_apply.tcl,$(ECO_VARS))
 
 $(BUILD_DIR)/$(1)/synth.done: $(BUILD_DIR)/$(1)/synth.hash $(2)
 	$$(call orfs,$(1)) clean_synth
@@ -110,10 +112,12 @@ $(BUILD_DIR)/$(1)/route.done: $(BUILD_DIR)/$(1)/grt.done
 	$$(call orfs,$(1)) do-5_route do-5_route.sdc
 	cp $$< $$@
 
-# Setup misses left after routing are repaired on the routed
-# database. A clean one is left as it is.
+# Setup and slew misses left after routing are repaired on the routed
+# database: the swaps are chosen on its extraction in one session and made
+# in another, which keeps the router's patches.
 $(BUILD_DIR)/$(1)/eco.done: $(BUILD_DIR)/$(1)/eco.hash $(BUILD_DIR)/$(1)/route.done
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco.tcl $(ECO_VARS)
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_apply.tcl
 	cp $$< $$@
 
 $(BUILD_DIR)/$(1)/finish.done: $(BUILD_DIR)/$(1)/eco.done $(4)
@@ -151,16 +155,19 @@ $(eval $(call level_rules,ore,$(BUILD_DIR)/ore_lanes/abstract_place.done,$(BUILD
 # PARTITION VIEWS
 # One corner a session, or the fast view takes the slow clock to output.
 define partition_views
-	$(call orfs,ore_lanes) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/abstract.tcl ABSTRACT_SOURCE=$(1) ABSTRACT_CORNER=slow
-	$(call orfs,ore_lanes) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/abstract.tcl ABSTRACT_SOURCE=$(1) ABSTRACT_CORNER=fast
-	$(call orfs,ore_lanes) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/abstract.tcl ABSTRACT_SOURCE=$(1) ABSTRACT_CORNER=typical
+	$(call orfs,ore_lanes) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/abstract.tcl ABSTRACT_SOURCE=$(1) ABSTRACT_CORNER=slow ABSTRACT_PIN_SEGMENT=20
+	$(call orfs,ore_lanes) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/abstract.tcl ABSTRACT_SOURCE=$(1) ABSTRACT_CORNER=fast ABSTRACT_PIN_SEGMENT=20
+	$(call orfs,ore_lanes) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/abstract.tcl ABSTRACT_SOURCE=$(1) ABSTRACT_CORNER=typical ABSTRACT_PIN_SEGMENT=20
 endef
 
 $(BUILD_DIR)/ore_lanes/abstract_place.done: $(BUILD_DIR)/ore_lanes/place.done $(PROJECT_DIR)/flow/scripts/abstract.tcl
 	$(call partition_views,3_place)
 	cp $< $@
 
-$(BUILD_DIR)/ore_lanes/abstract.done: $(BUILD_DIR)/ore_lanes/finish.done $(PROJECT_DIR)/flow/scripts/abstract.tcl
+# Both write the same files, so the routed views come after the placed ones:
+# a rerun of the placed views makes the routed ones stale.
+$(BUILD_DIR)/ore_lanes/abstract.done: $(BUILD_DIR)/ore_lanes/finish.done $(PROJECT_DIR)/flow/scripts/abstract.tcl \
+  $(BUILD_DIR)/ore_lanes/abstract_place.done
 	$(call partition_views,6_final)
 	cp $< $@
 

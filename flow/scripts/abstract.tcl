@@ -65,7 +65,50 @@ foreach line $lines {
 if {$layers == 0} {
   utl::error FLW 941 "No obstructions in $lef_file."
 }
+
+# SUPPLY PINS IN SEGMENTS
+# The partition's supply pins are its M7 straps, each the full height of the
+# block. The top's drop analysis feeds an instance's current into each pin
+# shape at the shape's middle, so the whole partition's current entered the
+# top's grid along one line across its middle (21% of VDD_SW at the closure
+# pass, against 0.3% with the current spread). The current of the cells under
+# a strap enters it along its length, so each strap is written as abutting
+# pieces of ABSTRACT_PIN_SEGMENT um; their union is the strap.
+set segment [expr {$::env(ABSTRACT_PIN_SEGMENT) * 1.0}]
+set split {}
+set pin {}
+set pieces 0
+foreach line $kept {
+  set words [regexp -all -inline {\S+} $line]
+  if {[lindex $words 0] eq "PIN"} {
+    set pin [lindex $words 1]
+  } elseif {[lindex $words 0] eq "END" && [lindex $words 1] eq $pin} {
+    set pin {}
+  }
+  if {$pin in {VDD VSS} && [lindex $words 0] eq "RECT" && [llength $words] == 6} {
+    lassign [lrange $words 1 4] x0 y0 x1 y1
+    set indent [string range $line 0 [expr {[string first RECT $line] - 1}]]
+    set vertical [expr {($y1 - $y0) >= ($x1 - $x0)}]
+    set start [expr {$vertical ? $y0 : $x0}]
+    set end [expr {$vertical ? $y1 : $x1}]
+    for {set at $start} {$at < $end - 1e-6} {set at $next} {
+      set next [expr {min($at + $segment, $end)}]
+      if {$vertical} {
+        lappend split [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent $x0 $at $x1 $next]
+      } else {
+        lappend split [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent $at $y0 $next $y1]
+      }
+      incr pieces
+    }
+    continue
+  }
+  lappend split $line
+}
+if {$pieces == 0} {
+  utl::error FLW 943 "No supply pin shape in $lef_file."
+}
+
 set output [open $lef_file w]
-puts -nonewline $output [join $kept "\n"]
+puts -nonewline $output [join $split "\n"]
 close $output
-utl::info FLW 942 "Obstructions on $layers layers written as the partition's outline."
+utl::info FLW 942 "Obstructions on $layers layers written as the partition's outline, supply pins in $pieces pieces."

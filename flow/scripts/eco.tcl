@@ -1,12 +1,20 @@
-# POST-ROUTE ECO
-# The last setup misses are repaired on the routed database, timed on its own
-# extraction at each corner, by threshold-voltage swaps only. A swap keeps
-# the cell's outline and pins, so no wire moves and no net is routed again.
-# A full detailed route of the block after a few new cells cost as long as
-# the first one, and left the routed block with violations everywhere.
+# POST-ROUTE ECO: CHOICE OF SWAPS
+# The last setup misses and slew misses are repaired on the routed database,
+# timed on its own extraction at each corner, by threshold-voltage swaps
+# only. A swap keeps the cell's outline and pins, so no wire moves and no net
+# is routed again. A full detailed route of the block after a few new cells
+# cost as long as the first one, and left the routed block with violations
+# everywhere.
+# Extraction drops the router's patches from the database in memory. This
+# session therefore only chooses the swaps and writes them to eco_swaps.tsv;
+# eco_apply.tcl makes them in a session of its own on the routed database as
+# the router left it. Written from this session, the top's database lost its
+# patches, and the rule check found 34,028 violations where the router had
+# left one. The session reads the router's own output (5_3_fillcell.odb), so
+# that a rerun of this stage starts from the same database.
 utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
@@ -28,46 +36,108 @@ extract
 lassign [slacks] setup_before hold_before
 utl::info FLW 951 [format "Before the ECO: setup %.1f ps, hold %.1f ps." $setup_before $hold_before]
 
-if {$setup_before >= $::env(ECO_SETUP_MARGIN)} {
-  utl::info FLW 955 "No ECO: setup is met with its margin."
-  exit
-}
-
-# SWAPS
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
 }
 
+# The next faster threshold voltage of an instance's cell, or nothing.
+proc faster {inst} {
+  set library_cell [$inst liberty_cell]
+  if {$library_cell eq "NULL"} { return "" }
+  if {![regexp {^(.*_ASAP7_75t)_(R|L)$} [$library_cell name] -> base flavor]} { return "" }
+  set target [expr {$flavor eq "R" ? "${base}_L" : "${base}_SL"}]
+  return [lindex [get_lib_cells -quiet */$target] 0]
+}
+
+# SETUP SWAPS
 # Each cell on a failing path moves to the next faster threshold voltage,
 # the worst path first, until setup meets its margin or nothing is left to
 # swap. The resizer's own swap move stops in the global router's callbacks
 # on a routed database that was read back, so the swaps are made here.
 set margin [expr {$::env(ECO_SETUP_MARGIN) * 1e-12}]
-for {set round 0} {$round < 20} {incr round} {
-  set ends [find_timing_paths -path_delay max -group_path_count 200 -slack_max $margin -sort_by_slack]
-  if {[llength $ends] == 0} break
+if {$setup_before < $::env(ECO_SETUP_MARGIN)} {
+  for {set round 0} {$round < 20} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count 200 -slack_max $margin -sort_by_slack]
+    if {[llength $ends] == 0} break
+    set moves 0
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        if {![$pin is_driver]} continue
+        set inst [$pin instance]
+        if {$inst eq "NULL"} continue
+        set target [faster $inst]
+        if {$target eq ""} continue
+        replace_cell [get_full_name $inst] $target
+        incr moves
+      }
+    }
+    utl::info FLW 958 "ECO round $round: $moves swaps on [llength $ends] paths."
+    if {$moves == 0} break
+  }
+} else {
+  utl::info FLW 955 "No setup swaps: setup is met with its margin."
+}
+
+# SLEW SWAPS
+# A pin over ECO_SLEW_LIMIT (ps, below the Liberty limit by a margin for the
+# extraction's spread) has the driver of its net moved to the next faster
+# threshold voltage, which drives harder with the same outline. Nets under
+# case analysis are checked too, since the limit holds in every mode.
+set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+proc slew_violators {} {
+  sta::with_output_to_variable text { report_check_types -max_slew -violators }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  lsort -unique $pins
+}
+set slew_swapped {}
+for {set round 0} {$round < 3} {incr round} {
   set moves 0
-  foreach end $ends {
-    foreach pin [[$end path] pins] {
-      if {![$pin is_driver]} continue
-      set inst [$pin instance]
-      if {$inst eq "NULL"} continue
-      set library_cell [$inst liberty_cell]
-      if {$library_cell eq "NULL"} continue
-      set cell [$library_cell name]
-      if {![regexp {^(.*_ASAP7_75t)_(R|L)$} $cell -> base flavor]} continue
-      set target [expr {$flavor eq "R" ? "${base}_L" : "${base}_SL"}]
-      if {[get_lib_cells */$target] eq ""} continue
-      replace_cell [get_full_name $inst] [lindex [get_lib_cells */$target] 0]
+  set pins [slew_violators]
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set inst [$driver instance]
+      set target [faster $inst]
+      if {$target eq ""} continue
+      lappend slew_swapped [list [get_full_name $inst] [[$inst liberty_cell] name]]
+      replace_cell [get_full_name $inst] $target
       incr moves
     }
   }
-  utl::info FLW 958 "ECO round $round: $moves swaps on [llength $ends] paths."
+  utl::info FLW 959 "Slew round $round: [llength $pins] pins over $::env(ECO_SLEW_LIMIT) ps, $moves drivers swapped."
   if {$moves == 0} break
 }
 
-set swapped 0
+# A slew swap that breaks hold is taken back.
+lassign [slacks] setup_mid hold_mid
+if {$hold_mid < 0 && $hold_mid < $hold_before} {
+  set failing {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000 -slack_max 0] {
+    foreach pin [[$end path] pins] {
+      set inst [$pin instance]
+      if {$inst ne "NULL"} { dict set failing [get_full_name $inst] 1 }
+    }
+  }
+  set restored 0
+  foreach entry $slew_swapped {
+    lassign $entry name cell
+    if {[dict exists $failing $name]} {
+      replace_cell $name [lindex [get_lib_cells */$cell] 0]
+      incr restored
+    }
+  }
+  utl::info FLW 960 "$restored slew swaps taken back for hold."
+}
+
+# CHECK AND LIST
+set swaps {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name]} {
@@ -79,11 +149,20 @@ foreach inst [$block getInsts] {
   if {[$before getWidth] != [$after getWidth] || [$before getHeight] != [$after getHeight]} {
     utl::error FLW 957 "$name changed outline from [$before getName] to [$after getName]."
   }
-  incr swapped
+  lappend swaps [list $name [$before getName] [$after getName]]
+}
+if {[llength [$block getInsts]] != [dict size $masters]} {
+  utl::error FLW 961 "The ECO removed cells."
 }
 
 extract
 lassign [slacks] setup_after hold_after
-utl::info FLW 954 [format "After the ECO: %d cells swapped, setup %.1f ps, hold %.1f ps." \
-  $swapped $setup_after $hold_after]
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+utl::info FLW 954 [format "After the ECO: %d cells swapped, setup %.1f ps, hold %.1f ps, %d pins over %s ps." \
+  [llength $swaps] $setup_after $hold_after [llength [slew_violators]] $::env(ECO_SLEW_LIMIT)]
+
+set output [open $::env(RESULTS_DIR)/eco_swaps.tsv w]
+puts $output "instance\tbefore\tafter"
+foreach swap $swaps {
+  puts $output [join $swap "\t"]
+}
+close $output

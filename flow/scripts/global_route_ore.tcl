@@ -28,3 +28,7 @@ utl::info FLW 941 "Non-default rules taken off $released nets."
 source [file join [file dirname [info script]] evict_cells.tcl]
 source [file join [file dirname [info script]] strip_group.tcl]
 source [file join [file dirname [info script]] repair_ore.tcl]
+
+# TEST MODE NETS
+source [file join [file dirname [info script]] constant_nets.tcl]
+::ore_repair_constant_nets

@@ -20,14 +20,21 @@ foreach inst [[ord::get_db_block] getInsts] {
 # ALWAYS-ON GRID
 # Rails on M1 and M2, straps on M5 and M6 for the cells, and M7 to M9 toward
 # the bumps, which stand on M9 at a 50 um pitch.
+# M8 and M9 carry only supply. Each bump carries about 18 mA, and with one
+# 1.6 um strap of each net every 25 um (6.3 ohm a square for each net on
+# layers of 0.4 ohm a square) the static drop reached 23% of the supply. The
+# layers' widest wire is 2 um and wide wires keep 1 um apart, so each net
+# takes a 1.5 um strap every 5 um on both: 1.3 ohm a square for each net,
+# with a via array at every crossing. A pitch that divides the bump pitch
+# puts every bump over the same straps.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD_AON VSS}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD_AON VSS}
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.0 -nets {VDD_AON VSS}
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0 -nets {VDD_AON VSS}
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0 -nets {VDD_AON VSS}
+add_pdn_stripe -grid top -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.0 -nets {VDD_AON VSS}
+add_pdn_stripe -grid top -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.0 -nets {VDD_AON VSS}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -42,8 +49,8 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # VDD_SW runs only over the partition: M8 straps meet its M7 supply pins and
 # M9 carries the switched supply up to its own bumps.
 define_pdn_grid -name lanes -voltage_domains CORE -macro -instances u_lanes -halo {0 0 0 0} -grid_over_boundary
-add_pdn_stripe -grid lanes -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0 -nets {VDD_SW VSS}
-add_pdn_stripe -grid lanes -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0 -nets {VDD_SW VSS}
+add_pdn_stripe -grid lanes -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.0 -nets {VDD_SW VSS}
+add_pdn_stripe -grid lanes -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.0 -nets {VDD_SW VSS}
 add_pdn_connect -grid lanes -layers {M7 M8}
 add_pdn_connect -grid lanes -layers {M8 M9} -cut_pitch 0.114
 

@@ -46,7 +46,7 @@ foreach swire [$ground getSWires] {
   foreach wire [$swire getWires] {
     if {[$wire isVia]} {
       set block_via [$wire getBlockVia]
-      if {$block_via ne "NULL" && [string match via7_8_544_1600* [$block_via getName]]} {
+      if {$block_via ne "NULL" && [string match via7_8_544_* [$block_via getName]]} {
         set via $block_via
       }
       continue
@@ -73,28 +73,38 @@ set joins [odb::dbSWire_create $ground ROUTED]
 set pins 0
 set origin_x [$lanes_box xMin]
 set origin_y [$lanes_box yMin]
+# The partition's pins come in pieces along each strap (see the partition's
+# views), so each strap is joined once, from its northmost piece.
+set columns [dict create]
 foreach mpin [[[$lanes getMaster] findMTerm VSS] getMPins] {
   foreach geometry [$mpin getGeometry] {
     if {[$geometry getTechLayer] ne $m7} continue
-    set x_min [expr {$origin_x + [$geometry xMin]}]
-    set x_max [expr {$origin_x + [$geometry xMax]}]
-    set y_top [expr {$origin_y + [$geometry yMax]}]
-    set strap {}
-    foreach box $top_m8 {
-      lassign $box strap_x_min strap_y_min strap_x_max strap_y_max
-      if {$strap_y_min < $y_top || $strap_x_min > $x_min || $strap_x_max < $x_max} continue
-      if {$strap eq {} || $strap_y_min < [lindex $strap 1]} {
-        set strap $box
-      }
+    set key "[$geometry xMin] [$geometry xMax]"
+    if {![dict exists $columns $key] || [$geometry yMax] > [dict get $columns $key]} {
+      dict set columns $key [$geometry yMax]
     }
-    if {$strap eq {}} {
-      utl::error FLW 934 "No VSS strap on M8 north of the partition's pin at x [expr {$x_min / 1000.0}] um."
-    }
-    lassign $strap strap_x_min strap_y_min strap_x_max strap_y_max
-    odb::dbSBox_create $joins $m7 $x_min [expr {$y_top - 200}] $x_max $strap_y_max STRIPE
-    odb::dbSBox_create $joins $via [expr {($x_min + $x_max) / 2}] [expr {($strap_y_min + $strap_y_max) / 2}] STRIPE
-    incr pins
   }
+}
+dict for {key y_max} $columns {
+  lassign $key pin_x_min pin_x_max
+  set x_min [expr {$origin_x + $pin_x_min}]
+  set x_max [expr {$origin_x + $pin_x_max}]
+  set y_top [expr {$origin_y + $y_max}]
+  set strap {}
+  foreach box $top_m8 {
+    lassign $box strap_x_min strap_y_min strap_x_max strap_y_max
+    if {$strap_y_min < $y_top || $strap_x_min > $x_min || $strap_x_max < $x_max} continue
+    if {$strap eq {} || $strap_y_min < [lindex $strap 1]} {
+      set strap $box
+    }
+  }
+  if {$strap eq {}} {
+    utl::error FLW 934 "No VSS strap on M8 north of the partition's pin at x [expr {$x_min / 1000.0}] um."
+  }
+  lassign $strap strap_x_min strap_y_min strap_x_max strap_y_max
+  odb::dbSBox_create $joins $m7 $x_min [expr {$y_top - 200}] $x_max $strap_y_max STRIPE
+  odb::dbSBox_create $joins $via [expr {($x_min + $x_max) / 2}] [expr {($strap_y_min + $strap_y_max) / 2}] STRIPE
+  incr pins
 }
 
 set straps 0

@@ -23,6 +23,9 @@ foreach entry $::partition_clock_gates {
   utl::info FLW 927 "$inst_name/CLK on the root net $net_name, at [$gate getLocation]."
 }
 
+# STRIP CLOCK
+source [file join [file dirname [info script]] strip_clock.tcl]
+
 # SRAM CLOCK PINS AND TIMING REPAIR
 source [file join [file dirname [info script]] post_cts.tcl]
 

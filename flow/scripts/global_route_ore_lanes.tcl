@@ -1,0 +1,17 @@
+# PARTITION: BEFORE GLOBAL ROUTE
+# Cells over the SRAMs move off before each legalization.
+source [file join [file dirname [info script]] evict_cells.tcl]
+
+# SLEW REPAIR BEFORE GLOBAL ROUTE
+# The routed partition missed the slew limit on 16 pins: the test_mode port
+# net (336 ps, held by case analysis in the flow), a 151 um wire from one
+# AND2x2 to its single load (368 ps), which the placement's estimate had
+# passed, and a 62-load enable net (325 ps) whose driver was already the
+# strongest threshold voltage. So the repair here also splits nets of more
+# than 48 loads and buffers wires longer than 140 um. (Bounds of 32 loads and
+# 100 um added 1,966 buffers on 1,581 nets and left global route with
+# overflow.) The fanout bound is the flow's own and stays for the repairs
+# after global route.
+source [file join [file dirname [info script]] constant_nets.tcl]
+set_max_fanout 48 [current_design]
+::ore_repair_constant_nets -max_wire_length 140

@@ -1,0 +1,113 @@
+# STRIP CLOCK
+# The always-on strip lies east of the partition, whose outline no top wire
+# may cross, so the tree reaches the strip's leaf over a repeater at the
+# partition's corner, and the closure pass clocked obj_done_q 85 ps after the
+# mean of the port registers (limit 46.9 ps). The chain into the strip's leaf
+# is therefore fed from the level of the tree that brings its registers
+# nearest to the mean arrival of the block's other registers, measured here on
+# the placed tree.
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(ORE_SDC)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+set strip [$block findGroup aon_strip]
+if {$strip eq "NULL"} {
+  utl::error FLW 970 "No always-on strip group."
+}
+
+proc ::ore_clock_arrival {pin} {
+  # The worst slack brings the arrivals up to date.
+  sta::worst_slack_cmd max
+  set vertex [lindex [$pin vertices] 0]
+  set path [sta::vertex_worst_arrival_path $vertex max]
+  if {$path eq "NULL" || $path eq ""} { return "" }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+proc ::ore_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
+# The strip's registers and their clock pins.
+set strip_clocks {}
+foreach inst [$strip getInsts] {
+  if {![[$inst getMaster] isSequential]} continue
+  set clock [$inst findITerm CLK]
+  if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+    lappend strip_clocks $clock
+  }
+}
+if {[llength $strip_clocks] == 0} {
+  utl::error FLW 971 "No register in the always-on strip."
+}
+
+# The strip's leaf buffer, the repeaters in front of it, and the tree nets
+# above them up to the root.
+set leaf_net [[lindex $strip_clocks 0] getNet]
+set leaf [::ore_net_driver $leaf_net]
+set head $leaf
+set net [[$leaf findITerm A] getNet]
+while {1} {
+  set driver [::ore_net_driver $net]
+  if {$driver eq "NULL" || [string match clkbuf_* [$driver getName]] || ![string match BUF* [[$driver getMaster] getName]]} break
+  set head $driver
+  set net [[$driver findITerm A] getNet]
+}
+set levels [list $net]
+while {1} {
+  set driver [::ore_net_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+  set net [[$driver findITerm A] getNet]
+  lappend levels $net
+}
+
+# Mean arrival of the other registers on the same tree.
+set strip_names {}
+foreach clock $strip_clocks {
+  lappend strip_names [[$clock getInst] getName]
+}
+set strip_pin [get_pins "[lindex $strip_names 0]/CLK"]
+proc ::ore_mean_arrival {strip_names} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_full_name [$pin instance]] in $strip_names} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || ![string match *clk_core_regs* [get_full_name $net]]} continue
+    set arrival [::ore_clock_arrival $pin]
+    if {$arrival eq ""} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  expr {$count ? $sum / $count : 0.0}
+}
+
+set head_input [$head findITerm A]
+set best ""
+set best_error 0
+set index 0
+foreach candidate $levels {
+  $head_input disconnect
+  $head_input connect $candidate
+  estimate_parasitics -placement
+  set arrival [::ore_clock_arrival $strip_pin]
+  if {$index == 0} {
+    set mean [::ore_mean_arrival $strip_names]
+  }
+  set error [expr {abs($arrival - $mean)}]
+  utl::info FLW 972 [format "Strip clock from %s: %.1f ps against a mean of %.1f ps." \
+    [$candidate getName] $arrival $mean]
+  if {$best eq "" || $error < $best_error} {
+    set best $candidate
+    set best_error $error
+  }
+  incr index
+}
+$head_input disconnect
+$head_input connect $best
+estimate_parasitics -placement
+utl::info FLW 973 "Strip clock chain [$head getName] fed from [$best getName]."
