@@ -75,9 +75,10 @@ proc ::ore_mean_arrival {strip_names} {
   set sum 0.0
   set count 0
   foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {[get_full_name [$pin instance]] in $strip_names} continue
+    set inst [$pin instance]
+    if {$inst eq "NULL" || [get_full_name $inst] in $strip_names} continue
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq "" || ![string match *clk_core_regs* [get_full_name $net]]} continue
+    if {$net eq "" || $net eq "NULL" || ![string match *clk_core_regs* [get_full_name $net]]} continue
     set arrival [::ore_clock_arrival $pin]
     if {$arrival eq ""} continue
     set sum [expr {$sum + $arrival}]
