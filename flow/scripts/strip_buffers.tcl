@@ -70,7 +70,47 @@ foreach name {clamp_enable_q obj_done_q} {
         }
       }
     } elseif {$name eq "obj_done_q" && [[$iterm getMTerm] getName] eq "D"} {
-      foreach driver [$net getITerms] {
+      # Repair before this step buffered the finished-object gate's output
+      # for all its loads, west of the partition too, and put the register
+      # behind a buffer of that tree: in the closure pass's second attempt
+      # the register's input went from the gate in the strip round the
+      # partition and back (26 repeaters, 480 ps). The register now takes
+      # the gate's own output, and buffers left without a load are removed.
+      set chain {}
+      set source $net
+      while {1} {
+        set driver NULL
+        foreach candidate [$source getITerms] {
+          if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+        }
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+        lappend chain $driver
+        set source [[$driver findITerm A] getNet]
+      }
+      if {[llength $chain] > 0} {
+        $iterm disconnect
+        $iterm connect $source
+        set removed 0
+        foreach buffer $chain {
+          set output [[$buffer findITerm Y] getNet]
+          set loads 0
+          if {$output ne "NULL"} {
+            foreach load [$output getITerms] {
+              if {[$load isInputSignal]} { incr loads }
+            }
+            incr loads [llength [$output getBTerms]]
+          }
+          if {$loads > 0} break
+          foreach pin [$buffer getITerms] {
+            if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "SIGNAL"} { $pin disconnect }
+          }
+          odb::dbInst_destroy $buffer
+          if {$output ne "NULL" && [llength [$output getITerms]] == 0} { odb::dbNet_destroy $output }
+          incr removed
+        }
+        utl::info FLW 938 "$name/D taken from [$source getName] directly, $removed of [llength $chain] buffers removed."
+      }
+      foreach driver [$source getITerms] {
         if {[$driver isOutputSignal]} {
           lappend controls [$driver getInst]
         }
