@@ -95,7 +95,6 @@ proc slew_violators {} {
   }
   lsort -unique $pins
 }
-set slew_swapped {}
 for {set round 0} {$round < 3} {incr round} {
   set moves 0
   set pins [slew_violators]
@@ -106,7 +105,6 @@ for {set round 0} {$round < 3} {incr round} {
       set inst [$driver instance]
       set target [faster $inst]
       if {$target eq ""} continue
-      lappend slew_swapped [list [get_full_name $inst] [[$inst liberty_cell] name]]
       replace_cell [get_full_name $inst] $target
       incr moves
     }
@@ -115,25 +113,31 @@ for {set round 0} {$round < 3} {incr round} {
   if {$moves == 0} break
 }
 
-# A slew swap that breaks hold is taken back.
-lassign [slacks] setup_mid hold_mid
-if {$hold_mid < 0 && $hold_mid < $hold_before} {
+# A swap that breaks hold is taken back: a faster register or gate on a
+# short path (a scan hop) can miss hold where the setup path through it
+# needed the speed. In the first closure pass with this stage, setup swaps
+# left hold at -3.0 ps on two scan inputs.
+for {set round 0} {$round < 3} {incr round} {
+  lassign [slacks] setup_mid hold_mid
+  if {$hold_mid >= 0 || $hold_mid >= $hold_before} break
   set failing {}
   foreach end [find_timing_paths -path_delay min -group_path_count 1000 -slack_max 0] {
     foreach pin [[$end path] pins] {
       set inst [$pin instance]
-      if {$inst ne "NULL"} { dict set failing [get_full_name $inst] 1 }
+      if {$inst ne "NULL"} { dict set failing [get_full_name $inst] $inst }
     }
   }
   set restored 0
-  foreach entry $slew_swapped {
-    lassign $entry name cell
-    if {[dict exists $failing $name]} {
-      replace_cell $name [lindex [get_lib_cells */$cell] 0]
-      incr restored
-    }
+  dict for {name inst} $failing {
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {$db_inst eq "NULL"} continue
+    set before [dict get $masters [$db_inst getName]]
+    if {[$db_inst getMaster] eq $before} continue
+    replace_cell $name [lindex [get_lib_cells */[$before getName]] 0]
+    incr restored
   }
-  utl::info FLW 960 "$restored slew swaps taken back for hold."
+  utl::info FLW 960 [format "Hold %.1f ps: %d swaps on failing hold paths taken back." $hold_mid $restored]
+  if {$restored == 0} break
 }
 
 # CHECK AND LIST

@@ -48,9 +48,24 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # SWITCHED GRID
 # VDD_SW runs only over the partition: M8 straps meet its M7 supply pins and
 # M9 carries the switched supply up to its own bumps.
+# A macro grid counts its offsets from the partition's edges, the top's from
+# the core's. The partition's straps are put on the top's tracks, VSS over
+# VSS and VDD_SW over VDD_AON, so that the partition's VSS straps carried out
+# to the strip (pdn_pins.tcl) run along the top's VSS straps: offset from the
+# partition's edge, one of them overlapped a VDD_AON strap on M8.
+set core [[ord::get_db_block] getCoreArea]
+set lanes_box [[[ord::get_db_block] findInst u_lanes] getBBox]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+proc ::ore_aligned_offset {core_edge lanes_edge dbu} {
+  set shift [expr {fmod(($core_edge - $lanes_edge) / double($dbu) + 2.0, 5.0)}]
+  return [expr {$shift < 0 ? $shift + 5.0 : $shift}]
+}
+set lanes_m8_offset [::ore_aligned_offset [$core yMin] [$lanes_box yMin] $dbu]
+set lanes_m9_offset [::ore_aligned_offset [$core xMin] [$lanes_box xMin] $dbu]
+utl::info FLW 939 [format "Partition straps offset %.3f um on M8 and %.3f um on M9." $lanes_m8_offset $lanes_m9_offset]
 define_pdn_grid -name lanes -voltage_domains CORE -macro -instances u_lanes -halo {0 0 0 0} -grid_over_boundary
-add_pdn_stripe -grid lanes -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.0 -nets {VDD_SW VSS}
-add_pdn_stripe -grid lanes -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.0 -nets {VDD_SW VSS}
+add_pdn_stripe -grid lanes -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset $lanes_m8_offset -nets {VDD_SW VSS}
+add_pdn_stripe -grid lanes -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -offset $lanes_m9_offset -nets {VDD_SW VSS}
 add_pdn_connect -grid lanes -layers {M7 M8}
 add_pdn_connect -grid lanes -layers {M8 M9} -cut_pitch 0.114
 
