@@ -29,6 +29,19 @@ source [file join [file dirname [info script]] strip_clock.tcl]
 # SRAM CLOCK PINS AND TIMING REPAIR
 source [file join [file dirname [info script]] post_cts.tcl]
 
+# The index SRAMs' clock pins stand at their north-east and north-west
+# corners, in the top row of the 10 um channels between them, where an M5
+# strap ends 3 um short of the row. Their BUFx24s there read the worst static
+# drop of the block (14.1 mV on VDD_AON and 14.3 mV on VSS, against 12.6, in
+# run Closure pass 2), 5 to 9 mV more than rows 8 um further south. Each is
+# moved 8 um south, where straps on both sides reach its row; the detailed
+# placement below legalizes it.
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_sram_* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  $inst setLocation $x [expr {$y - 8000}]
+}
+
 # NETS ACROSS THE PARTITION
 # Repair adds repeaters that can leave a net with pins on both sides of the
 # partition again. Such a net may already have been split after placement,
