@@ -193,22 +193,22 @@ sources.VDD_AON = [
   ["M9", 73.080, 114.0], ["M9", 73.080, 118.0], ["M9", 73.080, 122.0], ["M9", 73.080, 126.0],
 ]
 sources.VDD_SW = [
-  ["M9", 130.024, 64.0], ["M9", 130.024, 68.0], ["M9", 130.024, 72.0], ["M9", 130.024, 76.0],
-  ["M9", 125.024, 64.0], ["M9", 125.024, 68.0], ["M9", 125.024, 72.0], ["M9", 125.024, 76.0],
-  ["M9", 130.024, 164.0], ["M9", 130.024, 168.0], ["M9", 130.024, 172.0], ["M9", 130.024, 176.0],
-  ["M9", 125.024, 164.0], ["M9", 125.024, 168.0], ["M9", 125.024, 172.0], ["M9", 125.024, 176.0],
-  ["M9", 180.024, 14.0], ["M9", 180.024, 18.0], ["M9", 180.024, 22.0], ["M9", 180.024, 26.0],
-  ["M9", 175.024, 14.0], ["M9", 175.024, 18.0], ["M9", 175.024, 22.0], ["M9", 175.024, 26.0],
-  ["M9", 170.024, 14.0], ["M9", 170.024, 18.0], ["M9", 170.024, 22.0], ["M9", 170.024, 26.0],
-  ["M9", 180.024, 114.0], ["M9", 180.024, 118.0], ["M9", 180.024, 122.0], ["M9", 180.024, 126.0],
-  ["M9", 175.024, 114.0], ["M9", 175.024, 118.0], ["M9", 175.024, 122.0], ["M9", 175.024, 126.0],
-  ["M9", 170.024, 114.0], ["M9", 170.024, 118.0], ["M9", 170.024, 122.0], ["M9", 170.024, 126.0],
-  ["M9", 230.024, 64.0], ["M9", 230.024, 68.0], ["M9", 230.024, 72.0], ["M9", 230.024, 76.0],
-  ["M9", 225.024, 64.0], ["M9", 225.024, 68.0], ["M9", 225.024, 72.0], ["M9", 225.024, 76.0],
-  ["M9", 220.024, 64.0], ["M9", 220.024, 68.0], ["M9", 220.024, 72.0], ["M9", 220.024, 76.0],
-  ["M9", 230.024, 164.0], ["M9", 230.024, 168.0], ["M9", 230.024, 172.0], ["M9", 230.024, 176.0],
-  ["M9", 225.024, 164.0], ["M9", 225.024, 168.0], ["M9", 225.024, 172.0], ["M9", 225.024, 176.0],
-  ["M9", 220.024, 164.0], ["M9", 220.024, 168.0], ["M9", 220.024, 172.0], ["M9", 220.024, 176.0],
+  ["M9", 133.080, 64.0], ["M9", 133.080, 68.0], ["M9", 133.080, 72.0], ["M9", 133.080, 76.0],
+  ["M9", 128.080, 64.0], ["M9", 128.080, 68.0], ["M9", 128.080, 72.0], ["M9", 128.080, 76.0],
+  ["M9", 133.080, 164.0], ["M9", 133.080, 168.0], ["M9", 133.080, 172.0], ["M9", 133.080, 176.0],
+  ["M9", 128.080, 164.0], ["M9", 128.080, 168.0], ["M9", 128.080, 172.0], ["M9", 128.080, 176.0],
+  ["M9", 183.080, 14.0], ["M9", 183.080, 18.0], ["M9", 183.080, 22.0], ["M9", 183.080, 26.0],
+  ["M9", 178.080, 14.0], ["M9", 178.080, 18.0], ["M9", 178.080, 22.0], ["M9", 178.080, 26.0],
+  ["M9", 173.080, 14.0], ["M9", 173.080, 18.0], ["M9", 173.080, 22.0], ["M9", 173.080, 26.0],
+  ["M9", 183.080, 114.0], ["M9", 183.080, 118.0], ["M9", 183.080, 122.0], ["M9", 183.080, 126.0],
+  ["M9", 178.080, 114.0], ["M9", 178.080, 118.0], ["M9", 178.080, 122.0], ["M9", 178.080, 126.0],
+  ["M9", 173.080, 114.0], ["M9", 173.080, 118.0], ["M9", 173.080, 122.0], ["M9", 173.080, 126.0],
+  ["M9", 233.080, 64.0], ["M9", 233.080, 68.0], ["M9", 233.080, 72.0], ["M9", 233.080, 76.0],
+  ["M9", 228.080, 64.0], ["M9", 228.080, 68.0], ["M9", 228.080, 72.0], ["M9", 228.080, 76.0],
+  ["M9", 223.080, 64.0], ["M9", 223.080, 68.0], ["M9", 223.080, 72.0], ["M9", 223.080, 76.0],
+  ["M9", 233.080, 164.0], ["M9", 233.080, 168.0], ["M9", 233.080, 172.0], ["M9", 233.080, 176.0],
+  ["M9", 228.080, 164.0], ["M9", 228.080, 168.0], ["M9", 228.080, 172.0], ["M9", 228.080, 176.0],
+  ["M9", 223.080, 164.0], ["M9", 223.080, 168.0], ["M9", 223.080, 172.0], ["M9", 223.080, 176.0],
 ]
 sources.VSS = [
   ["M9", 30.580, 14.0], ["M9", 30.580, 18.0], ["M9", 30.580, 22.0], ["M9", 30.580, 26.0],
@@ -223,23 +223,22 @@ sources.VSS = [
   ["M9", 80.580, 164.0], ["M9", 80.580, 168.0], ["M9", 80.580, 172.0], ["M9", 80.580, 176.0],
   ["M9", 75.580, 164.0], ["M9", 75.580, 168.0], ["M9", 75.580, 172.0], ["M9", 75.580, 176.0],
   ["M9", 70.580, 164.0], ["M9", 70.580, 168.0], ["M9", 70.580, 172.0], ["M9", 70.580, 176.0],
-  ["M9", 132.524, 14.0], ["M9", 132.524, 18.0], ["M9", 132.524, 22.0], ["M9", 132.524, 26.0],
-  ["M9", 127.524, 14.0], ["M9", 127.524, 18.0], ["M9", 127.524, 22.0], ["M9", 127.524, 26.0],
-  ["M9", 120.580, 14.0], ["M9", 120.580, 18.0], ["M9", 120.580, 22.0], ["M9", 120.580, 26.0],
-  ["M9", 132.524, 114.0], ["M9", 132.524, 118.0], ["M9", 132.524, 122.0], ["M9", 132.524, 126.0],
-  ["M9", 127.524, 114.0], ["M9", 127.524, 118.0], ["M9", 127.524, 122.0], ["M9", 127.524, 126.0],
-  ["M9", 120.580, 114.0], ["M9", 120.580, 118.0], ["M9", 120.580, 122.0], ["M9", 120.580, 126.0],
-  ["M9", 182.524, 64.0], ["M9", 182.524, 68.0], ["M9", 182.524, 72.0], ["M9", 182.524, 76.0],
-  ["M9", 177.524, 64.0], ["M9", 177.524, 68.0], ["M9", 177.524, 72.0], ["M9", 177.524, 76.0],
-  ["M9", 172.524, 64.0], ["M9", 172.524, 68.0], ["M9", 172.524, 72.0], ["M9", 172.524, 76.0],
-  ["M9", 182.524, 164.0], ["M9", 182.524, 168.0], ["M9", 182.524, 172.0], ["M9", 182.524, 176.0],
-  ["M9", 177.524, 164.0], ["M9", 177.524, 168.0], ["M9", 177.524, 172.0], ["M9", 177.524, 176.0],
-  ["M9", 172.524, 164.0], ["M9", 172.524, 168.0], ["M9", 172.524, 172.0], ["M9", 172.524, 176.0],
-  ["M9", 232.524, 14.0], ["M9", 232.524, 18.0], ["M9", 232.524, 22.0], ["M9", 232.524, 26.0],
-  ["M9", 227.524, 14.0], ["M9", 227.524, 18.0], ["M9", 227.524, 22.0], ["M9", 227.524, 26.0],
-  ["M9", 222.524, 14.0], ["M9", 222.524, 18.0], ["M9", 222.524, 22.0], ["M9", 222.524, 26.0],
-  ["M9", 232.524, 114.0], ["M9", 232.524, 118.0], ["M9", 232.524, 122.0], ["M9", 232.524, 126.0],
-  ["M9", 227.524, 114.0], ["M9", 227.524, 118.0], ["M9", 227.524, 122.0], ["M9", 227.524, 126.0],
-  ["M9", 222.524, 114.0], ["M9", 222.524, 118.0], ["M9", 222.524, 122.0], ["M9", 222.524, 126.0],
+  ["M9", 130.580, 18.0], ["M9", 130.580, 22.0], ["M9", 130.580, 26.0], ["M9", 125.580, 18.0],
+  ["M9", 125.580, 22.0], ["M9", 125.580, 26.0], ["M9", 120.580, 14.0], ["M9", 120.580, 18.0],
+  ["M9", 120.580, 22.0], ["M9", 120.580, 26.0], ["M9", 130.580, 114.0], ["M9", 130.580, 118.0],
+  ["M9", 130.580, 122.0], ["M9", 130.580, 126.0], ["M9", 125.580, 114.0], ["M9", 125.580, 118.0],
+  ["M9", 125.580, 122.0], ["M9", 125.580, 126.0], ["M9", 120.580, 114.0], ["M9", 120.580, 118.0],
+  ["M9", 120.580, 122.0], ["M9", 120.580, 126.0], ["M9", 180.580, 64.0], ["M9", 180.580, 68.0],
+  ["M9", 180.580, 72.0], ["M9", 180.580, 76.0], ["M9", 175.580, 64.0], ["M9", 175.580, 68.0],
+  ["M9", 175.580, 72.0], ["M9", 175.580, 76.0], ["M9", 170.580, 64.0], ["M9", 170.580, 68.0],
+  ["M9", 170.580, 72.0], ["M9", 170.580, 76.0], ["M9", 180.580, 164.0], ["M9", 180.580, 168.0],
+  ["M9", 180.580, 172.0], ["M9", 180.580, 176.0], ["M9", 175.580, 164.0], ["M9", 175.580, 168.0],
+  ["M9", 175.580, 172.0], ["M9", 175.580, 176.0], ["M9", 170.580, 164.0], ["M9", 170.580, 168.0],
+  ["M9", 170.580, 172.0], ["M9", 170.580, 176.0], ["M9", 230.580, 18.0], ["M9", 230.580, 22.0],
+  ["M9", 230.580, 26.0], ["M9", 225.580, 18.0], ["M9", 225.580, 22.0], ["M9", 225.580, 26.0],
+  ["M9", 220.580, 18.0], ["M9", 220.580, 22.0], ["M9", 220.580, 26.0], ["M9", 230.580, 114.0],
+  ["M9", 230.580, 118.0], ["M9", 230.580, 122.0], ["M9", 230.580, 126.0], ["M9", 225.580, 114.0],
+  ["M9", 225.580, 118.0], ["M9", 225.580, 122.0], ["M9", 225.580, 126.0], ["M9", 220.580, 114.0],
+  ["M9", 220.580, 118.0], ["M9", 220.580, 122.0], ["M9", 220.580, 126.0],
 ]
 
