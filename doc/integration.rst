@@ -116,9 +116,12 @@ alternating. Every power bump over the partition carries VDD_SW.
      - VDD_SW
      - VSS
 
-Each bump lands on an M9 strap of its net (1.6 um wide at a 25 um pitch) at
-most 6.3 um from its centre. Static drop inside the block was judged with
-these bumps as the sources, and the block uses the whole budget of 1.8%
+Each bump is taken as a 16 um pad over the M9 straps of its net (1.5 um
+wide, one of each net every 5 um), which it feeds at four points along each
+strap under it; ``flow/scripts/bump_sources.tcl`` writes these points from
+the floorplan, and the own check ``bumps`` finds them unchanged in the
+sign-off configuration. Static drop inside the block was judged with these
+bumps as the sources, and the block uses the whole budget of 1.8%
 (``ore``) and 0.6% (``ore_lanes``) of the Specification. Drop in the package
 and up to the bumps must therefore be carried by the chip outside that
 budget.

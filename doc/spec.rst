@@ -581,6 +581,15 @@ analysis is 5 mW for each ``fakeram_256x128`` and 6 mW for each
 estimates. VDD_SW is expected near 70 mW on about 24,000 um2, so its bumps
 and the M7 to M9 straps carry the risk.
 
+The top's M8 and M9 carry supply only. Their widest wire is 2 um and wide
+wires keep 1 um apart, so each net takes a 1.5 um strap every 5 um on both
+layers, with a via array at every crossing; the 5 um pitch divides the bump
+pitch, so every bump stands over the same straps. Each bump is a 16 um pad
+that feeds every M9 strap of its net under it. The partition's supply pins
+are its M7 straps, written in its view in 20 um pieces, so that the top's
+analysis takes in the partition's current along them as its cells draw it,
+not at one point in the middle of each strap.
+
 Size and lane count
 -------------------
 

@@ -122,8 +122,26 @@ Runs
      - 0
      - 1 router marker, 34,028 rule-check and 32,535 deck violations
      - 9,195 um2, 62,286 cells (101,630 over both levels)
+   * - Closure pass 2, ``ore_lanes``
+     - 0b7d03f
+     - GDS, sign-off FAIL (record; clocks open)
+     - +10.1
+     - 0
+     - +5.0
+     - 0
+     - 0 router, deck pass
+     - 5,168 um2, 40,462 cells
+   * - Closure pass 2, ``ore``
+     - 870e47d
+     - GDS, sign-off FAIL
+     - -83.8
+     - -0.08
+     - -3.0
+     - 0
+     - 0 router, rule check 1 short, deck pass
+     - 9,267 um2, 62,959 cells (103,421 over both levels)
 
 Each run that decided something has a record beside this table: Trial
 placement, Lane count, Three-lane placement, First full pass, Second full
-pass, Tag pool and Closure pass, with the domain results of the closure pass
-in their own record.
+pass, Tag pool, Closure pass and Closure pass 2, with the domain results of
+the closure pass in their own record.

@@ -11,15 +11,19 @@ and the output arbiter) on the switched supply VDD_SW.
 
 ![ore after routing, with ore_lanes east of the keep-out](runs/ore_final.png)
 
-**The design is not signed off.** In the closure pass both levels were
-taken to GDS again with the fixes of the run record "Closure pass", and
-`make signoff` ran end to end on them (run "Closure pass", layouts from
-commits 082c7b4 and c6f0d0c). `ore_lanes` comes out of `signoff` OPEN: every
-check passes except the slew limit on 16 pins. The top `ore` fails: setup
-misses by 15.5 ps on 10 endpoints, static IR drop is 12 to 23% against
-1.8%, and its routed database carries 34,028 rule-check violations that the
-router did not count. Release 1.0 was not made. Every miss stands in
-`signoff/pending` with its figure and cause.
+**The design is not signed off.** In closure pass 2 both levels were
+taken to GDS again with the fixes of the run record "Closure pass 2", and
+`make signoff` ran end to end on them (run "Closure pass 2", layouts from
+commits 0b7d03f and 870e47d). `ore_lanes` passes every check but its clock
+slew and skew at one register, and `record` (its figures moved and were not
+recorded). The top fails: one path misses setup by 83.8 ps and two scan
+inputs miss hold by 3.0 ps, a VDD_AON strap touches a VSS strap on M8,
+static drop is 2.0% on VSS and VDD_AON against 1.8% at four clock buffers,
+and the port-register skew is over at the typical and fast corners. Each
+miss has its cause in the run record, and fixes for the first four were
+committed after the run and have not been through sign-off. Release 1.0
+was not made. Every miss stands in `signoff/pending` with its figure and
+cause.
 
 ## RTL freeze
 
@@ -53,12 +57,12 @@ random start).
 | objects per 1000 cycles | at least 1000 | 1000 | signoff bench `objects` |
 | hit to `prd_valid` | at most 7 cycles | 6 | signoff bench `latency` |
 | utilization at RTL freeze | 52% | 52.03% on the frozen netlist (50.80% on the present one) | First full pass (Closure pass) |
-| placed cells, both levels (taps, endcaps, fill and decap left out) | about 48,000 | 101,630 (39,344 in `ore_lanes`, 62,286 in `ore`) | Closure pass |
-| SLVT share of instances | at most 32% | 17.6% | Closure pass |
-| setup, slow corner, routed | 0 ps | +5.9 ps (`ore_lanes`), -15.5 ps (`ore`), -16.2 ps flat | Closure pass |
-| hold, fast corner, routed | 0 ps | +5.2 ps (`ore_lanes`), +0.3 ps (`ore`), met flat | Closure pass |
-| static IR drop | 1.8% `ore`, 0.6% `ore_lanes` | 0.51% (`ore_lanes`); `ore` 23.0% VSS, 21.0% VDD_SW, 12.2% VDD_AON | Closure pass |
-| DRC and LVS | clean | `ore_lanes` clean; `ore` 32,535 deck violations and 6 M2 shapes missing from the GDS | Closure pass |
+| placed cells, both levels (taps, endcaps, fill and decap left out) | about 48,000 | 103,421 (40,462 in `ore_lanes`, 62,959 in `ore`) | Closure pass 2 |
+| SLVT share of instances | at most 32% | 17.5% | Closure pass 2 |
+| setup, slow corner, routed | 0 ps | +10.1 ps (`ore_lanes`), -83.8 ps (`ore`, one endpoint), -110.5 ps flat | Closure pass 2 |
+| hold, fast corner, routed | 0 ps | +5.0 ps (`ore_lanes`), -3.0 ps (`ore`, two scan inputs), -3.0 ps flat | Closure pass 2 |
+| static IR drop | 1.8% `ore`, 0.6% `ore_lanes` | 0.51% (`ore_lanes`); `ore` 2.04% VSS, 0.37% VDD_SW, 2.01% VDD_AON | Closure pass 2 |
+| DRC and LVS | clean | `ore_lanes` clean; `ore` deck clean, one short of VDD_AON to VSS on M8 | Closure pass 2 |
 | line and branch coverage | at least 90% | 99.7% and 99.6% (`ore`), 100% (`ore_lanes`) | signoff coverage |
 | mutants caught at `ore` | at least 26 of 30 | 26 of 30 | signoff mutants |
 
@@ -76,24 +80,27 @@ Closed:
   coverage over 99% and 26 of 30 mutants caught at the top
 - constraints for `func`, `func_iso` and `shift` at both levels, with the
   top's crossing list complete
-- `ore_lanes` signed off but for 16 slew pins: timing, clocks, gate-level
-  runs, power, IR drop, DRC and LVS pass
+- `ore_lanes`: timing, the slew limit, gate-level runs, power, IR drop,
+  DRC and LVS pass; only the clocks check misses, at one register
 - at the top: gate-level runs 24 of 24, size (52,295 cells against 66,000),
-  VSS in one piece, the partition's view equal to its layout copy, global
-  route without overflow, hold met, and the isolation, power-off simulation,
-  reset, scan-shift, clock-tree and assertion checks on the final databases
-  (runs "Closure pass" and "Domain results on the closure pass")
+  the deck clean and no rule-check violation but the one short, the slew
+  limit met, VDD_SW drop 0.37%, global route without overflow, and the
+  isolation, power-off simulation, reset, scan-shift, clock-tree, assertion
+  and bump checks on the final databases (run "Closure pass 2")
 
 Open (each with its figure in `signoff/pending`):
-- the top's routed database: 34,028 rule-check and 32,535 deck violations,
-  mostly corner spacing on M2 and M3 and V1 enclosure, cause not found, and
-  6 M2 shapes missing from the GDS
-- the top's static IR drop on every supply, and the bump plan behind it
-- setup at the top (-15.5 ps through the tag pool's row select), the slew
-  of the `test_mode` net and its gates, and one port register's skew
-- 16 slew pins in `ore_lanes`
-- the placed-cell count, 101,630 against about 48,000, after the lane
-  count, the shared tag pool and the SRAM clocking
+- the top's setup at `obj_done_q` and hold at two scan inputs, the short of
+  VDD_AON to VSS on M8, and the static drop at the SRAMs' clock buffers:
+  each traced to its cause, with a fix committed after the run that has
+  not been through sign-off
+- the top's port-register skew at the typical and fast corners, and the
+  flat-timing misses other than `obj_done_q`, not yet traced
+- the clock slew and skew at one register in `ore_lanes`, after a leaf
+  net's route took 186 um of wire
+- the placed-cell count, 103,421 against about 48,000, after the lane
+  count, the shared tag pool and the SRAM clocking; utilization 50.80%
+  against the frozen 52%
+- the figures of closure pass 2 in `runs/signoff.csv` (`make record` not run)
 - the Liberty views' earliest clock to output (`make handoff-compare`)
 - release 1.0
 
@@ -132,6 +139,7 @@ The project's own checks cover what `signoff` does not measure:
 | `targets` | SLVT share, utilization and placed-instance count over both levels |
 | `clock-tree` | skew and insertion delay at the port registers of each level and across the boundary, and clock slew where the SDC limits it |
 | `assertions` | the twelve bench runs built with assertions on, so that the clamp-enable assertion is evaluated (also in CI) |
+| `bumps` | writes the bumps' feed points again from the top's floorplan and finds them unchanged in `signoff/ore.toml` |
 
 Results go to `build/`, which may be a link to a cache folder.
 
