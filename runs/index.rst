@@ -140,8 +140,17 @@ Runs
      - 0
      - 0 router, rule check 1 short, deck pass
      - 9,267 um2, 62,959 cells (103,421 over both levels)
+   * - Closure pass 3, ``ore``
+     - 3ba567d
+     - GDS, sign-off OPEN (hold, drop, levels)
+     - +3.5
+     - 0
+     - -3.3
+     - 0
+     - 0 router, rule check, deck and LVS pass
+     - 9,216 um2, 62,511 cells (102,973 over both levels)
 
 Each run that decided something has a record beside this table: Trial
 placement, Lane count, Three-lane placement, First full pass, Second full
-pass, Tag pool, Closure pass and Closure pass 2, with the domain results of
-the closure pass in their own record.
+pass, Tag pool, Closure pass, Closure pass 2 and Closure pass 3, with the
+domain results in their own record.

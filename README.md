@@ -11,19 +11,18 @@ and the output arbiter) on the switched supply VDD_SW.
 
 ![ore after routing, with ore_lanes east of the keep-out](runs/ore_final.png)
 
-**The design is not signed off.** In closure pass 2 both levels were
-taken to GDS again with the fixes of the run record "Closure pass 2", and
-`make signoff` ran end to end on them (run "Closure pass 2", layouts from
-commits 0b7d03f and 870e47d). `ore_lanes` passes every check but its clock
-slew and skew at one register, and `record` (its figures moved and were not
-recorded). The top fails: one path misses setup by 83.8 ps and two scan
-inputs miss hold by 3.0 ps, a VDD_AON strap touches a VSS strap on M8,
-static drop is 2.0% on VSS and VDD_AON against 1.8% at four clock buffers,
-and the port-register skew is over at the typical and fast corners. Each
-miss has its cause in the run record, and fixes for the first four were
-committed after the run and have not been through sign-off. Release 1.0
-was not made. Every miss stands in `signoff/pending` with its figure and
-cause.
+**The design is not signed off.** In closure pass 3 the top was taken to
+GDS again with the fixes of closure pass 2, and `make signoff` ran end to
+end on both levels (run "Closure pass 3", partition layout from commit
+0b7d03f, top from 3ba567d). `ore_lanes` comes out OPEN: every check passes
+but its clock slew and skew at one register. The top meets setup (+3.5 ps),
+the slew limit, the deck, the rule check, LVS and its clock checks; it
+misses hold by 3.3 ps on one input path and static drop by 0.2 points on
+VSS (2.01%) and VDD_AON (1.88%) in the channels between the index SRAMs.
+With those pending, `signoff run --record` on the top gives SIGNOFF OPEN
+(ir, slack, and levels, which follows the partition). The placed-cell count stays over its target.
+Release 1.0 was not made. Every miss stands in `signoff/pending` with its
+figure and cause.
 
 ## RTL freeze
 
@@ -57,12 +56,12 @@ random start).
 | objects per 1000 cycles | at least 1000 | 1000 | signoff bench `objects` |
 | hit to `prd_valid` | at most 7 cycles | 6 | signoff bench `latency` |
 | utilization at RTL freeze | 52% | 52.03% on the frozen netlist (50.80% on the present one) | First full pass (Closure pass) |
-| placed cells, both levels (taps, endcaps, fill and decap left out) | about 48,000 | 103,421 (40,462 in `ore_lanes`, 62,959 in `ore`) | Closure pass 2 |
-| SLVT share of instances | at most 32% | 17.5% | Closure pass 2 |
-| setup, slow corner, routed | 0 ps | +10.1 ps (`ore_lanes`), -83.8 ps (`ore`, one endpoint), -110.5 ps flat | Closure pass 2 |
-| hold, fast corner, routed | 0 ps | +5.0 ps (`ore_lanes`), -3.0 ps (`ore`, two scan inputs), -3.0 ps flat | Closure pass 2 |
-| static IR drop | 1.8% `ore`, 0.6% `ore_lanes` | 0.51% (`ore_lanes`); `ore` 2.04% VSS, 0.37% VDD_SW, 2.01% VDD_AON | Closure pass 2 |
-| DRC and LVS | clean | `ore_lanes` clean; `ore` deck clean, one short of VDD_AON to VSS on M8 | Closure pass 2 |
+| placed cells, both levels (taps, endcaps, fill and decap left out) | about 48,000 | 102,973 (40,462 in `ore_lanes`, 62,511 in `ore`) | Closure pass 3 |
+| SLVT share of instances | at most 32% | 17.5% | Closure pass 3 |
+| setup, slow corner, routed | 0 ps | +10.1 ps (`ore_lanes`), +3.5 ps (`ore`), -8.1 ps flat | Closure pass 3 |
+| hold, fast corner, routed | 0 ps | +5.0 ps (`ore_lanes`), -3.3 ps (`ore`, one input path), +2.3 ps flat | Closure pass 3 |
+| static IR drop | 1.8% `ore`, 0.6% `ore_lanes` | 0.51% (`ore_lanes`); `ore` 2.01% VSS, 1.88% VDD_AON, VDD_SW met | Closure pass 3 |
+| DRC and LVS | clean | clean at both levels | Closure pass 3 |
 | line and branch coverage | at least 90% | 99.7% and 99.6% (`ore`), 100% (`ore_lanes`) | signoff coverage |
 | mutants caught at `ore` | at least 26 of 30 | 26 of 30 | signoff mutants |
 
@@ -82,25 +81,23 @@ Closed:
   top's crossing list complete
 - `ore_lanes`: timing, the slew limit, gate-level runs, power, IR drop,
   DRC and LVS pass; only the clocks check misses, at one register
-- at the top: gate-level runs 24 of 24, size (52,295 cells against 66,000),
-  the deck clean and no rule-check violation but the one short, the slew
-  limit met, VDD_SW drop 0.37%, global route without overflow, and the
-  isolation, power-off simulation, reset, scan-shift, clock-tree, assertion
-  and bump checks on the final databases (run "Closure pass 2")
+- at the top: setup, gate-level runs 24 of 24, size (52,295 cells against
+  66,000), the deck, the rule check and LVS clean, the slew limit, clock
+  slew and port-register skew met, VDD_SW drop met, global route without
+  overflow, and the isolation, power-off simulation, reset, scan-shift,
+  clock-tree, assertion and bump checks on the final databases (run
+  "Closure pass 3")
 
 Open (each with its figure in `signoff/pending`):
-- the top's setup at `obj_done_q` and hold at two scan inputs, the short of
-  VDD_AON to VSS on M8, and the static drop at the SRAMs' clock buffers:
-  each traced to its cause, with a fix committed after the run that has
-  not been through sign-off
-- the top's port-register skew at the typical and fast corners, and the
-  flat-timing misses other than `obj_done_q`, not yet traced
+- hold at the top, -3.3 ps on one input path (`prd_ready`)
+- static drop at the top, 2.01% on VSS and 1.88% on VDD_AON, in the
+  channels between the index SRAMs
+- flat timing, -8.1 ps of setup on 11 input paths into `u_dispatch`
 - the clock slew and skew at one register in `ore_lanes`, after a leaf
   net's route took 186 um of wire
-- the placed-cell count, 103,421 against about 48,000, after the lane
+- the placed-cell count, 102,973 against about 48,000, after the lane
   count, the shared tag pool and the SRAM clocking; utilization 50.80%
   against the frozen 52%
-- the figures of closure pass 2 in `runs/signoff.csv` (`make record` not run)
 - the Liberty views' earliest clock to output (`make handoff-compare`)
 - release 1.0
 
