@@ -55,22 +55,25 @@ proc faster {inst} {
 # the worst path first, until setup meets its margin or nothing is left to
 # swap. The resizer's own swap move stops in the global router's callbacks
 # on a routed database that was read back, so the swaps are made here.
-set margin [expr {$::env(ECO_SETUP_MARGIN) * 1e-12}]
+set margin $::env(ECO_SETUP_MARGIN)
 if {$setup_before < $::env(ECO_SETUP_MARGIN)} {
   for {set round 0} {$round < 20} {incr round} {
     set ends [find_timing_paths -path_delay max -group_path_count 200 -slack_max $margin -sort_by_slack]
     if {[llength $ends] == 0} break
-    set moves 0
+    set names {}
     foreach end $ends {
       foreach pin [[$end path] pins] {
-        if {![$pin is_driver]} continue
-        set inst [$pin instance]
-        if {$inst eq "NULL"} continue
-        set target [faster $inst]
-        if {$target eq ""} continue
-        replace_cell [get_full_name $inst] $target
-        incr moves
+        if {[$pin is_driver] && ![$pin is_top_level_port]} {
+          dict set names [get_full_name [$pin instance]] 1
+        }
       }
+    }
+    set moves 0
+    foreach name [dict keys $names] {
+      set target [faster [get_cells $name]]
+      if {$target eq ""} continue
+      replace_cell $name $target
+      incr moves
     }
     utl::info FLW 958 "ECO round $round: $moves swaps on [llength $ends] paths."
     if {$moves == 0} break
@@ -138,6 +141,59 @@ for {set round 0} {$round < 3} {incr round} {
   }
   utl::info FLW 960 [format "Hold %.1f ps: %d swaps on failing hold paths taken back." $hold_mid $restored]
   if {$restored == 0} break
+}
+
+# HOLD SWAPS
+# A hold miss left after the take-back is mended by moving combinational
+# cells on its path to the next slower threshold voltage, which keeps the
+# outline as the setup swaps do. A cell is slowed only while the worst setup
+# path through its output keeps ECO_HOLD_SETUP_ROOM, and a round that costs
+# setup below its margin is taken back whole. In the third closure pass one
+# input path (prd_ready, through an SLVT port buffer and OR gate) kept
+# -3.3 ps of hold at the fast corner.
+proc slower {inst} {
+  set library_cell [$inst liberty_cell]
+  if {$library_cell eq "NULL"} { return "" }
+  if {![regexp {^(.*_ASAP7_75t)_(SL|L)$} [$library_cell name] -> base flavor]} { return "" }
+  if {[regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} [$library_cell name]]} { return "" }
+  set target [expr {$flavor eq "SL" ? "${base}_L" : "${base}_R"}]
+  return [lindex [get_lib_cells -quiet */$target] 0]
+}
+for {set round 0} {$round < 6} {incr round} {
+  lassign [slacks] setup_now hold_now
+  if {$hold_now >= $::env(ECO_HOLD_MARGIN)} break
+  # The paths are listed before any swap, since a swap leaves them stale.
+  set drivers {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 200 -slack_max $::env(ECO_HOLD_MARGIN) -sort_by_slack] {
+    foreach pin [[$end path] pins] {
+      if {[$pin is_driver] && ![$pin is_top_level_port]} {
+        dict set drivers [get_full_name $pin] [get_full_name [$pin instance]]
+      }
+    }
+  }
+  set slowed {}
+  dict for {pin_name name} $drivers {
+    if {[dict exists $slowed $name]} continue
+    set inst [get_cells $name]
+    set target [slower $inst]
+    if {$target eq ""} continue
+    set setup_room [get_property [get_pins $pin_name] slack_max]
+    if {$setup_room eq "" || $setup_room < $::env(ECO_HOLD_SETUP_ROOM)} continue
+    dict set slowed $name [[$inst liberty_cell] name]
+    replace_cell $name $target
+  }
+  if {[dict size $slowed] == 0} break
+  lassign [slacks] setup_next hold_next
+  if {$setup_next < min($setup_now, $::env(ECO_SETUP_MARGIN))} {
+    dict for {name before} $slowed {
+      replace_cell $name [lindex [get_lib_cells */$before] 0]
+    }
+    utl::info FLW 968 [format "Hold round %d: %d cells slowed cost setup (%.1f ps), taken back." \
+      $round [dict size $slowed] $setup_next]
+    break
+  }
+  utl::info FLW 969 [format "Hold round %d: %d cells slowed, hold %.1f -> %.1f ps, setup %.1f ps." \
+    $round [dict size $slowed] $hold_now $hold_next $setup_next]
 }
 
 # CHECK AND LIST
