@@ -61,12 +61,6 @@ DRT_VARS_ore := DETAILED_ROUTE_END_ITERATION=15 NUM_CORES=14
 GRT_VARS_ore_lanes := SLEW_MARGIN=20 CAP_MARGIN=20 SETUP_SLACK_MARGIN=40 \
   PRE_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/global_route_ore_lanes.tcl
 
-# Registers more than 30 um from their leaf buffer get a copy of it beside
-# them (post_cts.tcl). The tree builder's leaves reach up to 50 um across.
-# Held to 30 um by its own clustering, the partition's tree put 6,865 hold
-# buffers in front of the SRAMs and ran out.
-CTS_VARS_ore_lanes := CLOCK_LEAF_REACH=30
-
 # The post-route ECO swaps threshold voltages to 5 ps of setup slack, and
 # drives the nets of pins over 300 ps of slew (the limit is 320) harder. Hold
 # misses are mended to 2 ps by slower cells that keep 30 ps of setup. The
@@ -91,7 +85,7 @@ define level_rules
 $(call hash_rule,$(1),synth,$(SYNTH_INPUTS_$(1)))
 $(call hash_rule,$(1),floorplan,$(FLOORPLAN_INPUTS_$(1)))
 $(call hash_rule,$(1),place,$(PLACE_INPUTS_$(1)))
-$(call hash_rule,$(1),cts,$(CTS_INPUTS_$(1)),$(CTS_VARS_$(1)))
+$(call hash_rule,$(1),cts,$(CTS_INPUTS_$(1)))
 $(call hash_rule,$(1),route,$(ROUTE_INPUTS_$(1)),$(GRT_VARS_$(1)) $(DRT_VARS_$(1)))
 $(call hash_rule,$(1),eco,flow/scripts/eco.tcl flow/scripts/eco_apply.tcl,$(ECO_VARS_$(1)))
 
@@ -109,7 +103,7 @@ $(BUILD_DIR)/$(1)/place.done: $(BUILD_DIR)/$(1)/place.hash $(BUILD_DIR)/$(1)/flo
 	cp $$< $$@
 
 $(BUILD_DIR)/$(1)/cts.done: $(BUILD_DIR)/$(1)/cts.hash $(BUILD_DIR)/$(1)/place.done $(3)
-	$$(call orfs,$(1)) do-cts $(CTS_VARS_$(1))
+	$$(call orfs,$(1)) do-cts
 	cp $$< $$@
 
 $(BUILD_DIR)/$(1)/grt.done: $(BUILD_DIR)/$(1)/route.hash $(BUILD_DIR)/$(1)/cts.done

@@ -101,56 +101,6 @@ foreach entry $::sram_clock_pins {
   utl::info FLW 923 "$inst_name/clk on [$buffer getName] from [$source getName], $climbed levels above [$best getName]."
   incr index
 }
-
-# FAR REGISTERS
-# A register more than CLOCK_LEAF_REACH um from its leaf buffer is moved to a
-# copy of that buffer placed among the far registers and fed from the same
-# net. The tree builder's leaves reach up to 50 um across, and in the
-# partition's closure passes two of lane 1's residue leaves were routed with
-# 173 and 186 um of wire (the median leaf has 35 um): the far register of one
-# missed the clock slew and port skew limits.
-if {[info exists ::env(CLOCK_LEAF_REACH)]} {
-  set reach [expr {$::env(CLOCK_LEAF_REACH) * [$block getDbUnitsPerMicron]}]
-  set split 0
-  foreach net [$block getNets] {
-    if {![string match clknet_* [$net getName]]} continue
-    set driver [tree_buffer $net]
-    if {$driver eq "NULL"} continue
-    set box [$driver getBBox]
-    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set far {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set master [[$iterm getInst] getMaster]
-      if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
-      lassign [$iterm getAvgXY] found x y
-      if {$found && abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
-        lappend far [list $iterm $x $y]
-      }
-    }
-    if {[llength $far] == 0} continue
-    set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_far]
-    set output [odb::dbNet_create $block [$net getName]_far]
-    $output setSigType CLOCK
-    [$copy findITerm A] connect [[$driver findITerm A] getNet]
-    [$copy findITerm Y] connect $output
-    set sum_x 0
-    set sum_y 0
-    foreach entry $far {
-      lassign $entry iterm x y
-      $iterm disconnect
-      $iterm connect $output
-      incr sum_x $x
-      incr sum_y $y
-    }
-    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-    $copy setPlacementStatus PLACED
-    utl::info FLW 925 "[llength $far] registers of [$net getName] moved to [$copy getName]."
-    incr split
-  }
-  utl::info FLW 926 "$split leaf buffers copied for registers beyond $::env(CLOCK_LEAF_REACH) um."
-}
 global_connect
 
 # TIMING REPAIR AFTER THE TREE
