@@ -27,14 +27,20 @@ foreach inst [[ord::get_db_block] getInsts] {
 # takes a 1.5 um strap every 5 um on both: 1.3 ohm a square for each net,
 # with a via array at every crossing. A pitch that divides the bump pitch
 # puts every bump over the same straps.
-# The rails are fed from M5 every 2.7 um. At a 5.4 um pitch the 6 um rows
-# between the index SRAMs' halos kept one pair of straps at one side, and the
-# drop along the rails to a clock buffer 4.4 um away reached 6.6 mV of the
-# 14 mV worst (VSS 2.01%, VDD_AON 1.88%). M5 was 16% used at global route.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3 -nets {VDD_AON VSS}
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD_AON VSS}
+
+# The 6 um rows between the index SRAMs' halos hold one pair of M5 straps at
+# their east side, and the drop along the rails to a clock buffer 4.4 um
+# west of it reached 6.6 mV of the 14 mV worst (VSS 2.01%, VDD_AON 1.88%).
+# A second pair runs through each channel, halfway between two of the
+# grid's pairs. M5 every 2.7 um over the whole core took M3 and M4 tracks
+# with its vias, and the top's global route then left a clock net over the
+# partition.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 48.6 -offset 30.0 \
+  -number_of_straps 2 -nets {VDD_AON VSS}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD_AON VSS}
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.0 -nets {VDD_AON VSS}
 add_pdn_stripe -grid top -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.0 -nets {VDD_AON VSS}
