@@ -49,11 +49,36 @@ if {[llength $strip_clocks] == 0} {
 # above them up to the root.
 set leaf_net [[lindex $strip_clocks 0] getNet]
 set leaf [::ore_net_driver $leaf_net]
-set head $leaf
-set net [[$leaf findITerm A] getNet]
+
+# The strip's leaf gets a repeater of its own at the partition's south-east
+# corner, so that the wire from the tree runs along the south channel. The
+# tree's wire repair had put the strip's leaf and a leaf west of the
+# partition on one repeater, and global route then took that net straight
+# over the partition (242 overflow on M6).
+set partition_box [[$block findInst u_lanes] getBBox]
+set core [$block getCoreArea]
+set corner_repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] strip_clock_repeater]
+set corner_net [odb::dbNet_create $block strip_clock_corner]
+$corner_net setSigType CLOCK
+set leaf_input [$leaf findITerm A]
+set tree_net [$leaf_input getNet]
+$leaf_input disconnect
+$leaf_input connect $corner_net
+[$corner_repeater findITerm A] connect $tree_net
+[$corner_repeater findITerm Y] connect $corner_net
+$corner_repeater setLocation [expr {[$partition_box xMax] - 4000}] \
+  [expr {([$core yMin] + [$partition_box yMin]) / 2 - 270}]
+$corner_repeater setPlacementStatus PLACED
+global_connect
+
+# The chain above the leaf ends at the first repeater that also drives other
+# loads, since moving that one would move their clock too.
+set head $corner_repeater
+set net $tree_net
 while {1} {
   set driver [::ore_net_driver $net]
   if {$driver eq "NULL" || [string match clkbuf_* [$driver getName]] || ![string match BUF* [[$driver getMaster] getName]]} break
+  if {[llength [$net getITerms]] > 2} break
   set head $driver
   set net [[$driver findITerm A] getNet]
 }
