@@ -149,8 +149,26 @@ Runs
      - 0
      - 0 router, rule check, deck and LVS pass
      - 9,216 um2, 62,511 cells (102,973 over both levels)
+   * - Closure pass 4, ``ore_lanes`` (layout of closure pass 2, ECO again)
+     - 9557986
+     - GDS, sign-off OPEN (clocks)
+     - +14.8
+     - 0
+     - +5.0
+     - 0
+     - 0 router, deck pass
+     - 5,168 um2, 40,462 cells
+   * - Closure pass 4, ``ore``
+     - 9557986
+     - GDS, sign-off FAIL (clocks, electrical; slack open)
+     - +15.7
+     - 0
+     - -1.7
+     - 0
+     - 0 router, rule check, deck and LVS pass
+     - 9,336 um2, 64,280 cells (104,742 over both levels)
 
 Each run that decided something has a record beside this table: Trial
 placement, Lane count, Three-lane placement, First full pass, Second full
-pass, Tag pool, Closure pass, Closure pass 2 and Closure pass 3, with the
-domain results in their own record.
+pass, Tag pool, Closure pass, Closure pass 2, Closure pass 3 and Closure
+pass 4, with the domain results in their own record.

@@ -3,19 +3,19 @@ ore,bench_beats_per_kcycle,1000
 ore,bench_hit_to_read_cycles,6
 ore,bench_lookups_per_kcycle,1000
 ore,bench_objects_per_kcycle,1000
-ore,cell_area_um2,9216.46
+ore,cell_area_um2,9335.66
 ore,core_area_um2,54010.2
 ore,die_area_um2,55043.5
 ore,excepted_endpoints,9708
 ore,exceptions,21
-ore,hold_slack_ns,-0.003275
+ore,hold_slack_ns,-0.001692
 ore,max_delays_ns,10.9375
 ore,period_ns,0.9375
-ore,power_mw,124.655
-ore,setup_slack_ns,0.003464
+ore,power_mw,124.821
+ore,setup_slack_ns,0.01565
 ore,synth_cells,57561
 ore,timed_endpoints,83437
-ore,wire_length_um,556536
+ore,wire_length_um,565222
 ore_lanes,bench_beats_per_kcycle,1000
 ore_lanes,bench_hit_to_read_cycles,6
 ore_lanes,bench_lookups_per_kcycle,1000
@@ -28,8 +28,8 @@ ore_lanes,exceptions,5
 ore_lanes,hold_slack_ns,0.005003
 ore_lanes,max_delays_ns,10.9375
 ore_lanes,period_ns,0.9375
-ore_lanes,power_mw,67.8028
-ore_lanes,setup_slack_ns,0.010114
+ore_lanes,power_mw,67.8036
+ore_lanes,setup_slack_ns,0.014827
 ore_lanes,synth_cells,29057
 ore_lanes,timed_endpoints,26241
 ore_lanes,wire_length_um,632371

@@ -11,18 +11,22 @@ and the output arbiter) on the switched supply VDD_SW.
 
 ![ore after routing, with ore_lanes east of the keep-out](runs/ore_final.png)
 
-**The design is not signed off.** In closure pass 3 the top was taken to
-GDS again with the fixes of closure pass 2, and `make signoff` ran end to
-end on both levels (run "Closure pass 3", partition layout from commit
-0b7d03f, top from 3ba567d). `ore_lanes` comes out OPEN: every check passes
-but its clock slew and skew at one register. The top meets setup (+3.5 ps),
-the slew limit, the deck, the rule check, LVS and its clock checks; it
-misses hold by 3.3 ps on one input path and static drop by 0.2 points on
-VSS (2.01%) and VDD_AON (1.88%) in the channels between the index SRAMs.
-With those pending, `signoff run --record` on the top gives SIGNOFF OPEN
-(ir, slack, and levels, which follows the partition). The placed-cell count stays over its target.
-Release 1.0 was not made. Every miss stands in `signoff/pending` with its
-figure and cause.
+**The design is not signed off.** In closure pass 4 the top was taken
+through the flow again from its floorplan, and `make signoff` ran end to end
+on both levels, recording its figures (run "Closure pass 4", top from commit
+9557986, partition layout of closure pass 2 with its ECO run again).
+`ore_lanes` comes out OPEN: every check passes but its clock slew and skew at
+one register of lane 1's residue group. The top now meets setup (+15.7 ps),
+static drop (VSS 1.44%, VDD_AON 1.69%, VDD_SW 0.46%), the deck, the rule
+check and LVS, and the input path that missed hold in closure pass 3. It
+fails on its clock: the strip's new clock repeater was fed from the clock
+port's own net, which put five pins of that net over the slew limit and
+clocked the strip's two registers 159 ps early, and 64 tag registers of the
+merge table came up to 55 ps early. Two scan hops miss hold by 1.7 ps. The
+fixes for the strip's feed and for the ECO's hold rule were committed after
+the run and have not been through layout. The placed-cell count stays over
+its target. Release 1.0 was not made. Every miss stands in
+`signoff/pending` with its figure and cause.
 
 ## RTL freeze
 
@@ -56,12 +60,12 @@ random start).
 | objects per 1000 cycles | at least 1000 | 1000 | signoff bench `objects` |
 | hit to `prd_valid` | at most 7 cycles | 6 | signoff bench `latency` |
 | utilization at RTL freeze | 52% | 52.03% on the frozen netlist (50.80% on the present one) | First full pass (Closure pass) |
-| placed cells, both levels (taps, endcaps, fill and decap left out) | about 48,000 | 102,973 (40,462 in `ore_lanes`, 62,511 in `ore`) | Closure pass 3 |
-| SLVT share of instances | at most 32% | 17.5% | Closure pass 3 |
-| setup, slow corner, routed | 0 ps | +10.1 ps (`ore_lanes`), +3.5 ps (`ore`), -8.1 ps flat | Closure pass 3 |
-| hold, fast corner, routed | 0 ps | +5.0 ps (`ore_lanes`), -3.3 ps (`ore`, one input path), +2.3 ps flat | Closure pass 3 |
-| static IR drop | 1.8% `ore`, 0.6% `ore_lanes` | 0.51% (`ore_lanes`); `ore` 2.01% VSS, 1.88% VDD_AON, VDD_SW met | Closure pass 3 |
-| DRC and LVS | clean | clean at both levels | Closure pass 3 |
+| placed cells, both levels (taps, endcaps, fill and decap left out) | about 48,000 | 104,742 (40,462 in `ore_lanes`, 64,280 in `ore`) | Closure pass 4 |
+| SLVT share of instances | at most 32% | 17.6% | Closure pass 4 |
+| setup, slow corner, routed | 0 ps | +14.8 ps (`ore_lanes`), +15.7 ps (`ore`), -13.1 ps flat | Closure pass 4 |
+| hold, fast corner, routed | 0 ps | +5.0 ps (`ore_lanes`), -1.7 ps (`ore`, two scan hops), -1.7 ps flat | Closure pass 4 |
+| static IR drop | 1.8% `ore`, 0.6% `ore_lanes` | 0.51% (`ore_lanes`); `ore` 1.44% VSS, 1.69% VDD_AON, 0.46% VDD_SW | Closure pass 4 |
+| DRC and LVS | clean | clean at both levels | Closure pass 4 |
 | line and branch coverage | at least 90% | 99.7% and 99.6% (`ore`), 100% (`ore_lanes`) | signoff coverage |
 | mutants caught at `ore` | at least 26 of 30 | 26 of 30 | signoff mutants |
 
@@ -81,21 +85,21 @@ Closed:
   top's crossing list complete
 - `ore_lanes`: timing, the slew limit, gate-level runs, power, IR drop,
   DRC and LVS pass; only the clocks check misses, at one register
-- at the top: setup, gate-level runs 24 of 24, size (52,295 cells against
-  66,000), the deck, the rule check and LVS clean, the slew limit, clock
-  slew and port-register skew met, VDD_SW drop met, global route without
-  overflow, and the isolation, power-off simulation, reset, scan-shift,
-  clock-tree, assertion and bump checks on the final databases (run
-  "Closure pass 3")
+- at the top: setup, static drop on all three supplies, gate-level runs 24
+  of 24, size (52,295 cells against 66,000), the deck, the rule check and
+  LVS clean, global route without overflow, and the isolation, power-off
+  simulation, reset, scan-shift, clock-tree, assertion and bump checks on
+  the final databases (run "Closure pass 4")
 
 Open (each with its figure in `signoff/pending`):
-- hold at the top, -3.3 ps on one input path (`prd_ready`)
-- static drop at the top, 2.01% on VSS and 1.88% on VDD_AON, in the
-  channels between the index SRAMs
-- flat timing, -8.1 ps of setup on 11 input paths into `u_dispatch`
-- the clock slew and skew at one register in `ore_lanes`, after a leaf
-  net's route took 186 um of wire
-- the placed-cell count, 102,973 against about 48,000, after the lane
+- the top's clock and slew checks, from the strip's clock feed and the
+  merge table's early tag registers
+- hold at the top, -1.7 ps on two scan hops in `u_dispatch`
+- flat timing, -13.1 ps of setup on 11 input paths into `u_dispatch`, where
+  sign-off's own timing of the top reads +53.8 ps
+- the clock slew and skew at one register of lane 1's residue group in
+  `ore_lanes`
+- the placed-cell count, 104,742 against about 48,000, after the lane
   count, the shared tag pool and the SRAM clocking; utilization 50.80%
   against the frozen 52%
 - the Liberty views' earliest clock to output (`make handoff-compare`)
