@@ -184,7 +184,9 @@ for {set round 0} {$round < 6} {incr round} {
   }
   if {[dict size $slowed] == 0} break
   lassign [slacks] setup_next hold_next
-  if {$setup_next < min($setup_now, $::env(ECO_SETUP_MARGIN))} {
+  # A tolerance of 1 ps: in closure pass 4 a round that moved setup by less
+  # than 0.1 ps, already under its margin, was taken back whole.
+  if {$setup_next < min($setup_now, $::env(ECO_SETUP_MARGIN)) - 1.0} {
     dict for {name before} $slowed {
       replace_cell $name [lindex [get_lib_cells */$before] 0]
     }

@@ -116,7 +116,11 @@ set head_input [$head findITerm A]
 set best ""
 set best_error 0
 set index 0
+# The clock port's own net is left out: fed from it in closure pass 4, the
+# wire round the partition to the strip's repeater put the port and the
+# root buffer over the slew limit (493 ps at the repeater).
 foreach candidate $levels {
+  if {[::ore_net_driver $candidate] eq "NULL"} continue
   $head_input disconnect
   $head_input connect $candidate
   estimate_parasitics -placement
