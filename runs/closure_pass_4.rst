@@ -184,9 +184,15 @@ to the next one's scan input, where the ECO has no combinational cell to
 slow.
 
 Flat timing reads -13.1 ps on the path where sign-off's own timing of the
-top reads +53.8 ps (``pd_tid[3]`` to ``u_dispatch/entry_beats[16]``). The gap
-is larger than the flow's extraction explains, and its cause is not yet
-found.
+top reads +53.8 ps (``pd_tid[3]`` to ``u_dispatch/entry_beats[16]``). The
+port budgets count from the register whose clock arrives at the mean, and
+the flat check evaluates that mean over both levels' registers, where the
+partition's 4,500 registers arrive about 100 ps after the top's. Its input
+budgets therefore start at ``u_csr/counters[371]`` (513.5 ps in the flat
+session), where sign-off's start at ``u_csr/counters[215]`` (453.9 ps, the
+top's mean). The flat check should take the budgets as the top's timing
+resolves them; until then its input paths are judged against a later
+start than sign-off's.
 
 What is left
 ------------
@@ -195,5 +201,5 @@ What is left
   hops' hold, by the two fixes above.
 - The partition's clock at lane 1's residue group, as in
   ``signoff/pending``.
-- The flat-timing gap on ``pd_tid[3]``, the placed-cell count and
+- The flat check's port budgets (above), the placed-cell count and
   utilization.

@@ -96,7 +96,9 @@ Open (each with its figure in `signoff/pending`):
   merge table's early tag registers
 - hold at the top, -1.7 ps on two scan hops in `u_dispatch`
 - flat timing, -13.1 ps of setup on 11 input paths into `u_dispatch`, where
-  sign-off's own timing of the top reads +53.8 ps
+  sign-off's own timing of the top reads +53.8 ps: the flat check starts
+  the input budgets at the mean clock arrival over both levels, which is
+  later than the top's
 - the clock slew and skew at one register of lane 1's residue group in
   `ore_lanes`
 - the placed-cell count, 104,742 against about 48,000, after the lane
