@@ -68,8 +68,8 @@ Trials that were stopped
    * - partition tree with leaves held to 30 um (``CTS_CLUSTER_DIAMETER``)
      - hold repair after the tree ran out at 6,865 buffers (RSZ-0060), with
        -53 ps left at the buffer SRAMs' write data
-     - the deeper tree clocked the registers later than the SRAMs, whose
-       clock hangs one level above their nearest leaf
+     - the SRAMs' clock, hung one level above their nearest register leaf,
+       no longer led the registers that write them
    * - partition registers more than 30 um from their leaf buffer moved to a
        copy of it (11 copies), routed and signed off
      - SIGNOFF FAIL: port-register skew 51.7 ps at 14 registers of lane 1's
@@ -83,7 +83,7 @@ Trials that were stopped
      - the tree's mean arrival fell by 28 ps, and the SRAMs' write data
        missed hold by 70 ps before repair (6,617 hold buffers)
      - the SRAM clock level is chosen against the old tree; stopped after
-       the tree, on a branch of its own
+       the tree
    * - top M5 straps every 2.7 um
      - M3 lost 3.6% and M5 6% of their tracks to the via stacks, and global
        route left 242 overflow on M6
