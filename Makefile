@@ -30,7 +30,7 @@ check-floorplan: ore_lanes-check check-moved-pin
 
 # SIGN-OFF
 # Both levels to GDS, then signoff on the partition and the top, side by
-# side with the hand-off views and the project's own checks. Every step runs whatever an earlier one
+# side with the hand-off views and then the project's own checks. Every step runs whatever an earlier one
 # gave. An own check that fails is open where signoff/pending lists its key,
 # or that of each item it failed.
 OWN_CHECKS := isolation power-sim reset-x scan-shift flat-timing targets clock-tree assertions bumps
@@ -53,7 +53,8 @@ signoff-levels:
 record: ore_lanes-abstract ore-finish
 	$(MAKE) --no-print-directory signoff-levels RECORD=--record
 
-signoff-checks:
+# The flat timing check reads the hand-off constraints.
+signoff-checks: handoff
 	mkdir -p build/checks
 	status=0; \
 	: > build/checks/summary.txt; \

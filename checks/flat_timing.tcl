@@ -37,6 +37,16 @@ if {$mode in {func func_iso}} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# The hand-off constraints leave the clock ports' drivers to the chip. Here
+# they get the block's own, as in sign-off. Drivers and loads on the ports
+# are timed only once the top's parasitics are read again. The partition's
+# are not: read again under -path, its nets' capacitance doubled (51.1 fF
+# for 28.5 fF at one buffer) and setup read -380 ps.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_core pclk}]
+if {$top_spef ne "none"} {
+  read_spef $top_spef
+}
+
 # RESULTS
 proc slack {value} {
   if {![string is double -strict $value] || abs($value) > 1e20} {

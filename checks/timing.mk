@@ -29,7 +29,13 @@ FLAT_SRAMS ?= $(FLAT_NLDM)/fakeram_256x128.lib $(FLAT_NLDM)/fakeram7_64x256.lib
 FLAT_LIBERTY_slow ?= $(call flat_cells,SS) $(FLAT_SRAMS)
 FLAT_LIBERTY_fast ?= $(call flat_cells,FF) $(FLAT_SRAMS)
 
-flat_sdc = $(or $(FLAT_SDC_$(1)),constraints/ore.$(1).sdc)
+# The constraints are those handed off with the top, whose port budgets count
+# from the top's register nearest the mean clock arrival, as in sign-off. The
+# project's constraints, read on both netlists, take the mean over the
+# partition's registers too: in closure pass 4 they counted from
+# u_csr/counters[371] (513.5 ps) where sign-off took counters[215] (453.9 ps).
+FLAT_HANDOFF_DIR ?= build/handoff
+flat_sdc = $(or $(FLAT_SDC_$(1)),$(FLAT_HANDOFF_DIR)/ore.$(1).sdc)
 # The kit has one extraction corner, so each corner reads the same SPEF.
 flat_spef = $(if $(filter none,$(FLAT_PARASITICS)),none,$(1)/6_final.spef)
 flat_sessions = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_TIMING_DIR)/$(mode)-$(corner)/summary.txt))

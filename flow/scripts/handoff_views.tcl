@@ -10,6 +10,12 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints choose as they are read, so the extraction comes
+# first. Read before it, the budgets of closure pass 4 counted from
+# u_dispatch/head_data[0] where sign-off took u_csr/counters[215]. The
+# constraints' port loads are timed only once the extraction is read again.
+read_spef $::env(RESULTS_DIR)/6_final.spef
 set ::handoff_views 1
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/ore.$mode.sdc
