@@ -61,6 +61,10 @@ DRT_VARS_ore := DETAILED_ROUTE_END_ITERATION=15 NUM_CORES=14
 GRT_VARS_ore_lanes := SLEW_MARGIN=20 CAP_MARGIN=20 SETUP_SLACK_MARGIN=40 \
   PRE_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/global_route_ore_lanes.tcl
 
+# Registers more than 25 um from their leaf buffer move to a nearer leaf of
+# the same clock gate (post_cts.tcl).
+CTS_VARS_ore_lanes := CLOCK_SINK_REACH=25
+
 # The post-route ECO swaps threshold voltages to 5 ps of setup slack, and
 # drives the nets of pins over 300 ps of slew (the limit is 320) harder. Hold
 # misses are mended to 2 ps by slower cells that keep 30 ps of setup. The
@@ -85,7 +89,7 @@ define level_rules
 $(call hash_rule,$(1),synth,$(SYNTH_INPUTS_$(1)))
 $(call hash_rule,$(1),floorplan,$(FLOORPLAN_INPUTS_$(1)))
 $(call hash_rule,$(1),place,$(PLACE_INPUTS_$(1)))
-$(call hash_rule,$(1),cts,$(CTS_INPUTS_$(1)))
+$(call hash_rule,$(1),cts,$(CTS_INPUTS_$(1)),$(CTS_VARS_$(1)))
 $(call hash_rule,$(1),route,$(ROUTE_INPUTS_$(1)),$(GRT_VARS_$(1)) $(DRT_VARS_$(1)))
 $(call hash_rule,$(1),eco,flow/scripts/eco.tcl flow/scripts/eco_apply.tcl,$(ECO_VARS_$(1)))
 
@@ -103,7 +107,7 @@ $(BUILD_DIR)/$(1)/place.done: $(BUILD_DIR)/$(1)/place.hash $(BUILD_DIR)/$(1)/flo
 	cp $$< $$@
 
 $(BUILD_DIR)/$(1)/cts.done: $(BUILD_DIR)/$(1)/cts.hash $(BUILD_DIR)/$(1)/place.done $(3)
-	$$(call orfs,$(1)) do-cts
+	$$(call orfs,$(1)) do-cts $(CTS_VARS_$(1))
 	cp $$< $$@
 
 $(BUILD_DIR)/$(1)/grt.done: $(BUILD_DIR)/$(1)/route.hash $(BUILD_DIR)/$(1)/cts.done

@@ -1,3 +1,82 @@
+# FAR REGISTERS
+# The builder's clustering leaves some registers on a leaf whose buffer is far
+# off while another leaf of the same clock gate and depth has its buffer
+# beside them. In closure pass 4, lane 1's residue[178] hung 37.5 um from its
+# leaf buffer, in the mouth of the channel between two SRAMs, and its routed
+# leaf wire went round an SRAM (186 um), for 118 ps of clock slew and 62.8 ps
+# of port skew. A register more than CLOCK_SINK_REACH um from its leaf buffer
+# moves to the nearest leaf of the same gate and depth whose buffer is within
+# that reach.
+proc tree_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc is_register_clock {iterm} {
+  set master [[$iterm getInst] getMaster]
+  expr {[[$iterm getMTerm] getName] eq "CLK" && [$master isSequential] && ![$master isBlock]
+    && ![string match ICG* [$master getName]]}
+}
+
+if {[info exists ::env(CLOCK_SINK_REACH)]} {
+  set reach [expr {round($::env(CLOCK_SINK_REACH) * 1000)}]
+  set groups [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [tree_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[is_register_clock $iterm]} { incr registers }
+    }
+    if {$registers == 0} continue
+
+    # The group is the first net above the leaf that no tree buffer drives.
+    set depth 0
+    set top $net
+    while {true} {
+      set above [tree_driver $top]
+      if {$above eq "NULL" || ![string match BUF* [[[$above getInst] getMaster] getName]]} break
+      set top [[[$above getInst] findITerm A] getNet]
+      incr depth
+    }
+    lassign [$driver getAvgXY] found x y
+    dict lappend groups "[$top getName] $depth" [list $net $x $y]
+  }
+
+  set moved 0
+  dict for {group leaves} $groups {
+    foreach leaf $leaves {
+      lassign $leaf net driver_x driver_y
+      foreach iterm [$net getITerms] {
+        if {![is_register_clock $iterm]} continue
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance <= $reach} continue
+        set best NULL
+        set best_distance $reach
+        foreach other $leaves {
+          lassign $other other_net other_x other_y
+          set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+          if {$other_distance < $best_distance} {
+            set best $other_net
+            set best_distance $other_distance
+          }
+        }
+        if {$best eq "NULL"} continue
+        $iterm disconnect
+        $iterm connect $best
+        utl::info FLW 940 [format "%s: clock leaf %s (%.1f um) for %s (%.1f um)." \
+          [[$iterm getInst] getName] [$best getName] [expr {$best_distance / 1000.0}] \
+          [$net getName] [expr {$distance / 1000.0}]]
+        incr moved
+      }
+    }
+  }
+  utl::info FLW 945 "$moved registers moved to a nearer clock leaf."
+}
+
 # SRAM CLOCK PINS
 # Each SRAM gets a clock buffer of its own beside its clock pin, fed from the
 # tree above the register leaf nearest to it. The SRAM is then clocked ahead
