@@ -38,7 +38,8 @@ PLACE_INPUTS_ore := $(call project_files,flow/scripts/strip_buffers.tcl flow/scr
   flow/scripts/scan_stitch.tcl)
 CTS_INPUTS_ore := $(call project_files,flow/ore/config.mk flow/scripts/evict_cells.tcl flow/scripts/strip_group.tcl \
   flow/scripts/cts_prepare.tcl flow/scripts/post_cts.tcl flow/scripts/channel_buffers.tcl \
-  flow/scripts/cts_prepare_ore.tcl flow/scripts/post_cts_ore.tcl flow/scripts/strip_clock.tcl)
+  flow/scripts/cts_prepare_ore.tcl flow/scripts/post_cts_ore.tcl flow/scripts/strip_clock.tcl \
+  flow/scripts/clock_gate_balance.tcl)
 ROUTE_INPUTS_ore := $(call project_files,flow/ore/config.mk flow/scripts/global_route_ore.tcl \
   flow/scripts/route_around.tcl flow/scripts/evict_cells.tcl flow/scripts/strip_group.tcl \
   flow/scripts/repair_ore.tcl flow/scripts/constant_nets.tcl)
@@ -62,8 +63,11 @@ GRT_VARS_ore_lanes := SLEW_MARGIN=20 CAP_MARGIN=20 SETUP_SLACK_MARGIN=40 \
   PRE_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/global_route_ore_lanes.tcl
 
 # Registers more than 25 um from their leaf buffer move to a nearer leaf of
-# the same clock gate (post_cts.tcl).
+# the same clock gate (post_cts.tcl). At the top, a clock gate whose registers
+# arrive more than 30 ps before those of the median gate gets a delay buffer
+# (clock_gate_balance.tcl).
 CTS_VARS_ore_lanes := CLOCK_SINK_REACH=25
+CTS_VARS_ore := CLOCK_SINK_REACH=25 CLOCK_GATE_EARLY=30
 
 # The post-route ECO swaps threshold voltages to 5 ps of setup slack, and
 # drives the nets of pins over 300 ps of slew (the limit is 320) harder. Hold

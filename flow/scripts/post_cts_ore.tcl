@@ -26,7 +26,10 @@ foreach entry $::partition_clock_gates {
 # STRIP CLOCK
 source [file join [file dirname [info script]] strip_clock.tcl]
 
-# SRAM CLOCK PINS AND TIMING REPAIR
+# EARLY CLOCK GATES
+source [file join [file dirname [info script]] clock_gate_balance.tcl]
+
+# FAR REGISTERS, SRAM CLOCK PINS AND TIMING REPAIR
 source [file join [file dirname [info script]] post_cts.tcl]
 
 # The index SRAMs' clock pins stand at their north-east and north-west
