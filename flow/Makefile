@@ -81,11 +81,12 @@ ECO_VARS_ore := $(ECO_VARS) ECO_SETUP_MARGIN=20
 
 # STAGES
 # A stage reruns when the hash of its inputs changes, whatever their dates.
-# The route stage's hash also covers its settings in this file.
+# The route stage's hash also covers its settings in this file, with the
+# checkout's path taken out, so that a clone elsewhere reuses the results.
 define hash_rule
 $(BUILD_DIR)/$(1)/$(2).hash: FORCE
 	@mkdir -p $$(@D)
-	@cd $(PROJECT_DIR) && (sha256sum $(3); $(if $(strip $(4)),echo '$(strip $(4))')) | sha256sum > $$@.new
+	@cd $(PROJECT_DIR) && (sha256sum $(3); $(if $(strip $(4)),echo '$(strip $(subst $(PROJECT_DIR)/,,$(4)))')) | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -174,13 +175,17 @@ define partition_views
 	$(call orfs,ore_lanes) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/abstract.tcl ABSTRACT_SOURCE=$(1) ABSTRACT_CORNER=typical ABSTRACT_PIN_SEGMENT=20
 endef
 
-$(BUILD_DIR)/ore_lanes/abstract_place.done: $(BUILD_DIR)/ore_lanes/place.done $(PROJECT_DIR)/flow/scripts/abstract.tcl
+# The views follow the script's content, not its date: a fresh checkout
+# would otherwise write the placed views again and synthesize the top again.
+$(eval $(call hash_rule,ore_lanes,abstract,flow/scripts/abstract.tcl))
+
+$(BUILD_DIR)/ore_lanes/abstract_place.done: $(BUILD_DIR)/ore_lanes/place.done $(BUILD_DIR)/ore_lanes/abstract.hash
 	$(call partition_views,3_place)
 	cp $< $@
 
 # Both write the same files, so the routed views come after the placed ones:
 # a rerun of the placed views makes the routed ones stale.
-$(BUILD_DIR)/ore_lanes/abstract.done: $(BUILD_DIR)/ore_lanes/finish.done $(PROJECT_DIR)/flow/scripts/abstract.tcl \
+$(BUILD_DIR)/ore_lanes/abstract.done: $(BUILD_DIR)/ore_lanes/finish.done $(BUILD_DIR)/ore_lanes/abstract.hash \
   $(BUILD_DIR)/ore_lanes/abstract_place.done
 	$(call partition_views,6_final)
 	cp $< $@
