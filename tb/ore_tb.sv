@@ -10,6 +10,7 @@ module ore_tb;
   localparam int CLEAR_CYCLES = 256;
   localparam int HIT_TO_READ_CYCLES = 6;
   localparam int WATCHDOG_NS = 200_000;
+  localparam int RESETS_WATCHDOG_NS = 400_000;   // the resets run sweeps resets over the crossings
 
   // CLOCKS AND RESETS
   real period_ns = 0.9375;
@@ -233,8 +234,10 @@ module ore_tb;
       finish_run();
   endfunction
 
+  // The run's name is read at time 0, so the limit is chosen just after it
   initial begin
-    #(WATCHDOG_NS * 1ns);
+    #1ns;
+    #(((test_name == "resets") ? RESETS_WATCHDOG_NS : WATCHDOG_NS) * 1ns - 1ns);
     fail("watchdog expired");
     finish_run();
   end
@@ -322,6 +325,8 @@ module ore_tb;
   bit         judge = 0;                      // outputs are judged once reset has acted
   int         core_reset_edges = 0;
   longint     core_release_cycle = -100000;
+  bit         release_request = 0;           // request offered at the first edge after rst_core_n
+  bit         release_update = 0;            // update offered at that edge
   longint     last_update_cycle = -100;
   int         good_high_edges = 0;
   int         good_low_edges = 0;
@@ -552,6 +557,8 @@ module ore_tb;
     end else if (core_reset_edges > 0) begin
       core_reset_edges = 0;
       core_release_cycle = cycle;
+      release_request = req_valid;
+      release_update = upd_valid;
     end
 
     if (pwr_sw_good) begin

@@ -1264,6 +1264,8 @@
         request_object(objects[$urandom_range(objects.size() - 1)]);
     end
     wait_requests();
+    if (expected.size() == 0)
+      fail("no request outstanding at the power-down request");
     apb_write(REG_PWR_CTRL, 32'h0);
     wait_power_state(0);
     if (expected.size() != 0)
@@ -1495,12 +1497,31 @@
     wait_updates();
   endtask
 
+  // Both resets at their minimum lengths. presetn falls 1.7 ns after a pclk edge, and rst_core_n
+  // within a clk_core cycle of core_offset cycles after that (before it when negative).
+  task automatic both_resets(int core_offset);
+    @(posedge pclk);
+    fork
+      begin
+        @(posedge pclk);
+        #1.7 presetn = 1'b0;
+        repeat (2) @(posedge pclk);
+        #1.7 presetn = 1'b1;
+      end
+      begin
+        #(10.0 + 1.7 + (core_offset - 1) * period_ns);
+        pulse_core_reset();
+      end
+    join
+  endtask
+
   task automatic test_resets();
     bit [63:0] committed;
     bit [63:0] staged;
     int objects [$];
     int fresh [$];
     int cluster [$];
+    int core_offset;
 
     committed = random_seed();
     start_up(committed, 1'b1);
@@ -1590,6 +1611,83 @@
     expect_register(REG_SEED_ACTIVE_HI, 0);
     wait_quiet();
     check_counters("both resets");
+
+    // BOTH RESETS IN EITHER ORDER
+    // Each round meets traffic at a random point with a committed seed and responses in flight.
+    // rst_core_n starts from three cycles before presetn to just before presetn ends. The two
+    // always overlap, and each order of assertion and release that their lengths allow is met.
+    for (int round = 0; round < 5; round++) begin
+      committed = random_seed();
+      commit_seed(committed);
+      catalog.delete();
+      objects.delete();
+      objects = fill_page(random_page(), 8, 200, 0, 16384);
+      wait_updates();
+      mixed_requests(objects, 60);
+      cycles($urandom_range(80, 20));
+      if (round == 0)
+        core_offset = -3;
+      else if (round == 1)
+        core_offset = 20;
+      else if (round == 2)
+        core_offset = 8;
+      else
+        core_offset = $urandom_range(23) - 3;
+      if (expected.size() == 0)
+        fail("no request outstanding when both resets start");
+      both_resets(core_offset);
+      model.seed = '0;
+      plan_clear('0);
+      catalog.delete();
+      objects.delete();
+      wait_status_ready();
+      expect_register(REG_SEED_ACTIVE_LO, 0);
+      expect_register(REG_SEED_ACTIVE_HI, 0);
+      expect_register(REG_SEED_LO, 0);
+      expect_register(REG_SEED_HI, 0);
+      expect_register(REG_RELOC_PAGE, 0);
+      expect_register(REG_PWR_CTRL, 1, 32'h1);
+      objects = fill_page(random_page(), 8, 200, 0, 16384);
+      wait_updates();
+      mixed_requests(objects, 30);
+      wait_quiet();
+      check_counters($sformatf("both resets, rst_core_n %0d cycles after presetn", core_offset));
+    end
+    req_gap_percent = 0;
+
+    // FIRST CYCLE AFTER A CORE RESET
+    // Updates and lookups are queued while rst_core_n is low, so both ports are offered at the
+    // first edge after it. Neither may be taken before the clear and the power-up end, and the
+    // first lookup, the first traffic into the partition after its reset, must be taken in the
+    // first cycle of req_ready.
+    committed = random_seed();
+    commit_seed(committed);
+    catalog.delete();
+    objects.delete();
+    objects = fill_page(random_page(), 8, 200, 0, 16384);
+    wait_updates();
+    mixed_requests(objects, 40);
+    cycles($urandom_range(40, 10));
+    fork
+      pulse_core_reset();
+      begin
+        @(negedge rst_core_n);
+        catalog.delete();
+        objects.delete();
+        plan_clear(committed);
+        objects = fill_page(random_page(), 8, 200, 0, 16384);
+        foreach (objects[i])
+          request_object(objects[i]);
+      end
+    join
+    first_ready_taken(4000);
+    if (!release_request || !release_update)
+      fail($sformatf("ports idle at the first edge after rst_core_n (request %b, update %b)",
+                     release_request, release_update));
+    $display("%t resets: lookup and update waiting at the first edge after rst_core_n, first lookup taken %0d cycles after it",
+             $realtime, cycle - core_release_cycle);
+    wait_quiet();
+    check_counters("first cycle after a core reset");
 
     // CORE RESET WITH TAGS OUTSTANDING
     // obj_tready is held low, so the reset of minimum length meets tags in the descriptors, the
@@ -1731,6 +1829,7 @@
       expect_register(REG_SEED_ACTIVE_LO, 0);
       expect_register(REG_SEED_ACTIVE_HI, 0);
     end
+
     // TEST MODE IN RESET
     // test_mode overrides the power controls after their flops, so the rail is asked for in reset.
     @(posedge clk_core);
