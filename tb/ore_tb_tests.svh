@@ -1518,10 +1518,16 @@
   task automatic test_resets();
     bit [63:0] committed;
     bit [63:0] staged;
+    bit [31:0] data;
+    bit slverr;
     int objects [$];
     int fresh [$];
     int cluster [$];
     int core_offset;
+    localparam int SNAPSHOT_CYCLES = 52;         // rst_core_n released to the first snapshot load
+    localparam int STATUS_SWEEP_FIRST = SNAPSHOT_CYCLES - 4;
+    localparam int STATUS_SWEEP_LAST = SNAPSHOT_CYCLES + 64;
+    localparam int APB_SWEEP_LAST = 14;
 
     committed = random_seed();
     start_up(committed, 1'b1);
@@ -1784,19 +1790,28 @@
     check_counters("after a reset during error responses");
 
     // CORE RESET ACROSS A SEED TRANSFER
-    // The reset is swept over every cycle in which the transfer is live at clk_core.
+    // The transfer runs from the pclk edge after the write of INDEX_CTRL until the register file
+    // has seen the acknowledge fall, at most seven pclk cycles later. The reset is placed after
+    // each clk_core edge of each of those pclk cycles, and more coarsely over the write itself.
     req_gap_percent = 0;
-    for (int offset = 0; offset <= 100; offset += (offset >= 24 && offset < 84) ? 1 : 6) begin
+    for (int step = -9; step < 7 * 11; step++) begin
       committed = random_seed();
       apb_write(REG_SEED_LO, committed[31:0]);
       apb_write(REG_SEED_HI, committed[63:32]);
-      fork
+      if (step < 0) begin
+        fork
+          apb_write(REG_INDEX_CTRL, 32'h1);
+          begin
+            cycles(6 * (step + 9));
+            pulse_core_reset();
+          end
+        join
+      end else begin
         apb_write(REG_INDEX_CTRL, 32'h1);
-        begin
-          cycles(offset);
-          pulse_core_reset();
-        end
-      join
+        pclk_cycles(1 + step / 11);
+        cycles(step % 11);
+        pulse_core_reset();
+      end
       model.seed = committed;
       plan_clear(committed);
       catalog.delete();
@@ -1810,7 +1825,7 @@
       request(absent_key());
       wait_quiet();
     end
-    check_counters("core reset sweep");
+    check_counters("core reset sweep over a seed transfer");
 
     // APB RESET ACROSS A SEED TRANSFER
     for (int offset = 0; offset <= 10; offset++) begin
@@ -1829,6 +1844,59 @@
       expect_register(REG_SEED_ACTIVE_LO, 0);
       expect_register(REG_SEED_ACTIVE_HI, 0);
     end
+
+    // CORE RESET ACROSS A STATUS TRANSFER
+    // A first core reset sets the phase, since the core loads its first snapshot a fixed number of
+    // cycles after it, and a handshake lasts at most 64 cycles. The second is swept over every
+    // clk_core cycle from before that load until the core has seen the acknowledge fall, and the
+    // register file must then resend the committed seed and report ready again.
+    committed = random_seed();
+    commit_seed(committed);
+    for (int offset = STATUS_SWEEP_FIRST; offset <= STATUS_SWEEP_LAST; offset++) begin
+      pulse_core_reset();
+      cycles(offset);
+      pulse_core_reset();
+      wait_status_ready();
+      expect_register(REG_SEED_ACTIVE_LO, committed[31:0]);
+      expect_register(REG_SEED_ACTIVE_HI, committed[63:32]);
+    end
+    $display("%t resets: second rst_core_n swept from %0d to %0d cycles after the first", $realtime,
+             STATUS_SWEEP_FIRST, STATUS_SWEEP_LAST);
+
+    // APB RESET ACROSS A STATUS TRANSFER
+    // The same phase, with presetn swept over every pclk cycle from the first snapshot load until
+    // the seed resend that it calls for has ended. The first access after presetn starts at once,
+    // a read of ID or a write of SEED_LO, and the registers must then read their reset values and
+    // the core the zero seed.
+    for (int offset = 0; offset <= APB_SWEEP_LAST; offset++) begin
+      committed = random_seed();
+      apb_write(REG_SEED_LO, committed[31:0]);
+      apb_write(REG_SEED_HI, committed[63:32]);
+      apb_write(REG_INDEX_CTRL, 32'h1);
+      pclk_cycles(12);
+      pulse_core_reset();
+      cycles(SNAPSHOT_CYCLES);
+      pclk_cycles(offset);
+      staged = '0;
+      if (offset % 2 == 0) begin
+        pulse_apb_reset();
+      end else begin
+        pulse_apb_reset(2, 1'b0);
+        staged[31:0] = $urandom;
+        apb_access(1'b1, REG_SEED_LO, staged[31:0], data, slverr, 1'b1);
+        if (slverr)
+          fail("first APB write after presetn answered with pslverr");
+      end
+      wait_status_ready();
+      expect_register(REG_SEED_ACTIVE_LO, 0);
+      expect_register(REG_SEED_ACTIVE_HI, 0);
+      expect_register(REG_SEED_LO, staged[31:0]);
+      expect_register(REG_SEED_HI, 0);
+      expect_register(REG_PWR_CTRL, 1, 32'h1);
+    end
+    model.seed = '0;
+    plan_clear('0);
+    catalog.delete();
 
     // TEST MODE IN RESET
     // test_mode overrides the power controls after their flops, so the rail is asked for in reset.
