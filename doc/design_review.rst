@@ -76,7 +76,7 @@ First review
      - ``rst_core_n`` alone clears the core's copy of the configuration while the register file keeps it, and beats of old reads return on reused IDs.
      - Medium
      - The register file resends every value after either reset and the core waits for them. ``rst_core_n`` also resets the fabric's return path, and beats for a read that is not open are dropped and counted.
-     - ``resets``: both resets at their minimum lengths from the start, each reset alone in mid-traffic and in each cycle of a crossing handshake, then an access in the first cycle after it, and a core reset with responses held in the lanes
+     - ``resets``: both resets at their minimum lengths from the start and from traffic, in each order of assertion and release that those lengths allow, each reset alone in mid-traffic, each reset in each cycle of a configuration transfer and of a status transfer, a lookup and an update waiting at the first edge after ``rst_core_n`` with the lookup taken in the first cycle of ``req_ready``, an APB read or write in the first cycle after ``presetn``, and a core reset with responses held in the lanes
    * - 12
      - An entry at offset 16383 with length 1023 wraps its end beat, and an early or missing ``pd_tlast`` leaves a read open.
      - Medium
