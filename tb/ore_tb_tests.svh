@@ -1264,6 +1264,8 @@
         request_object(objects[$urandom_range(objects.size() - 1)]);
     end
     wait_requests();
+    if (expected.size() == 0)
+      fail("no request outstanding at the power-down request");
     apb_write(REG_PWR_CTRL, 32'h0);
     wait_power_state(0);
     if (expected.size() != 0)
@@ -1495,12 +1497,37 @@
     wait_updates();
   endtask
 
+  // Both resets at their minimum lengths. presetn falls 1.7 ns after a pclk edge, and rst_core_n
+  // within a clk_core cycle of core_offset cycles after that (before it when negative).
+  task automatic both_resets(int core_offset);
+    @(posedge pclk);
+    fork
+      begin
+        @(posedge pclk);
+        #1.7 presetn = 1'b0;
+        repeat (2) @(posedge pclk);
+        #1.7 presetn = 1'b1;
+      end
+      begin
+        #(10.0 + 1.7 + (core_offset - 1) * period_ns);
+        pulse_core_reset();
+      end
+    join
+  endtask
+
   task automatic test_resets();
     bit [63:0] committed;
     bit [63:0] staged;
+    bit [31:0] data;
+    bit slverr;
     int objects [$];
     int fresh [$];
     int cluster [$];
+    int core_offset;
+    localparam int SNAPSHOT_CYCLES = 52;         // rst_core_n released to the first snapshot load
+    localparam int STATUS_SWEEP_FIRST = SNAPSHOT_CYCLES - 4;
+    localparam int STATUS_SWEEP_LAST = SNAPSHOT_CYCLES + 64;
+    localparam int APB_SWEEP_LAST = 14;
 
     committed = random_seed();
     start_up(committed, 1'b1);
@@ -1590,6 +1617,83 @@
     expect_register(REG_SEED_ACTIVE_HI, 0);
     wait_quiet();
     check_counters("both resets");
+
+    // BOTH RESETS IN EITHER ORDER
+    // Each round meets traffic at a random point with a committed seed and responses in flight.
+    // rst_core_n starts from three cycles before presetn to just before presetn ends. The two
+    // always overlap, and each order of assertion and release that their lengths allow is met.
+    for (int round = 0; round < 5; round++) begin
+      committed = random_seed();
+      commit_seed(committed);
+      catalog.delete();
+      objects.delete();
+      objects = fill_page(random_page(), 8, 200, 0, 16384);
+      wait_updates();
+      mixed_requests(objects, 60);
+      cycles($urandom_range(80, 20));
+      if (round == 0)
+        core_offset = -3;
+      else if (round == 1)
+        core_offset = 20;
+      else if (round == 2)
+        core_offset = 8;
+      else
+        core_offset = $urandom_range(23) - 3;
+      if (expected.size() == 0)
+        fail("no request outstanding when both resets start");
+      both_resets(core_offset);
+      model.seed = '0;
+      plan_clear('0);
+      catalog.delete();
+      objects.delete();
+      wait_status_ready();
+      expect_register(REG_SEED_ACTIVE_LO, 0);
+      expect_register(REG_SEED_ACTIVE_HI, 0);
+      expect_register(REG_SEED_LO, 0);
+      expect_register(REG_SEED_HI, 0);
+      expect_register(REG_RELOC_PAGE, 0);
+      expect_register(REG_PWR_CTRL, 1, 32'h1);
+      objects = fill_page(random_page(), 8, 200, 0, 16384);
+      wait_updates();
+      mixed_requests(objects, 30);
+      wait_quiet();
+      check_counters($sformatf("both resets, rst_core_n %0d cycles after presetn", core_offset));
+    end
+    req_gap_percent = 0;
+
+    // FIRST CYCLE AFTER A CORE RESET
+    // Updates and lookups are queued while rst_core_n is low, so both ports are offered at the
+    // first edge after it. Neither may be taken before the clear and the power-up end, and the
+    // first lookup, the first traffic into the partition after its reset, must be taken in the
+    // first cycle of req_ready.
+    committed = random_seed();
+    commit_seed(committed);
+    catalog.delete();
+    objects.delete();
+    objects = fill_page(random_page(), 8, 200, 0, 16384);
+    wait_updates();
+    mixed_requests(objects, 40);
+    cycles($urandom_range(40, 10));
+    fork
+      pulse_core_reset();
+      begin
+        @(negedge rst_core_n);
+        catalog.delete();
+        objects.delete();
+        plan_clear(committed);
+        objects = fill_page(random_page(), 8, 200, 0, 16384);
+        foreach (objects[i])
+          request_object(objects[i]);
+      end
+    join
+    first_ready_taken(4000);
+    if (!release_request || !release_update)
+      fail($sformatf("ports idle at the first edge after rst_core_n (request %b, update %b)",
+                     release_request, release_update));
+    $display("%t resets: lookup and update waiting at the first edge after rst_core_n, first lookup taken %0d cycles after it",
+             $realtime, cycle - core_release_cycle);
+    wait_quiet();
+    check_counters("first cycle after a core reset");
 
     // CORE RESET WITH TAGS OUTSTANDING
     // obj_tready is held low, so the reset of minimum length meets tags in the descriptors, the
@@ -1686,19 +1790,28 @@
     check_counters("after a reset during error responses");
 
     // CORE RESET ACROSS A SEED TRANSFER
-    // The reset is swept over every cycle in which the transfer is live at clk_core.
+    // The transfer runs from the pclk edge after the write of INDEX_CTRL until the register file
+    // has seen the acknowledge fall, at most seven pclk cycles later. The reset is placed after
+    // each clk_core edge of each of those pclk cycles, and more coarsely over the write itself.
     req_gap_percent = 0;
-    for (int offset = 0; offset <= 100; offset += (offset >= 24 && offset < 84) ? 1 : 6) begin
+    for (int step = -9; step < 7 * 11; step++) begin
       committed = random_seed();
       apb_write(REG_SEED_LO, committed[31:0]);
       apb_write(REG_SEED_HI, committed[63:32]);
-      fork
+      if (step < 0) begin
+        fork
+          apb_write(REG_INDEX_CTRL, 32'h1);
+          begin
+            cycles(6 * (step + 9));
+            pulse_core_reset();
+          end
+        join
+      end else begin
         apb_write(REG_INDEX_CTRL, 32'h1);
-        begin
-          cycles(offset);
-          pulse_core_reset();
-        end
-      join
+        pclk_cycles(1 + step / 11);
+        cycles(step % 11);
+        pulse_core_reset();
+      end
       model.seed = committed;
       plan_clear(committed);
       catalog.delete();
@@ -1712,7 +1825,7 @@
       request(absent_key());
       wait_quiet();
     end
-    check_counters("core reset sweep");
+    check_counters("core reset sweep over a seed transfer");
 
     // APB RESET ACROSS A SEED TRANSFER
     for (int offset = 0; offset <= 10; offset++) begin
@@ -1731,6 +1844,60 @@
       expect_register(REG_SEED_ACTIVE_LO, 0);
       expect_register(REG_SEED_ACTIVE_HI, 0);
     end
+
+    // CORE RESET ACROSS A STATUS TRANSFER
+    // A first core reset sets the phase, since the core loads its first snapshot a fixed number of
+    // cycles after it, and a handshake lasts at most 64 cycles. The second is swept over every
+    // clk_core cycle from before that load until the core has seen the acknowledge fall, and the
+    // register file must then resend the committed seed and report ready again.
+    committed = random_seed();
+    commit_seed(committed);
+    for (int offset = STATUS_SWEEP_FIRST; offset <= STATUS_SWEEP_LAST; offset++) begin
+      pulse_core_reset();
+      cycles(offset);
+      pulse_core_reset();
+      wait_status_ready();
+      expect_register(REG_SEED_ACTIVE_LO, committed[31:0]);
+      expect_register(REG_SEED_ACTIVE_HI, committed[63:32]);
+    end
+    $display("%t resets: second rst_core_n swept from %0d to %0d cycles after the first", $realtime,
+             STATUS_SWEEP_FIRST, STATUS_SWEEP_LAST);
+
+    // APB RESET ACROSS A STATUS TRANSFER
+    // The same phase, with presetn swept over every pclk cycle from the first snapshot load until
+    // the seed resend that it calls for has ended. The first access after presetn starts at once,
+    // a read of ID or a write of SEED_LO, and the registers must then read their reset values and
+    // the core the zero seed.
+    for (int offset = 0; offset <= APB_SWEEP_LAST; offset++) begin
+      committed = random_seed();
+      apb_write(REG_SEED_LO, committed[31:0]);
+      apb_write(REG_SEED_HI, committed[63:32]);
+      apb_write(REG_INDEX_CTRL, 32'h1);
+      pclk_cycles(12);
+      pulse_core_reset();
+      cycles(SNAPSHOT_CYCLES);
+      pclk_cycles(offset);
+      staged = '0;
+      if (offset % 2 == 0) begin
+        pulse_apb_reset();
+      end else begin
+        pulse_apb_reset(2, 1'b0);
+        staged[31:0] = $urandom;
+        apb_access(1'b1, REG_SEED_LO, staged[31:0], data, slverr, 1'b1);
+        if (slverr)
+          fail("first APB write after presetn answered with pslverr");
+      end
+      wait_status_ready();
+      expect_register(REG_SEED_ACTIVE_LO, 0);
+      expect_register(REG_SEED_ACTIVE_HI, 0);
+      expect_register(REG_SEED_LO, staged[31:0]);
+      expect_register(REG_SEED_HI, 0);
+      expect_register(REG_PWR_CTRL, 1, 32'h1);
+    end
+    model.seed = '0;
+    plan_clear('0);
+    catalog.delete();
+
     // TEST MODE IN RESET
     // test_mode overrides the power controls after their flops, so the rail is asked for in reset.
     @(posedge clk_core);
