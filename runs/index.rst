@@ -167,8 +167,26 @@ Runs
      - 0
      - 0 router, rule check, deck and LVS pass
      - 9,336 um2, 64,280 cells (104,742 over both levels)
+   * - Closure pass 5, ``ore_lanes`` (tree and routing again)
+     - 27007d0
+     - GDS, sign-off OPEN (clocks)
+     - +7.0
+     - 0
+     - +3.3
+     - 0
+     - 0 router, deck pass
+     - 5,158 um2, 40,325 cells
+   * - Closure pass 5, ``ore``
+     - 27007d0
+     - GDS, sign-off OPEN (routing, clocks, levels)
+     - +16.0
+     - 0
+     - +3.5
+     - 0
+     - 1 router marker (M3 spacing), deck and LVS pass
+     - 9,211 um2, 62,607 cells (102,932 over both levels)
 
 Each run that decided something has a record beside this table: Trial
 placement, Lane count, Three-lane placement, First full pass, Second full
-pass, Tag pool, Closure pass, Closure pass 2, Closure pass 3 and Closure
-pass 4, with the domain results in their own record.
+pass, Tag pool, Closure pass, Closure pass 2, Closure pass 3, Closure pass 4
+and Closure pass 5, with the domain results in their own record.

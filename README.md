@@ -11,22 +11,19 @@ and the output arbiter) on the switched supply VDD_SW.
 
 ![ore after routing, with ore_lanes east of the keep-out](runs/ore_final.png)
 
-**The design is not signed off.** In closure pass 4 the top was taken
-through the flow again from its floorplan, and `make signoff` ran end to end
-on both levels, recording its figures (run "Closure pass 4", top from commit
-9557986, partition layout of closure pass 2 with its ECO run again).
-`ore_lanes` comes out OPEN: every check passes but its clock slew and skew at
-one register of lane 1's residue group. The top now meets setup (+15.7 ps),
-static drop (VSS 1.44%, VDD_AON 1.69%, VDD_SW 0.46%), the deck, the rule
-check and LVS, and the input path that missed hold in closure pass 3. It
-fails on its clock: the strip's new clock repeater was fed from the clock
-port's own net, which put five pins of that net over the slew limit and
-clocked the strip's two registers 159 ps early, and 64 tag registers of the
-merge table came up to 55 ps early. Two scan hops miss hold by 1.7 ps. The
-fixes for the strip's feed and for the ECO's hold rule were committed after
-the run and have not been through layout. The placed-cell count stays over
-its target. Release 1.0 was not made. Every miss stands in
-`signoff/pending` with its figure and cause.
+**The design is not signed off.** In closure pass 5 both levels were built
+again from their clock trees, and `make signoff` ran end to end on them,
+recording its figures (run "Closure pass 5", layout from commit 27007d0).
+Both levels come out OPEN: no check fails outside `signoff/pending`.
+`ore_lanes` misses only the clock slew limit at one register of lane 1
+(92.9 ps against 60 ps at the typical corner); its port-register skew now
+passes. The top meets setup (+16.0 ps), hold (+3.5 ps), the slew limit,
+static drop, the deck and LVS. It misses the port-register skew at the
+always-on strip's two registers (57.9 ps against 46.9 ps, slow corner
+only), and the router left one M3 spacing marker. Flat timing of both
+netlists meets setup and misses hold by 6.8 ps inside the partition. The
+placed-cell count stays over its target. Release 1.0 was not made. Every
+miss stands in `signoff/pending` with its figure and cause.
 
 ## RTL freeze
 
@@ -60,12 +57,12 @@ random start).
 | objects per 1000 cycles | at least 1000 | 1000 | signoff bench `objects` |
 | hit to `prd_valid` | at most 7 cycles | 6 | signoff bench `latency` |
 | utilization at RTL freeze | 52% | 52.03% on the frozen netlist (50.80% on the present one) | First full pass (Closure pass) |
-| placed cells, both levels (taps, endcaps, fill and decap left out) | about 48,000 | 104,742 (40,462 in `ore_lanes`, 64,280 in `ore`) | Closure pass 4 |
-| SLVT share of instances | at most 32% | 17.6% | Closure pass 4 |
-| setup, slow corner, routed | 0 ps | +14.8 ps (`ore_lanes`), +15.7 ps (`ore`), -13.1 ps flat | Closure pass 4 |
-| hold, fast corner, routed | 0 ps | +5.0 ps (`ore_lanes`), -1.7 ps (`ore`, two scan hops), -1.7 ps flat | Closure pass 4 |
-| static IR drop | 1.8% `ore`, 0.6% `ore_lanes` | 0.51% (`ore_lanes`); `ore` 1.44% VSS, 1.69% VDD_AON, 0.46% VDD_SW | Closure pass 4 |
-| DRC and LVS | clean | clean at both levels | Closure pass 4 |
+| placed cells, both levels (taps, endcaps, fill and decap left out) | about 48,000 | 102,932 (40,325 in `ore_lanes`, 62,607 in `ore`) | Closure pass 5 |
+| SLVT share of instances | at most 32% | 17.5% | Closure pass 5 |
+| setup, slow corner, routed | 0 ps | +7.0 ps (`ore_lanes`), +16.0 ps (`ore`), +10.9 ps flat | Closure pass 5 |
+| hold, routed | 0 ps | +3.3 ps (`ore_lanes`), +3.5 ps (`ore`), -6.8 ps flat (fast corner, inside the partition) | Closure pass 5 |
+| static IR drop | 1.8% `ore`, 0.6% `ore_lanes` | 0.51% (`ore_lanes`); `ore` 1.44% VSS, 1.61% VDD_AON, 0.46% VDD_SW | Closure pass 5 |
+| DRC and LVS | clean | deck and LVS clean at both levels; one M3 spacing marker left by the top's router | Closure pass 5 |
 | line and branch coverage | at least 90% | 99.7% and 99.6% (`ore`), 100% (`ore_lanes`) | signoff coverage |
 | mutants caught at `ore` | at least 26 of 30 | 26 of 30 | signoff mutants |
 
@@ -80,28 +77,32 @@ Closed:
   freeze) and protocol models (`doc/`, `make model`), and the integration
   notes (`doc/integration.rst`)
 - the full-size RTL, passing its twelve testbench runs at both levels, with
-  coverage over 99% and 26 of 30 mutants caught at the top
+  coverage over 99% and 26 of 30 mutants caught at the top; the resets run
+  covers each reset alone in mid-traffic, an access in the first cycle
+  after each, both at their minimum lengths in either order, and each reset
+  in each cycle of a transfer between the clocks in both directions
 - constraints for `func`, `func_iso` and `shift` at both levels, with the
   top's crossing list complete
-- `ore_lanes`: timing, the slew limit, gate-level runs, power, IR drop,
-  DRC and LVS pass; only the clocks check misses, at one register
-- at the top: setup, static drop on all three supplies, gate-level runs 24
-  of 24, size (52,295 cells against 66,000), the deck, the rule check and
-  LVS clean, global route without overflow, and the isolation, power-off
-  simulation, reset, scan-shift, clock-tree, assertion and bump checks on
-  the final databases (run "Closure pass 4")
+- `ore_lanes`: timing, the slew limit, port-register skew, gate-level runs,
+  power, IR drop, DRC and LVS pass; only the clock slew at one register
+  misses
+- at the top: setup, hold, the slew limit, clock slew, static drop on all
+  three supplies, gate-level runs 24 of 24, size (52,295 cells against
+  66,000), the deck and LVS clean, global route without overflow, and the
+  isolation, power-off simulation, reset, scan-shift, clock-tree, assertion
+  and bump checks on the final databases (run "Closure pass 5")
+- flat timing meets setup in every mode and corner
 
 Open (each with its figure in `signoff/pending`):
-- the top's clock and slew checks, from the strip's clock feed and the
-  merge table's early tag registers
-- hold at the top, -1.7 ps on two scan hops in `u_dispatch`
-- flat timing, -13.1 ps of setup on 11 input paths into `u_dispatch`, where
-  sign-off's own timing of the top reads +53.8 ps: the flat check starts
-  the input budgets at the mean clock arrival over both levels, which is
-  later than the top's
-- the clock slew and skew at one register of lane 1's residue group in
-  `ore_lanes`
-- the placed-cell count, 104,742 against about 48,000, after the lane
+- the port-register skew of the strip's two registers at the top, 57.9 ps
+  at the slow corner: the strip's clock feed is chosen on the placed
+  estimate of a long chain, which read about 75 ps slow
+- one M3 spacing marker that the top's router left after 15 passes
+- the clock slew at lane 1's `residue[142]` in `ore_lanes` (92.9 ps): its
+  leaf net was routed over an SRAM into the channel where it stands
+- flat hold, -6.8 ps at the fast corner on eight write-data inputs of the
+  partition's buffer SRAMs, where the partition alone reads +3.3 ps
+- the placed-cell count, 102,932 against about 48,000, after the lane
   count, the shared tag pool and the SRAM clocking; utilization 50.80%
   against the frozen 52%
 - the Liberty views' earliest clock to output (`make handoff-compare`)
@@ -138,7 +139,7 @@ The project's own checks cover what `signoff` does not measure:
 | `power-sim` | four-state Icarus simulation of both final netlists with VDD_SW logic forced unknown, then power return, reset and traffic |
 | `reset-x` | four-state Icarus simulation in which no control output is unknown after reset |
 | `scan-shift` | shifts a pattern through every chain of both final netlists |
-| `flat-timing` | both final netlists with their SPEF in `sta`, every mode and corner |
+| `flat-timing` | both final netlists with their SPEF in `sta`, every mode and corner, with the hand-off constraints (the port budgets as the top's own timing resolves them) |
 | `targets` | SLVT share, utilization and placed-instance count over both levels |
 | `clock-tree` | skew and insertion delay at the port registers of each level and across the boundary, and clock slew where the SDC limits it |
 | `assertions` | the twelve bench runs built with assertions on, so that the clamp-enable assertion is evaluated (also in CI) |
