@@ -105,7 +105,11 @@ Open (each with its figure in `signoff/pending`):
 - the placed-cell count, 102,932 against about 48,000, after the lane
   count, the shared tag pool and the SRAM clocking; utilization 50.80%
   against the frozen 52%
-- the Liberty views' earliest clock to output (`make handoff-compare`)
+- the hand-off Liberty views against the netlists (`make handoff-compare`
+  on the views of closure pass 5): 41 of 144 figures differ by more than
+  8 ps, 30 of them the views' earliest clock to output (the view keeps only
+  the latest arc), one latest clock to output by 10.7 ps, and ten input
+  setup and hold figures by up to 29 ps
 - release 1.0
 
 ## Running it
