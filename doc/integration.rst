@@ -287,8 +287,16 @@ Every other minimum delay is 0. Inputs are modelled as driven by a
 ``BUFx4_ASAP7_75t_R`` and outputs as loaded by 4 fF. In the hand-off SDC
 each budget names the clock pin of one port register inside the block as
 its reference (``-reference_pin``), so that SDC applies to the block's
-netlist only. With the Liberty views the chip's own constraints apply at
-the pins.
+netlist only. The reference is the top's register nearest the mean arrival,
+chosen on the final extraction at the slow corner. In closure pass 5 the
+SDC names ``u_dispatch/match_data[158]`` for ``clk_core``, whose clock
+arrives 2.8 ps (slow corner, without derates) before that of
+``u_dispatch/head_data[233]``, the register that sign-off chose (``pclk``:
+``u_apb/counters[340]`` against sign-off's ``u_apb/counters[316]``, not
+compared). A flat run of both netlists must read this SDC rather than the
+block's own constraints, which would take the mean over the partition's
+registers too and moved every budget by 59.6 ps in closure pass 4. With the
+Liberty views the chip's own constraints apply at the pins.
 
 Keep-out
 --------
