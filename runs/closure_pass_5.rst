@@ -106,9 +106,9 @@ check fails outside the pending list.
    * - ``ore_lanes`` setup / hold
      - +14.8 / +5.0 ps
      - +7.0 / +3.3 ps (ECO: 19 swaps)
-   * - ``ore_lanes`` hold buffers (tree, global route)
-     - 1,742, 751 (layout of the closure pass)
-     - 1,721, 1,299
+   * - ``ore_lanes`` hold buffers in the final database
+     - 7,828
+     - 7,702
    * - ``ore_lanes`` placed cells, power, drop
      - 40,462, 67.8 mW, 0.51%
      - 40,325, 67.7 mW, 0.51%
@@ -136,9 +136,9 @@ check fails outside the pending list.
    * - ``ore`` global route overflow
      - 0
      - 0
-   * - ``ore`` hold buffers (tree, global route)
-     - 183, 462
-     - 1,408, 616
+   * - ``ore`` hold buffers in the final database
+     - 5,207
+     - 3,590
    * - ``ore`` placed cells, power
      - 64,280, 124.8 mW
      - 62,607, 124.5 mW
@@ -182,6 +182,8 @@ What is still open
   partition's ECO keeps 2 ps of hold; flat timing needs about 10 ps more at
   those inputs.
 - The placed-cell count and the utilization, as before.
-- Hold buffers rose at both levels (the top's after the tree from 183 to
-  1,408, the partition's after global route from 751 to 1,299). The cause
-  was not traced in this pass.
+- Hold buffers are counted here as the instances named ``hold*`` in the
+  final databases. The repair's own message (RSZ-0032) gives only its last
+  pass (183 at the top's tree in closure pass 4, where the table above
+  counts 5,207 in the end), so the hold-buffer counts in the records of the
+  closure pass and closure pass 2, taken from that message, are too low.
