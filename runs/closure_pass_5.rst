@@ -185,5 +185,5 @@ What is still open
 - Hold buffers are counted here as the instances named ``hold*`` in the
   final databases. The repair's own message (RSZ-0032) gives only its last
   pass (183 at the top's tree in closure pass 4, where the table above
-  counts 5,207 in the end), so the hold-buffer counts in the records of the
-  closure pass and closure pass 2, taken from that message, are too low.
+  counts 5,207 in the end). Hold-buffer figures that earlier records took
+  from that message can therefore be too low; they were not counted again.
