@@ -37,6 +37,19 @@ if {$mode in {func func_iso}} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# The hand-off constraints derate only the top's SRAMs. The partition's
+# buffer SRAMs have a typical view only too, and its own constraints give
+# them the same doubled derate and 10% on their checks; without it their
+# hold requirement read 50 ps here against 55 ps at the partition's sign-off.
+set partition_srams [get_lib_cells -quiet */fakeram7_64x256]
+if {[llength $partition_srams] == 0} {
+  error "no library cell fakeram7_64x256 for the partition's buffer SRAMs"
+}
+set_timing_derate -early -cell_delay 0.90 $partition_srams
+set_timing_derate -late -cell_delay 1.10 $partition_srams
+set_timing_derate -early -cell_check 1.10 $partition_srams
+set_timing_derate -late -cell_check 1.10 $partition_srams
+
 # The hand-off constraints leave the clock ports' drivers to the chip. Here
 # they get the block's own, as in sign-off. Drivers and loads on the ports
 # are timed only once the top's parasitics are read again. The partition's

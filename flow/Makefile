@@ -42,7 +42,7 @@ CTS_INPUTS_ore := $(call project_files,flow/ore/config.mk flow/scripts/evict_cel
   flow/scripts/clock_gate_balance.tcl)
 ROUTE_INPUTS_ore := $(call project_files,flow/ore/config.mk flow/scripts/global_route_ore.tcl \
   flow/scripts/route_around.tcl flow/scripts/evict_cells.tcl flow/scripts/strip_group.tcl \
-  flow/scripts/repair_ore.tcl flow/scripts/constant_nets.tcl)
+  flow/scripts/repair_ore.tcl flow/scripts/constant_nets.tcl flow/scripts/route_markers.tcl)
 
 # The top's global route takes its own layer adjustments. Repair after it
 # keeps margins for the extracted wires, as the partition's does, and its
@@ -52,9 +52,12 @@ GRT_VARS_ore := PRE_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/global_route_or
   GLOBAL_ROUTE_ARGS="-congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose" \
   SKIP_ANTENNA_REPAIR=1 SLEW_MARGIN=20 CAP_MARGIN=20 SETUP_SLACK_MARGIN=20
 
-# Its detailed routing stops after 15 passes, and what is left is reported.
-# It runs alone after the partition is done, so it takes 14 threads.
-DRT_VARS_ore := DETAILED_ROUTE_END_ITERATION=15 NUM_CORES=14
+# Its detailed routing stops after 15 passes. The signal nets of the markers
+# left then are routed again in one more run of the router, which takes
+# the whole design again (route_markers.tcl), and what is left is reported. It runs alone after the partition is done, so it
+# takes 14 threads.
+DRT_VARS_ore := DETAILED_ROUTE_END_ITERATION=15 NUM_CORES=14 \
+  POST_DETAIL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/route_markers.tcl ROUTE_MARKER_ROUNDS=1
 
 # The partition's first routed pass missed the slew limit on 68 pins and setup
 # by 49 ps at sign-off, against clean estimates at global route, so repair
@@ -62,12 +65,20 @@ DRT_VARS_ore := DETAILED_ROUTE_END_ITERATION=15 NUM_CORES=14
 GRT_VARS_ore_lanes := SLEW_MARGIN=20 CAP_MARGIN=20 SETUP_SLACK_MARGIN=40 \
   PRE_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/global_route_ore_lanes.tcl
 
-# Registers more than 25 um from their leaf buffer move to a nearer leaf of
-# the same clock gate (post_cts.tcl). At the top, a clock gate whose registers
-# arrive more than 30 ps before those of the median gate gets a delay buffer
-# (clock_gate_balance.tcl).
-CTS_VARS_ore_lanes := CLOCK_SINK_REACH=25
-CTS_VARS_ore := CLOCK_SINK_REACH=25 CLOCK_GATE_EARLY=30
+# Registers more than CLOCK_SINK_REACH um from their leaf buffer move to a
+# nearer leaf of the same clock gate (post_cts.tcl). In the partition the
+# reach is 18 um: at 25 um, lane 1's residue[142] stayed 20.0 um from its leaf
+# buffer south-west of an SRAM corner, and its routed leaf wire went over the
+# SRAM (92.9 ps of clock slew), where a leaf buffer of the same gate and depth
+# stood 17.4 um away in the channel. The partition's repairs time hold at its
+# SRAMs' clock pins with 23 ps of uncertainty, the constraints' 8 ps and the
+# 15 ps by which the partition alone read hold there better than flat timing
+# (post_cts.tcl). At the top, a clock gate whose registers arrive more than
+# 30 ps before those of the median gate gets a delay buffer
+# (clock_gate_balance.tcl), and the strip's estimated clock arrival is
+# corrected by -74 ps, the error of closure pass 5 (strip_clock.tcl).
+CTS_VARS_ore_lanes := CLOCK_SINK_REACH=18 SRAM_HOLD_UNCERTAINTY=23
+CTS_VARS_ore := CLOCK_SINK_REACH=25 CLOCK_GATE_EARLY=30 STRIP_CLOCK_CORRECTION=-74
 
 # The post-route ECO swaps threshold voltages to 5 ps of setup slack, and
 # drives the nets of pins over 300 ps of slew (the limit is 320) harder. Hold

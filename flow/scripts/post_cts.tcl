@@ -189,6 +189,29 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(ORE_SDC)
 set_propagated_clock [all_clocks]
+
+# SRAM HOLD MARGIN
+# Timed alone, the partition reads hold at its SRAMs' write data about 15 ps
+# better than flat timing of both levels does, which drives its clock pin
+# from the top's clock gate (closure pass 5: +3.3 ps alone, -6.8 ps flat, and
+# 5 ps less again with the SRAMs' check derate). Where SRAM_HOLD_UNCERTAINTY
+# is set, the repairs here and after global route, whose constraints are
+# written from this session, time hold at the SRAMs' clock pins with that
+# uncertainty in place of the constraints' own.
+if {[info exists ::env(SRAM_HOLD_UNCERTAINTY)] && $::env(SRAM_HOLD_UNCERTAINTY) ne ""} {
+  set sram_clock_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set clock_pin [$inst findITerm clk]
+    if {$clock_pin eq "NULL"} continue
+    lappend sram_clock_pins [sta::find_pin [$inst getName]/clk]
+  }
+  if {[llength $sram_clock_pins] == 0} {
+    utl::error FLW 975 "SRAM_HOLD_UNCERTAINTY is set but no SRAM clock pin was found."
+  }
+  set_clock_uncertainty -hold $::env(SRAM_HOLD_UNCERTAINTY) $sram_clock_pins
+  utl::info FLW 976 "Hold uncertainty $::env(SRAM_HOLD_UNCERTAINTY) ps at [llength $sram_clock_pins] SRAM clock pins."
+}
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 repair_timing_helper

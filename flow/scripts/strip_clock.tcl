@@ -112,6 +112,18 @@ proc ::ore_mean_arrival {strip_names} {
   expr {$count ? $sum / $count : 0.0}
 }
 
+# The placed estimate of the strip's chain, a long wire round the partition
+# with its repeaters, reads slow against the routed tree: in closure pass 5
+# the chain was chosen at 926.0 ps against a mean of 909.6 ps (16.4 ps late),
+# and sign-off at the slow corner clocked the strip 58 ps before the mean
+# (304 against 362 ps), so the estimate read about 74 ps slow.
+# STRIP_CLOCK_CORRECTION (ps) is added to the strip's estimated arrival
+# before the levels are compared.
+set correction 0.0
+if {[info exists ::env(STRIP_CLOCK_CORRECTION)] && $::env(STRIP_CLOCK_CORRECTION) ne ""} {
+  set correction $::env(STRIP_CLOCK_CORRECTION)
+}
+
 set head_input [$head findITerm A]
 set best ""
 set best_error 0
@@ -125,12 +137,16 @@ foreach candidate $levels {
   $head_input connect $candidate
   estimate_parasitics -placement
   set arrival [::ore_clock_arrival $strip_pin]
+  if {$arrival eq ""} {
+    utl::error FLW 974 "No clock arrival at the strip's register [lindex $strip_names 0]."
+  }
+  set arrival [expr {$arrival + $correction}]
   if {$index == 0} {
     set mean [::ore_mean_arrival $strip_names]
   }
   set error [expr {abs($arrival - $mean)}]
-  utl::info FLW 972 [format "Strip clock from %s: %.1f ps against a mean of %.1f ps." \
-    [$candidate getName] $arrival $mean]
+  utl::info FLW 972 [format "Strip clock from %s: %.1f ps (correction %.1f ps) against a mean of %.1f ps." \
+    [$candidate getName] $arrival $correction $mean]
   if {$best eq "" || $error < $best_error} {
     set best $candidate
     set best_error $error
