@@ -54,8 +54,8 @@ GRT_VARS_ore := PRE_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/global_route_or
 
 # Its detailed routing stops after 15 passes. The signal nets of the markers
 # left then are routed again in one more run of the router, which takes
-# the whole design again (route_markers.tcl), and what is left is reported. It runs alone after the partition is done, so it
-# takes 14 threads.
+# the whole design again (route_markers.tcl), and what is left is reported.
+# It runs alone after the partition is done, so it takes 14 threads.
 DRT_VARS_ore := DETAILED_ROUTE_END_ITERATION=15 NUM_CORES=14 \
   POST_DETAIL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/route_markers.tcl ROUTE_MARKER_ROUNDS=1
 
