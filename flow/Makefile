@@ -87,7 +87,7 @@ CTS_VARS_ore := CLOCK_SINK_REACH=25 CLOCK_GATE_EARLY=30 STRIP_CLOCK_CORRECTION=-
 # 11.6 ps less than the flow's timing with the partition's views on its worst
 # path (pd_tid[3] to u_dispatch/entry_beats[16]).
 ECO_VARS := ECO_SLEW_LIMIT=300 ECO_HOLD_MARGIN=2 ECO_HOLD_SETUP_ROOM=30
-ECO_VARS_ore_lanes := $(ECO_VARS) ECO_SETUP_MARGIN=5
+ECO_VARS_ore_lanes := $(ECO_VARS) ECO_SETUP_MARGIN=5 SRAM_HOLD_UNCERTAINTY=23 SRAM_SETUP_UNCERTAINTY=28
 ECO_VARS_ore := $(ECO_VARS) ECO_SETUP_MARGIN=20
 
 # STAGES
@@ -107,7 +107,7 @@ $(call hash_rule,$(1),floorplan,$(FLOORPLAN_INPUTS_$(1)))
 $(call hash_rule,$(1),place,$(PLACE_INPUTS_$(1)))
 $(call hash_rule,$(1),cts,$(CTS_INPUTS_$(1)),$(CTS_VARS_$(1)))
 $(call hash_rule,$(1),route,$(ROUTE_INPUTS_$(1)),$(GRT_VARS_$(1)) $(DRT_VARS_$(1)))
-$(call hash_rule,$(1),eco,flow/scripts/eco.tcl flow/scripts/eco_apply.tcl,$(ECO_VARS_$(1)))
+$(call hash_rule,$(1),eco,flow/scripts/eco.tcl flow/scripts/eco_apply.tcl flow/scripts/sram_uncertainty.tcl,$(ECO_VARS_$(1)))
 
 $(BUILD_DIR)/$(1)/synth.done: $(BUILD_DIR)/$(1)/synth.hash $(2)
 	$$(call orfs,$(1)) clean_synth
