@@ -185,8 +185,27 @@ Runs
      - 0
      - 1 router marker (M3 spacing), deck and LVS pass
      - 9,211 um2, 62,607 cells (102,932 over both levels)
+   * - Closure pass 6, ``ore_lanes`` (tree, routing and ECO again)
+     - a3dd5d0
+     - GDS, SIGNOFF PASS
+     - +14.7
+     - 0
+     - +5.8
+     - 0
+     - 0 router, deck and LVS pass
+     - 5,267 um2, 41,792 cells
+   * - Closure pass 6, ``ore``
+     - a3dd5d0
+     - GDS, sign-off OPEN (clocks, electrical)
+     - +13.4
+     - 0
+     - +2.0
+     - 0
+     - 0 router, deck and LVS pass
+     - 9,226 um2, 62,812 cells (104,604 over both levels)
 
 Each run that decided something has a record beside this table: Trial
 placement, Lane count, Three-lane placement, First full pass, Second full
-pass, Tag pool, Closure pass, Closure pass 2, Closure pass 3, Closure pass 4
-and Closure pass 5, with the domain results in their own record.
+pass, Tag pool, Closure pass, Closure pass 2, Closure pass 3, Closure pass
+4, Closure pass 5 and Closure pass 6, with the domain results in their own
+record.

@@ -11,19 +11,21 @@ and the output arbiter) on the switched supply VDD_SW.
 
 ![ore after routing, with ore_lanes east of the keep-out](runs/ore_final.png)
 
-**The design is not signed off.** In closure pass 5 both levels were built
+**The design is not signed off.** In closure pass 6 both levels were built
 again from their clock trees, and `make signoff` ran end to end on them,
-recording its figures (run "Closure pass 5", layout from commit 27007d0).
-Both levels come out OPEN: no check fails outside `signoff/pending`.
-`ore_lanes` misses only the clock slew limit at one register of lane 1
-(92.9 ps against 60 ps at the typical corner); its port-register skew now
-passes. The top meets setup (+16.0 ps), hold (+3.5 ps), the slew limit,
-static drop, the deck and LVS. It misses the port-register skew at the
-always-on strip's two registers (57.9 ps against 46.9 ps, slow corner
-only), and the router left one M3 spacing marker. Flat timing of both
-netlists meets setup and misses hold by 6.8 ps inside the partition. The
-placed-cell count stays over its target. Release 1.0 was not made. Every
-miss stands in `signoff/pending` with its figure and cause.
+recording its figures (run "Closure pass 6", layout from commit a3dd5d0).
+`ore_lanes` is signed off: SIGNOFF PASS, with setup +14.7 ps and hold
++5.8 ps. The top comes out OPEN: it meets setup (+13.4 ps), hold
+(+2.0 ps), static drop, the router, the deck and LVS, and misses two items
+that share one cause, the always-on strip's clock feed: one unbuffered
+wire round the partition reads 447 ps of slew at the strip's corner
+repeater (limit 320 ps), and the strip's two registers come 76.3 ps after
+the mean clock arrival at the slow corner (limit 46.9 ps). Flat timing of
+both netlists meets setup and misses hold by 23.1 ps at the strip's
+`obj_done_q` for the same reason. The flow now buffers that feed
+(`strip_clock.tcl`), not yet through layout. The placed-cell count stays
+over its target. Release 1.0 was not made. Every miss stands in
+`signoff/pending` with its figure and cause.
 
 ## RTL freeze
 
@@ -57,12 +59,12 @@ random start).
 | objects per 1000 cycles | at least 1000 | 1000 | signoff bench `objects` |
 | hit to `prd_valid` | at most 7 cycles | 6 | signoff bench `latency` |
 | utilization at RTL freeze | 52% | 52.03% on the frozen netlist (50.80% on the present one) | First full pass (Closure pass) |
-| placed cells, both levels (taps, endcaps, fill and decap left out) | about 48,000 | 102,932 (40,325 in `ore_lanes`, 62,607 in `ore`) | Closure pass 5 |
-| SLVT share of instances | at most 32% | 17.5% | Closure pass 5 |
-| setup, slow corner, routed | 0 ps | +7.0 ps (`ore_lanes`), +16.0 ps (`ore`), +10.9 ps flat | Closure pass 5 |
-| hold, routed | 0 ps | +3.3 ps (`ore_lanes`), +3.5 ps (`ore`), -6.8 ps flat (fast corner, inside the partition) | Closure pass 5 |
-| static IR drop | 1.8% `ore`, 0.6% `ore_lanes` | 0.51% (`ore_lanes`); `ore` 1.44% VSS, 1.61% VDD_AON, 0.46% VDD_SW | Closure pass 5 |
-| DRC and LVS | clean | deck and LVS clean at both levels; one M3 spacing marker left by the top's router | Closure pass 5 |
+| placed cells, both levels (taps, endcaps, fill and decap left out) | about 48,000 | 104,604 (41,792 in `ore_lanes`, 62,812 in `ore`) | Closure pass 6 |
+| SLVT share of instances | at most 32% | 17.4% | Closure pass 6 |
+| setup, slow corner, routed | 0 ps | +14.7 ps (`ore_lanes`), +13.4 ps (`ore`), +0.3 ps flat | Closure pass 6 |
+| hold, routed | 0 ps | +5.8 ps (`ore_lanes`), +2.0 ps (`ore`), -23.1 ps flat (fast corner, at the strip's `obj_done_q`) | Closure pass 6 |
+| static IR drop | 1.8% `ore`, 0.6% `ore_lanes` | 0.51% (`ore_lanes`); `ore` 1.44% VSS, 1.74% VDD_AON, 0.46% VDD_SW | Closure pass 6 |
+| DRC and LVS | clean | deck, LVS and router clean at both levels | Closure pass 6 |
 | line and branch coverage | at least 90% | 99.7% and 99.6% (`ore`), 100% (`ore_lanes`) | signoff coverage |
 | mutants caught at `ore` | at least 26 of 30 | 26 of 30 | signoff mutants |
 
@@ -83,33 +85,33 @@ Closed:
   in each cycle of a transfer between the clocks in both directions
 - constraints for `func`, `func_iso` and `shift` at both levels, with the
   top's crossing list complete
-- `ore_lanes`: timing, the slew limit, port-register skew, gate-level runs,
-  power, IR drop, DRC and LVS pass; only the clock slew at one register
-  misses
-- at the top: setup, hold, the slew limit, clock slew, static drop on all
-  three supplies, gate-level runs 24 of 24, size (52,295 cells against
-  66,000), the deck and LVS clean, global route without overflow, and the
-  isolation, power-off simulation, reset, scan-shift, clock-tree, assertion
-  and bump checks on the final databases (run "Closure pass 5")
-- flat timing meets setup in every mode and corner
+- `ore_lanes`: SIGNOFF PASS in run "Closure pass 6" (timing, clocks, the
+  slew limit, gate-level runs, power, IR drop, DRC and LVS)
+- at the top: setup, hold, clock slew, static drop on all three supplies,
+  gate-level runs 24 of 24, size (52,295 cells against 66,000), the router
+  (no marker), the deck and LVS clean, global route without overflow,
+  `levels`, and the isolation, power-off simulation, reset, scan-shift,
+  clock-tree, assertion and bump checks on the final databases (run
+  "Closure pass 6")
+- flat timing meets setup in every mode and corner, and hold at the
+  partition's SRAM write data, which missed by 6.8 ps in closure pass 5
 
 Open (each with its figure in `signoff/pending`):
-- the port-register skew of the strip's two registers at the top, 57.9 ps
-  at the slow corner: the strip's clock feed is chosen on the placed
-  estimate of a long chain, which read about 75 ps slow
-- one M3 spacing marker that the top's router left after 15 passes
-- the clock slew at lane 1's `residue[142]` in `ore_lanes` (92.9 ps): its
-  leaf net was routed over an SRAM into the channel where it stands
-- flat hold, -6.8 ps at the fast corner on eight write-data inputs of the
-  partition's buffer SRAMs, where the partition alone reads +3.3 ps
-- the placed-cell count, 102,932 against about 48,000, after the lane
+- the strip's clock feed at the top: 447 ps of slew at
+  `strip_clock_repeater/A` (limit 320 ps), the strip's two registers
+  76.3 ps late at the slow corner (89.2 typical, 96.7 fast; limit 46.9 ps),
+  and flat hold -23.1 ps at `obj_done_q`; the feed is one unbuffered wire
+  of about 311 um, and the flow now judges each tree level with a repeater
+  every 80 um in place (not yet through layout)
+- the placed-cell count, 104,604 against about 48,000, after the lane
   count, the shared tag pool and the SRAM clocking; utilization 50.80%
   against the frozen 52%
 - the hand-off Liberty views against the netlists (`make handoff-compare`
-  on the views of closure pass 5): 41 of 144 figures differ by more than
+  on the views of closure pass 6): 42 of 144 figures differ by more than
   8 ps, 30 of them the views' earliest clock to output (the view keeps only
-  the latest arc), one latest clock to output by 10.7 ps, and ten input
-  setup and hold figures by up to 29 ps
+  the latest arc), and twelve input setup and hold figures by up to
+  30.6 ps (`pwr_sw_good` setup at the slow corner); the latest clock to
+  output now agrees within 8 ps on every port
 - release 1.0
 
 ## Running it
@@ -143,7 +145,7 @@ The project's own checks cover what `signoff` does not measure:
 | `power-sim` | four-state Icarus simulation of both final netlists with VDD_SW logic forced unknown, then power return, reset and traffic |
 | `reset-x` | four-state Icarus simulation in which no control output is unknown after reset |
 | `scan-shift` | shifts a pattern through every chain of both final netlists |
-| `flat-timing` | both final netlists with their SPEF in `sta`, every mode and corner, with the hand-off constraints (the port budgets as the top's own timing resolves them) |
+| `flat-timing` | both final netlists with their SPEF in `sta`, every mode and corner, with the hand-off constraints (the port budgets as the top's own timing resolves them) and the partition's SRAM derates |
 | `targets` | SLVT share, utilization and placed-instance count over both levels |
 | `clock-tree` | skew and insertion delay at the port registers of each level and across the boundary, and clock slew where the SDC limits it |
 | `assertions` | the twelve bench runs built with assertions on, so that the clamp-enable assertion is evaluated (also in CI) |
