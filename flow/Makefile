@@ -27,7 +27,8 @@ SYNTH_INPUTS_ore_lanes := $(call project_files,flow/ore_lanes/config.mk $(LANES_
 FLOORPLAN_INPUTS_ore_lanes := $(call project_files,flow/scripts/floorplan_ore_lanes.tcl \
   flow/scripts/pdn_ore_lanes.tcl flow/scripts/scan_swap.tcl)
 PLACE_INPUTS_ore_lanes := $(call project_files,flow/ore_lanes/config.mk flow/scripts/scan_stitch.tcl)
-CTS_INPUTS_ore_lanes := $(call project_files,flow/ore_lanes/config.mk flow/scripts/cts_prepare.tcl flow/scripts/post_cts.tcl)
+CTS_INPUTS_ore_lanes := $(call project_files,flow/ore_lanes/config.mk flow/scripts/cts_prepare.tcl flow/scripts/post_cts.tcl \
+  flow/scripts/sram_uncertainty.tcl)
 ROUTE_INPUTS_ore_lanes := $(call project_files,flow/ore_lanes/config.mk flow/scripts/evict_cells.tcl \
   flow/scripts/global_route_ore_lanes.tcl flow/scripts/constant_nets.tcl)
 
@@ -39,7 +40,7 @@ PLACE_INPUTS_ore := $(call project_files,flow/scripts/strip_buffers.tcl flow/scr
 CTS_INPUTS_ore := $(call project_files,flow/ore/config.mk flow/scripts/evict_cells.tcl flow/scripts/strip_group.tcl \
   flow/scripts/cts_prepare.tcl flow/scripts/post_cts.tcl flow/scripts/channel_buffers.tcl \
   flow/scripts/cts_prepare_ore.tcl flow/scripts/post_cts_ore.tcl flow/scripts/strip_clock.tcl \
-  flow/scripts/clock_gate_balance.tcl)
+  flow/scripts/clock_gate_balance.tcl flow/scripts/sram_uncertainty.tcl)
 ROUTE_INPUTS_ore := $(call project_files,flow/ore/config.mk flow/scripts/global_route_ore.tcl \
   flow/scripts/route_around.tcl flow/scripts/evict_cells.tcl flow/scripts/strip_group.tcl \
   flow/scripts/repair_ore.tcl flow/scripts/constant_nets.tcl flow/scripts/route_markers.tcl)
@@ -72,13 +73,13 @@ GRT_VARS_ore_lanes := SLEW_MARGIN=20 CAP_MARGIN=20 SETUP_SLACK_MARGIN=40 \
 # SRAM (92.9 ps of clock slew), where a leaf buffer of the same gate and depth
 # stood 17.4 um away in the channel. The partition's repairs time hold at its
 # SRAMs' clock pins with 23 ps of uncertainty, the constraints' 8 ps and the
-# 15 ps by which the partition alone read hold there better than flat timing
-# (post_cts.tcl). At the top, a clock gate whose registers arrive more than
+# 15 ps by which the partition alone read hold there better than flat timing,
+# and setup with the constraints' 28 ps (post_cts.tcl, sram_uncertainty.tcl). At the top, a clock gate whose registers arrive more than
 # 30 ps before those of the median gate gets a delay buffer
-# (clock_gate_balance.tcl), and the strip's estimated clock arrival is
-# corrected by -74 ps, the error of closure pass 5 (strip_clock.tcl).
-CTS_VARS_ore_lanes := CLOCK_SINK_REACH=18 SRAM_HOLD_UNCERTAINTY=23
-CTS_VARS_ore := CLOCK_SINK_REACH=25 CLOCK_GATE_EARLY=30 STRIP_CLOCK_CORRECTION=-74
+# (clock_gate_balance.tcl), and the strip's clock feed runs through a
+# repeater every 80 um round the partition (strip_clock.tcl).
+CTS_VARS_ore_lanes := CLOCK_SINK_REACH=18 SRAM_HOLD_UNCERTAINTY=23 SRAM_SETUP_UNCERTAINTY=28
+CTS_VARS_ore := CLOCK_SINK_REACH=25 CLOCK_GATE_EARLY=30 STRIP_FEED_PITCH=80
 
 # The post-route ECO swaps threshold voltages to 5 ps of setup slack, and
 # drives the nets of pins over 300 ps of slew (the limit is 320) harder. Hold

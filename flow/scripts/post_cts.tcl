@@ -197,21 +197,10 @@ set_propagated_clock [all_clocks]
 # 5 ps less again with the SRAMs' check derate). Where SRAM_HOLD_UNCERTAINTY
 # is set, the repairs here and after global route, whose constraints are
 # written from this session, time hold at the SRAMs' clock pins with that
-# uncertainty in place of the constraints' own.
-if {[info exists ::env(SRAM_HOLD_UNCERTAINTY)] && $::env(SRAM_HOLD_UNCERTAINTY) ne ""} {
-  set sram_clock_pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set clock_pin [$inst findITerm clk]
-    if {$clock_pin eq "NULL"} continue
-    lappend sram_clock_pins [sta::find_pin [$inst getName]/clk]
-  }
-  if {[llength $sram_clock_pins] == 0} {
-    utl::error FLW 975 "SRAM_HOLD_UNCERTAINTY is set but no SRAM clock pin was found."
-  }
-  set_clock_uncertainty -hold $::env(SRAM_HOLD_UNCERTAINTY) $sram_clock_pins
-  utl::info FLW 976 "Hold uncertainty $::env(SRAM_HOLD_UNCERTAINTY) ps at [llength $sram_clock_pins] SRAM clock pins."
-}
+# uncertainty in place of the constraints' own, and setup with
+# SRAM_SETUP_UNCERTAINTY (sram_uncertainty.tcl).
+source [file join [file dirname [info script]] sram_uncertainty.tcl]
+::ore_sram_uncertainty
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 repair_timing_helper

@@ -112,19 +112,85 @@ proc ::ore_mean_arrival {strip_names} {
   expr {$count ? $sum / $count : 0.0}
 }
 
-# The placed estimate of the strip's chain, a long wire round the partition
-# with its repeaters, reads slow against the routed tree: in closure pass 5
-# the chain was chosen at 926.0 ps against a mean of 909.6 ps (16.4 ps late),
-# and sign-off at the slow corner clocked the strip 58 ps before the mean
-# (304 against 362 ps), so the estimate read about 74 ps slow.
-# STRIP_CLOCK_CORRECTION (ps) is added to the strip's estimated arrival
-# before the levels are compared.
-set correction 0.0
-if {[info exists ::env(STRIP_CLOCK_CORRECTION)] && $::env(STRIP_CLOCK_CORRECTION) ne ""} {
-  set correction $::env(STRIP_CLOCK_CORRECTION)
+# FEED CHAIN
+# The feed from a tree level to the strip's corner repeater is a long wire
+# round the partition. Left unbuffered, it read 447 ps of slew at the
+# repeater in closure pass 6 (about 311 um from clknet_2_0_0_clk_core_regs),
+# and the strip came 76 ps late at the slow corner; closure pass 5's feed one
+# level higher came 58 ps early, so the placed estimate of such a wire is no
+# guide. The feed now runs through BUFx16f repeaters every STRIP_FEED_PITCH
+# um along an L-shaped path: from the level's buffer west of the partition if
+# need be, down to the south channel, and east to the corner repeater. Each
+# level is judged with its own chain in place.
+set pitch [expr {round($::env(STRIP_FEED_PITCH) * 1000)}]
+set feed_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set channel_y [expr {([$core yMin] + [$partition_box yMin]) / 2 - 270}]
+set corner_x [expr {[$partition_box xMax] - 4000}]
+set west_x [expr {[$partition_box xMin] - 4000}]
+
+# Points every pitch along the path from (x, y) to the corner repeater; a
+# last stretch shorter than half a pitch gets no repeater of its own.
+proc ::ore_feed_points {x y west_x channel_y corner_x pitch} {
+  set x0 [expr {min($x, $west_x)}]
+  set path [list [list $x $y] [list $x0 $y] [list $x0 $channel_y] [list $corner_x $channel_y]]
+  set total 0
+  set legs {}
+  for {set i 0} {$i < 3} {incr i} {
+    lassign [lindex $path $i] ax ay
+    lassign [lindex $path [expr {$i + 1}]] bx by
+    set length [expr {abs($bx - $ax) + abs($by - $ay)}]
+    lappend legs [list $ax $ay $bx $by $total $length]
+    set total [expr {$total + $length}]
+  }
+  set points {}
+  for {set at $pitch} {$at <= $total - $pitch / 2} {incr at $pitch} {
+    foreach leg $legs {
+      lassign $leg ax ay bx by start length
+      if {$length > 0 && $at >= $start && $at <= $start + $length} {
+        set f [expr {double($at - $start) / $length}]
+        lappend points [list [expr {round($ax + $f * ($bx - $ax))}] [expr {round($ay + $f * ($by - $ay))}]]
+        break
+      }
+    }
+  }
+  return $points
+}
+
+# Builds the chain from a tree net to the head's input and returns its
+# repeaters; ::ore_remove_feed takes it out again.
+proc ::ore_build_feed {candidate head_input points master} {
+  set block [ord::get_db_block]
+  set repeaters {}
+  set net $candidate
+  set index 0
+  foreach point $points {
+    set repeater [odb::dbInst_create $block $master strip_feed_$index]
+    set output [odb::dbNet_create $block strip_feed_net_$index]
+    $output setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $output
+    $repeater setLocation {*}$point
+    $repeater setPlacementStatus PLACED
+    lappend repeaters $repeater
+    set net $output
+    incr index
+  }
+  $head_input disconnect
+  $head_input connect $net
+  return $repeaters
+}
+
+proc ::ore_remove_feed {repeaters head_input} {
+  $head_input disconnect
+  foreach repeater [lreverse $repeaters] {
+    set output [[$repeater findITerm Y] getNet]
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $output
+  }
 }
 
 set head_input [$head findITerm A]
+$head_input disconnect
 set best ""
 set best_error 0
 set index 0
@@ -132,28 +198,33 @@ set index 0
 # wire round the partition to the strip's repeater put the port and the
 # root buffer over the slew limit (493 ps at the repeater).
 foreach candidate $levels {
-  if {[::ore_net_driver $candidate] eq "NULL"} continue
-  $head_input disconnect
-  $head_input connect $candidate
+  set driver [::ore_net_driver $candidate]
+  if {$driver eq "NULL"} continue
+  lassign [[$driver findITerm Y] getAvgXY] found x y
+  set points [::ore_feed_points $x $y $west_x $channel_y $corner_x $pitch]
+  set repeaters [::ore_build_feed $candidate $head_input $points $feed_master]
   estimate_parasitics -placement
   set arrival [::ore_clock_arrival $strip_pin]
   if {$arrival eq ""} {
     utl::error FLW 974 "No clock arrival at the strip's register [lindex $strip_names 0]."
   }
-  set arrival [expr {$arrival + $correction}]
   if {$index == 0} {
     set mean [::ore_mean_arrival $strip_names]
   }
   set error [expr {abs($arrival - $mean)}]
-  utl::info FLW 972 [format "Strip clock from %s: %.1f ps (correction %.1f ps) against a mean of %.1f ps." \
-    [$candidate getName] $arrival $correction $mean]
+  utl::info FLW 972 [format "Strip clock from %s over %d feed repeaters: %.1f ps against a mean of %.1f ps." \
+    [$candidate getName] [llength $repeaters] $arrival $mean]
   if {$best eq "" || $error < $best_error} {
     set best $candidate
     set best_error $error
   }
+  ::ore_remove_feed $repeaters $head_input
   incr index
 }
-$head_input disconnect
-$head_input connect $best
+set driver [::ore_net_driver $best]
+lassign [[$driver findITerm Y] getAvgXY] found x y
+set repeaters [::ore_build_feed $best $head_input \
+  [::ore_feed_points $x $y $west_x $channel_y $corner_x $pitch] $feed_master]
+global_connect
 estimate_parasitics -placement
-utl::info FLW 973 "Strip clock chain [$head getName] fed from [$best getName]."
+utl::info FLW 973 "Strip clock chain [$head getName] fed from [$best getName] over [llength $repeaters] feed repeaters."
