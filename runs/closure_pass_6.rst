@@ -37,7 +37,7 @@ while flat timing drives the port from the top's clock gate with a 12 ps
 slew (35 ps alone), which makes the partition's first buffer on the
 launching side 7.6 ps faster. The partition's repairs
 now time hold at the SRAM clock pins with 23 ps of uncertainty (the
-constraints' 8 ps and 15 ps for these two effects): 1,965 hold buffers after
+constraints' 8 ps and 15 ps for these two effects): by the repair's message, 1,965 hold buffers after
 the tree (1,721 in closure pass 5) and 1,276 after global route (1,299).
 
 A fault in that margin, found by this pass's first partition sign-off: a
