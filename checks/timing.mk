@@ -34,8 +34,11 @@ FLAT_LIBERTY_fast ?= $(call flat_cells,FF) $(FLAT_SRAMS)
 # project's constraints, read on both netlists, take the mean over the
 # partition's registers too: in closure pass 4 they counted from
 # u_csr/counters[371] (513.5 ps) where sign-off took counters[215] (453.9 ps).
+# Each corner reads the constraints resolved at that corner: in closure pass
+# 8 the slow corner's reference register lay 10 ps before the mean at the
+# fast corner.
 FLAT_HANDOFF_DIR ?= build/handoff
-flat_sdc = $(or $(FLAT_SDC_$(1)),$(FLAT_HANDOFF_DIR)/ore.$(1).sdc)
+flat_sdc = $(or $(FLAT_SDC_$(1)),$(FLAT_HANDOFF_DIR)/ore.$(1).$(2).sdc)
 # The kit has one extraction corner, so each corner reads the same SPEF.
 flat_spef = $(if $(filter none,$(FLAT_PARASITICS)),none,$(1)/6_final.spef)
 flat_sessions = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_TIMING_DIR)/$(mode)-$(corner)/summary.txt))
@@ -54,7 +57,7 @@ check-flat-timing:
 $(FLAT_TIMING_DIR)/%/summary.txt:
 	mkdir -p $(@D)
 	FLAT_MODE=$(firstword $(subst -, ,$*)) FLAT_CORNER=$(lastword $(subst -, ,$*)) FLAT_OUT=$(@D) \
-	  FLAT_SDC=$(call flat_sdc,$(firstword $(subst -, ,$*))) \
+	  FLAT_SDC=$(call flat_sdc,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*))) \
 	  FLAT_LIBERTY="$(FLAT_LIBERTY_$(lastword $(subst -, ,$*)))" \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
 	  FLAT_TOP_SPEF=$(call flat_spef,$(FLAT_TOP_RESULTS),$(lastword $(subst -, ,$*))) \

@@ -227,8 +227,9 @@ $(PROJECT_DIR)/runs/%_place.png: $(BUILD_DIR)/%/place.done $(PROJECT_DIR)/flow/s
 
 # HAND-OFF VIEWS
 # GDS, LEF, pin order, netlist, SPEF and the UPF of the routed top, with a
-# Liberty view and constraints for each functional mode at every corner, and
-# the constraints of scan shift.
+# Liberty view for each functional mode at every corner, and the constraints
+# of every mode at every corner (the port budgets' reference register is
+# chosen at each corner).
 HANDOFF_DIR := $(PROJECT_DIR)/build/handoff
 HANDOFF_MODES := func func_iso
 HANDOFF_SDC_MODES := shift
@@ -244,8 +245,9 @@ $(HANDOFF_DIR)/handoff.done: $(BUILD_DIR)/ore/finish.done $(PROJECT_DIR)/flow/sc
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	  $(call orfs,ore) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/handoff_views.tcl \
 	  HANDOFF_DIR=$(HANDOFF_DIR) VIEW_MODE=$(mode) VIEW_CORNER=$(corner) VIEW_LIBERTY=1 PROJECT_DIR=$(PROJECT_DIR) &&)) true
-	$(foreach mode,$(HANDOFF_SDC_MODES),$(call orfs,ore) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/handoff_views.tcl \
-	  HANDOFF_DIR=$(HANDOFF_DIR) VIEW_MODE=$(mode) VIEW_CORNER=slow VIEW_LIBERTY=0 PROJECT_DIR=$(PROJECT_DIR) &&) true
+	$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call orfs,ore) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/handoff_views.tcl \
+	  HANDOFF_DIR=$(HANDOFF_DIR) VIEW_MODE=$(mode) VIEW_CORNER=$(corner) VIEW_LIBERTY=0 PROJECT_DIR=$(PROJECT_DIR) &&)) true
 	cp $(call results,ore)/6_final.gds $(call results,ore)/6_final.v $(call results,ore)/6_final.spef $(HANDOFF_DIR)/
 	cp $(PROJECT_DIR)/power/ore.upf $(PROJECT_DIR)/power/ore_lanes.upf $(HANDOFF_DIR)/
 	touch $@

@@ -115,7 +115,7 @@ switch $view {
     }
 
     # write_timing_model sets the derates aside, so they are removed here too.
-    read_sdc $handoff_dir/ore.func.sdc
+    read_sdc $handoff_dir/ore.func.$corner.sdc
     unset_timing_derate
 
     write_figures $out_dir/netlist_$corner.txt $interfaces
@@ -162,7 +162,7 @@ switch $view {
 
     # Only the hand-off constraints on ports and clocks apply to the wrapper.
     # Those that name the block's own pins or cells are left out.
-    set channel [open $handoff_dir/ore.func.sdc]
+    set channel [open $handoff_dir/ore.func.$corner.sdc]
     set command ""
     foreach line [split [read $channel] \n] {
       append command $line \n

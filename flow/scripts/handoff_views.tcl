@@ -28,7 +28,11 @@ if {$::env(VIEW_LIBERTY)} {
 }
 
 # MODE CONSTRAINTS
-# Written once a mode, at the slow corner, with the port budgets resolved.
-if {$corner eq "slow"} {
-  write_sdc -no_timestamp $handoff_dir/ore.$mode.sdc
-}
+# Written once a mode and corner, with the port budgets resolved at that
+# corner, as sign-off resolves them in each corner's session. The register
+# nearest the mean clock arrival differs between corners: in closure pass 8
+# the one chosen at the slow corner, u_merge/g_row[26].g_slot[2].slot_tag[9]
+# behind a slot clock gate, lay about 10 ps before the mean at the fast
+# corner (sign-off took u_csr/counters[177] there), and flat timing with that
+# one SDC missed hold at the fast corner by 7.0 ps at prd_ready.
+write_sdc -no_timestamp $handoff_dir/ore.$mode.$corner.sdc
