@@ -288,15 +288,17 @@ Every other minimum delay is 0. Inputs are modelled as driven by a
 each budget names the clock pin of one port register inside the block as
 its reference (``-reference_pin``), so that SDC applies to the block's
 netlist only. The reference is the top's register nearest the mean arrival,
-chosen on the final extraction at the slow corner. In closure pass 7 the
-SDC names ``u_merge/desc_offset[22]`` for ``clk_core`` and
-``u_apb/counters[169]`` for ``pclk``. (In closure pass 5 its choice,
-``u_dispatch/match_data[158]``, was 2.8 ps, slow corner without derates,
-from sign-off's, ``u_dispatch/head_data[233]``; that distance was not
-measured again, and ``pclk``'s was not compared.) A flat run of both
-netlists must read this SDC rather than the block's own constraints, which
-would take the mean over the partition's registers too and moved every
-budget by 59.6 ps in closure pass 4. With the Liberty views the chip's own
+chosen on the final extraction at each corner, as sign-off chooses it in
+each corner's session; there is one SDC for each mode and corner. In
+closure pass 8 a single SDC resolved at the slow corner named
+``u_merge/g_row[26].g_slot[2].slot_tag[9]``, a register behind a slot clock
+gate, which lies about 10 ps before the mean at the fast corner; flat
+timing with it missed hold at the fast corner by 7.0 ps (23 endpoints, from
+``prd_ready`` and other inputs), where sign-off, with the fast corner's own
+reference (``u_csr/counters[177]``), met hold. A flat run of both netlists
+must read these SDCs rather than the block's own constraints, which would
+take the mean over the partition's registers too and moved every budget by
+59.6 ps in closure pass 4. With the Liberty views the chip's own
 constraints apply at the pins.
 
 Keep-out
@@ -359,8 +361,8 @@ Views
      - timing of the block with VDD_SW on, at the slow, typical and fast corners
    * - ``ore_func_iso_<corner>.lib``
      - timing with VDD_SW off and the clamps closed, at the same corners
-   * - ``ore.func.sdc``, ``ore.func_iso.sdc``, ``ore.shift.sdc``
-     - the block's constraints in each mode, with the port budgets resolved
+   * - ``ore.<mode>.<corner>.sdc``
+     - the block's constraints in ``func``, ``func_iso`` and ``shift`` at the slow, typical and fast corners, with the port budgets resolved at that corner
    * - ``6_final.v``, ``6_final.spef``
      - netlist and extraction of ``ore``, with ``u_lanes`` as an instance of ``ore_lanes``
    * - ``ore.upf``, ``ore_lanes.upf``
@@ -391,7 +393,7 @@ Liberty against the netlist
 ---------------------------
 
 ``make handoff-compare`` times the final netlists of both levels with their
-extraction and ``ore.func.sdc``, and then the view ``ore_func_<corner>.lib``
+extraction and ``ore.func.<corner>.sdc``, and then the view ``ore_func_<corner>.lib``
 alone in a wrapper, at the slow and fast corners. For a few ports of each
 interface it compares the setup and hold requirement of each input and the
 latest and earliest clock to output of each output, both without derates,

@@ -127,3 +127,15 @@ Power-off simulation: all 9,977 always-on registers watched, none turned
 unknown during the 458 cycles with the rail off; no output unknown in 548
 port-watch cycles; 50 beats checked after power-up; 4,934 cycles, no
 error.
+
+Closure pass 8
+--------------
+
+Both checks ran again inside one ``make signoff`` of commit 6beef49 from a
+clean checkout, on the final databases of the run "Closure pass 8", and
+passed. Isolation: 317 nets leave the partition, 317 clamps found, all in
+the always-on strip on VDD_AON, the enable reaching them through the same
+10 buffers as in closure pass 7. Power-off simulation: all 9,977 always-on
+registers and 4 always-on SRAM outputs watched, none turned unknown during
+the 458 cycles with the rail off; no output unknown in 548 port-watch
+cycles; 50 beats checked after power-up; 4,934 cycles, no error.

@@ -239,9 +239,27 @@ Runs
      - 0
      - 0 router
      - 9,226 um2
+   * - Closure pass 8, ``ore_lanes`` (one ``make signoff`` of a clean checkout)
+     - 6beef49
+     - GDS, SIGNOFF PASS, ``--release`` PASS
+     - +15.6
+     - 0
+     - +2.8
+     - 0
+     - 0 router, deck and LVS pass
+     - 5,232 um2, 41,339 cells
+   * - Closure pass 8, ``ore`` (same run; flat timing failed on the slow corner's SDC)
+     - 6beef49
+     - GDS, SIGNOFF PASS (``--release`` and ``--record``)
+     - +17.4
+     - 0
+     - +3.3
+     - 0
+     - 0 router, deck and LVS pass
+     - 9,226 um2, 62,544 cells (103,883 over both levels)
 
 Each run that decided something has a record beside this table: Trial
 placement, Lane count, Three-lane placement, First full pass, Second full
 pass, Tag pool, Closure pass, Closure pass 2, Closure pass 3, Closure pass
-4, Closure pass 5, Closure pass 6 and Closure pass 7, with the domain
-results in their own record.
+4, Closure pass 5, Closure pass 6, Closure pass 7 and Closure pass 8, with
+the domain results in their own record.

@@ -11,24 +11,24 @@ and the output arbiter) on the switched supply VDD_SW.
 
 ![ore after routing, with ore_lanes east of the keep-out](runs/ore_final.png)
 
-**The design is not signed off.** In closure pass 7 both levels were built
-from a clean checkout into an empty build folder, and `make signoff` ran
-end to end on them, recording its figures (run "Closure pass 7": the
-partition from commit 3bd9709, the top from commit e239447). `ore_lanes` is
-signed off: SIGNOFF PASS, with setup +15.6 ps and hold +2.8 ps. The top
-comes out OPEN on one item: it meets setup (+17.9 ps), hold (+3.7 ps), the
-clock limits, static drop, the router, the deck, LVS and `levels`, and
-misses the slew limit at eight scan-enable pins in the dispatcher by up to
-8.1 ps (15.4 ps at the fast corner): setup repair after global route joined
-two repaired nets into one of 94 loads. The flow now repairs slew and load
-again after that step (`repair_ore.tcl`); a scratch top built with it from
-global route gives SIGNOFF PASS at the top (setup +17.4 ps, hold
-+3.3 ps, worst slew 289.3 ps; run record "Closure pass 7"), but it was not
-built by one `make signoff`, and the own checks were not run on it. Flat
-timing of both netlists passes in every mode and corner. The placed-cell
-count stays over its target, and utilization under the frozen figure.
-Release 1.0 was not made: this pass was not one uninterrupted run of one
-commit. Every miss stands in `signoff/pending` with its figure and cause.
+**The design is not signed off.** In closure pass 8 one `make signoff` of
+commit 6beef49 ran from a clean checkout into an empty build folder: both
+levels from synthesis to GDS, the hand-off views, sign-off and the own
+checks (run "Closure pass 8"). Both levels pass sign-off, and `signoff run
+--release` passes on both: `ore_lanes` with setup +15.6 ps and hold
++2.8 ps, `ore` with setup +17.4 ps and hold +3.3 ps, every clock,
+slew, drop, router, deck, LVS and `levels` item met. The make itself
+failed: its own sign-off of the top was stopped for lack of memory (the
+top's `--release` run ran beside it; sign-off of the top alone then passed
+and recorded its figures), and the flat timing check missed hold at the
+fast corner by 7.0 ps at 23 input ports, because it read one hand-off SDC
+whose port budgets were resolved at the slow corner. The hand-off now has
+an SDC for each mode and corner (commit 64d951c, no change to either
+layout); on this pass's databases flat timing then passes in every mode and
+corner (setup +9.4 ps, hold +2.9 ps). The placed-cell count stays over its
+target, and utilization under the frozen figure. Release 1.0 is still to
+be made: one `make signoff` of a commit with that fix, passing throughout.
+Every miss stands in `signoff/pending` with its figure and cause.
 
 ## RTL freeze
 
@@ -57,19 +57,19 @@ random start).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| lookups per 1000 cycles | at least 1000 | 1000 | signoff bench `lookups`, Closure pass 7 (e239447) |
-| page beats per 1000 cycles | at least 1000 | 1000 | signoff bench `workload`, Closure pass 7 (e239447) |
-| objects per 1000 cycles | at least 1000 | 1000 | signoff bench `objects`, Closure pass 7 (e239447) |
-| hit to `prd_valid` | at most 7 cycles | 6 | signoff bench `latency`, Closure pass 7 (e239447) |
-| utilization at RTL freeze | 52% | 52.03% on the frozen netlist (50.80% on the present one) | First full pass (da62304); present netlist: Closure pass 7 (e239447) |
-| placed cells, both levels (taps, endcaps, fill and decap left out) | about 48,000 | 103,878 (41,339 in `ore_lanes`, 62,539 in `ore`) | Closure pass 7 (partition 3bd9709, top e239447) |
-| SLVT share of instances | at most 32% | 17.2% | Closure pass 7 (partition 3bd9709, top e239447) |
-| setup, slow corner, routed | 0 ps | +15.6 ps (`ore_lanes`), +17.9 ps (`ore`), +20.2 ps flat | Closure pass 7 (partition 3bd9709, top e239447) |
-| hold, routed | 0 ps | +2.8 ps (`ore_lanes`), +3.7 ps (`ore`), +2.9 ps flat (fast corner) | Closure pass 7 (partition 3bd9709, top e239447) |
-| static IR drop | 1.8% `ore`, 0.6% `ore_lanes` | 0.51% (`ore_lanes`); `ore` 1.48% VSS, 1.63% VDD_AON, 0.46% VDD_SW | Closure pass 7 (partition 3bd9709, top e239447) |
-| DRC and LVS | clean | deck, LVS and router clean at both levels | Closure pass 7 (partition 3bd9709, top e239447) |
-| line and branch coverage | at least 90% | 99.7% and 99.6% (`ore`), 100% (`ore_lanes`) | signoff coverage, Closure pass 7 (e239447) |
-| mutants caught at `ore` | at least 26 of 30 | 26 of 30 | signoff mutants, Closure pass 7 (e239447) |
+| lookups per 1000 cycles | at least 1000 | 1000 | signoff bench `lookups`, Closure pass 8 (6beef49) |
+| page beats per 1000 cycles | at least 1000 | 1000 | signoff bench `workload`, Closure pass 8 (6beef49) |
+| objects per 1000 cycles | at least 1000 | 1000 | signoff bench `objects`, Closure pass 8 (6beef49) |
+| hit to `prd_valid` | at most 7 cycles | 6 | signoff bench `latency`, Closure pass 8 (6beef49) |
+| utilization at RTL freeze | 52% | 52.03% on the frozen netlist (50.80% on the present one) | First full pass (da62304); present netlist: Closure pass 8 (6beef49) |
+| placed cells, both levels (taps, endcaps, fill and decap left out) | about 48,000 | 103,883 (41,339 in `ore_lanes`, 62,544 in `ore`) | Closure pass 8 (6beef49) |
+| SLVT share of instances | at most 32% | 17.2% | Closure pass 8 (6beef49) |
+| setup, slow corner, routed | 0 ps | +15.6 ps (`ore_lanes`), +17.4 ps (`ore`), +9.4 ps flat | Closure pass 8 (6beef49); flat with the constraints of each corner (64d951c) |
+| hold, routed | 0 ps | +2.8 ps (`ore_lanes`), +3.3 ps (`ore`), +2.9 ps flat (fast corner; -7.0 ps with the slow corner's SDC) | Closure pass 8 (6beef49); flat with the constraints of each corner (64d951c) |
+| static IR drop | 1.8% `ore`, 0.6% `ore_lanes` | 0.51% (`ore_lanes`); `ore` 1.48% VSS, 1.63% VDD_AON, 0.46% VDD_SW | Closure pass 8 (6beef49) |
+| DRC and LVS | clean | deck, LVS and router clean at both levels | Closure pass 8 (6beef49) |
+| line and branch coverage | at least 90% | 99.7% and 99.6% (`ore`), 100% (`ore_lanes`) | signoff coverage, Closure pass 8 (6beef49) |
+| mutants caught at `ore` | at least 26 of 30 | 26 of 30 | signoff mutants, Closure pass 8 (6beef49) |
 
 Timing is sign-off's, with extracted parasitics, 5% derates and the
 uncertainty of the specification. The SRAM views are typical only, so every
@@ -88,40 +88,40 @@ Closed:
   in each cycle of a transfer between the clocks in both directions
 - constraints for `func`, `func_iso` and `shift` at both levels, with the
   top's crossing list complete
-- `ore_lanes`: SIGNOFF PASS in run "Closure pass 7" (timing, clocks, the
-  slew limit, gate-level runs, power, IR drop, DRC and LVS)
-- at the top: setup, hold, the clock limits (port-register skew 42.9 ps,
-  clock slew 23.8 ps), static drop on all three supplies, gate-level runs
-  24 of 24, size (52,295 cells against 66,000), the router (no marker),
-  the deck and LVS clean, global route without overflow, `levels`, and the
-  isolation, power-off simulation, reset, scan-shift, clock-tree, assertion
-  and bump checks on the final databases (run "Closure pass 7")
+- `ore_lanes`: SIGNOFF PASS, and `signoff run --release` PASS, in run
+  "Closure pass 8" (timing, clocks, the slew limit, gate-level runs,
+  power, IR drop, DRC and LVS)
+- `ore`: SIGNOFF PASS, and `signoff run --release` PASS, in run "Closure
+  pass 8": setup, hold, the slew limit (worst 289.3 ps), the clock limits
+  (port-register skew 44.4 ps, clock slew 23.9 ps), static drop on all
+  three supplies, gate-level runs 24 of 24, size (52,295 cells against
+  66,000), the router (no marker), the deck and LVS clean, global route
+  without overflow and `levels`
+- the isolation, power-off simulation, reset, scan-shift, clock-tree,
+  assertion and bump checks on the final databases (run "Closure pass 8")
 - the always-on strip's clock: its registers have a leaf of their own, fed
   round the partition through repeaters every 80 um, and lie within the
   port-register skew in every corner
-- flat timing of both final netlists in every mode and corner: setup
-  +20.2 ps, hold +2.9 ps (run "Closure pass 7")
+- flat timing of both final netlists in every mode and corner with the
+  hand-off constraints of each corner: setup +9.4 ps, hold +2.9 ps (the
+  databases of run "Closure pass 8", with commit 64d951c's hand-off)
 
-Open (each with its figure in `signoff/pending`):
-- the slew limit at the top: eight scan-enable pins in the dispatcher read
-  up to 328.1 ps at the slow corner (335.4 ps fast; limit 320 ps), all on
-  one net of 94 loads that setup repair after global route joined from two
-  repaired nets; the flow now repairs slew and load again after that step,
-  and a scratch top built with it gives SIGNOFF PASS (not yet through one
-  `make signoff` with the own checks; the row is out of `signoff/pending`,
-  since the flow's top now meets it)
-- the placed-cell count, 103,878 against about 48,000, after the lane
+Open (each target with its figure in `signoff/pending`):
+- release 1.0: one `make signoff` of a commit with the hand-off SDC of each
+  corner, from a clean checkout, passing throughout, and `signoff run
+  --release` on both levels; in closure pass 8 the make failed on flat
+  timing (hold -7.0 ps at the fast corner with the slow corner's SDC) and
+  its own top sign-off was stopped for lack of memory
+- the placed-cell count, 103,883 against about 48,000, after the lane
   count, the shared tag pool and the SRAM clocking; utilization 50.80%
   against the frozen 52%
-- the hand-off Liberty views against the netlists (`make handoff-compare`
-  on the views of closure pass 7): 38 of 144 figures differ by more than
-  8 ps, 30 of them the views' earliest clock to output (the view keeps only
-  the latest arc), six input setup and hold figures at the slow corner by
-  8.4 to 11.0 ps, and `pwr_sw_good` setup by 31.2 ps (slow) and 12.8 ps
-  (fast); the latest clock to output agrees within 8 ps on every port
-- release 1.0: one uninterrupted `make signoff` of the release commit from
-  a clean checkout, with both levels signed off, and `signoff run
-  --release` on both levels
+- the hand-off Liberty views against the netlists (`make handoff-compare`):
+  on the views of closure pass 8, 37 of 144 figures differ by more than
+  8 ps, 30 of them the views' earliest clock to output (the view keeps
+  only the latest arc), input setup and hold of `pd_tvalid`, `pd_tid[3]`
+  and `obj_tready` at the slow corner by 8.9 to 10.6 ps, and `pwr_sw_good`
+  setup by 31.3 ps (slow) and 12.9 ps (fast); the latest clock to output
+  agrees within 8 ps on every port
 
 ## Running it
 
@@ -138,7 +138,7 @@ with assertions on (and shows that run reject a bad case). Other targets:
 | Target | What it does |
 |---|---|
 | `make signoff` | both levels to GDS, the hand-off views, `signoff run` on `ore_lanes` and `ore`, and the project's own checks (hours) |
-| `make handoff` | the top's GDS, LEF, Liberty for `func` and `func_iso` at each corner, netlist, SPEF, the SDC of each mode, UPF and pin order in `build/handoff/` |
+| `make handoff` | the top's GDS, LEF, Liberty for `func` and `func_iso` at each corner, netlist, SPEF, the SDC of each mode at each corner, UPF and pin order in `build/handoff/` |
 | `make handoff-compare` | the Liberty views against the netlists and SPEF at a few ports of each interface |
 | `make record` | `signoff run --record` on both levels, after a change that moves the figures |
 | `make ore_lanes-finish`, `make ore-finish` | one level to GDS |
