@@ -139,3 +139,14 @@ the always-on strip on VDD_AON, the enable reaching them through the same
 registers and 4 always-on SRAM outputs watched, none turned unknown during
 the 458 cycles with the rail off; no output unknown in 548 port-watch
 cycles; 50 beats checked after power-up; 4,934 cycles, no error.
+
+Release 1.0
+-----------
+
+Both checks ran again inside the ``make signoff`` of the release commit
+64d951c from a clean checkout, on the final databases of the run "Release
+1.0", and passed with the figures of closure pass 8: 317 nets leave the
+partition and 317 clamps were found, all in the strip on VDD_AON, behind 10
+enable buffers; all 9,977 always-on registers watched, none turned unknown;
+no output unknown in 548 port-watch cycles; 50 beats checked after
+power-up; 4,934 cycles, no error.

@@ -257,9 +257,27 @@ Runs
      - 0
      - 0 router, deck and LVS pass
      - 9,226 um2, 62,544 cells (103,883 over both levels)
+   * - Release 1.0, ``ore_lanes`` (one ``make signoff`` of a clean checkout)
+     - 64d951c
+     - GDS, SIGNOFF PASS, ``--release`` PASS
+     - +15.6
+     - 0
+     - +2.8
+     - 0
+     - 0 router, deck and LVS pass
+     - 5,232 um2, 41,339 cells
+   * - Release 1.0, ``ore`` (same run; every own check passes but targets, open)
+     - 64d951c
+     - GDS, SIGNOFF PASS, ``--release`` PASS
+     - +17.4
+     - 0
+     - +3.3
+     - 0
+     - 0 router, deck and LVS pass
+     - 9,226 um2, 62,544 cells (103,883 over both levels)
 
 Each run that decided something has a record beside this table: Trial
 placement, Lane count, Three-lane placement, First full pass, Second full
 pass, Tag pool, Closure pass, Closure pass 2, Closure pass 3, Closure pass
-4, Closure pass 5, Closure pass 6, Closure pass 7 and Closure pass 8, with
-the domain results in their own record.
+4, Closure pass 5, Closure pass 6, Closure pass 7, Closure pass 8 and
+Release 1.0, with the domain results in their own record.

@@ -11,24 +11,22 @@ and the output arbiter) on the switched supply VDD_SW.
 
 ![ore after routing, with ore_lanes east of the keep-out](runs/ore_final.png)
 
-**The design is not signed off.** In closure pass 8 one `make signoff` of
-commit 6beef49 ran from a clean checkout into an empty build folder: both
-levels from synthesis to GDS, the hand-off views, sign-off and the own
-checks (run "Closure pass 8"). Both levels pass sign-off, and `signoff run
---release` passes on both: `ore_lanes` with setup +15.6 ps and hold
-+2.8 ps, `ore` with setup +17.4 ps and hold +3.3 ps, every clock,
-slew, drop, router, deck, LVS and `levels` item met. The make itself
-failed: its own sign-off of the top was stopped for lack of memory (the
-top's `--release` run ran beside it; sign-off of the top alone then passed
-and recorded its figures), and the flat timing check missed hold at the
-fast corner by 7.0 ps at 23 input ports, because it read one hand-off SDC
-whose port budgets were resolved at the slow corner. The hand-off now has
-an SDC for each mode and corner (commit 64d951c, no change to either
-layout); on this pass's databases flat timing then passes in every mode and
-corner (setup +9.4 ps, hold +2.9 ps). The placed-cell count stays over its
-target, and utilization under the frozen figure. Release 1.0 is still to
-be made: one `make signoff` of a commit with that fix, passing throughout.
-Every miss stands in `signoff/pending` with its figure and cause.
+**Release 1.0 is commit 64d951c**, made by one `make signoff` of that
+commit from a clean checkout into an empty build folder (run "Release
+1.0"): both levels from synthesis to GDS, the hand-off views, sign-off and
+the own checks. Both levels pass sign-off and `signoff run --release`:
+`ore_lanes` with setup +15.6 ps and hold +2.8 ps, `ore` with setup
++17.4 ps and hold +3.3 ps, every clock, slew, drop, router, deck, LVS and
+`levels` item met. Flat timing of both netlists passes in every mode and
+corner, and the isolation, power-off, reset, scan, clock-tree, assertion
+and bump checks pass on the final databases.
+
+**The block is not fully signed off on its own targets:** the placed-cell
+count (103,883 against about 48,000) stays over its target after the lane
+count, the shared tag pool and the SRAM clocking, and utilization (50.80%
+on the present netlist) under the frozen 52%, since the tag pool shrank the
+netlist after the outline was fixed. Both stand in `signoff/pending` with
+their figures and causes, and the own targets check reads OPEN.
 
 ## RTL freeze
 
@@ -57,19 +55,19 @@ random start).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| lookups per 1000 cycles | at least 1000 | 1000 | signoff bench `lookups`, Closure pass 8 (6beef49) |
-| page beats per 1000 cycles | at least 1000 | 1000 | signoff bench `workload`, Closure pass 8 (6beef49) |
-| objects per 1000 cycles | at least 1000 | 1000 | signoff bench `objects`, Closure pass 8 (6beef49) |
-| hit to `prd_valid` | at most 7 cycles | 6 | signoff bench `latency`, Closure pass 8 (6beef49) |
-| utilization at RTL freeze | 52% | 52.03% on the frozen netlist (50.80% on the present one) | First full pass (da62304); present netlist: Closure pass 8 (6beef49) |
-| placed cells, both levels (taps, endcaps, fill and decap left out) | about 48,000 | 103,883 (41,339 in `ore_lanes`, 62,544 in `ore`) | Closure pass 8 (6beef49) |
-| SLVT share of instances | at most 32% | 17.2% | Closure pass 8 (6beef49) |
-| setup, slow corner, routed | 0 ps | +15.6 ps (`ore_lanes`), +17.4 ps (`ore`), +9.4 ps flat | Closure pass 8 (6beef49); flat with the constraints of each corner (64d951c) |
-| hold, routed | 0 ps | +2.8 ps (`ore_lanes`), +3.3 ps (`ore`), +2.9 ps flat (fast corner; -7.0 ps with the slow corner's SDC) | Closure pass 8 (6beef49); flat with the constraints of each corner (64d951c) |
-| static IR drop | 1.8% `ore`, 0.6% `ore_lanes` | 0.51% (`ore_lanes`); `ore` 1.48% VSS, 1.63% VDD_AON, 0.46% VDD_SW | Closure pass 8 (6beef49) |
-| DRC and LVS | clean | deck, LVS and router clean at both levels | Closure pass 8 (6beef49) |
-| line and branch coverage | at least 90% | 99.7% and 99.6% (`ore`), 100% (`ore_lanes`) | signoff coverage, Closure pass 8 (6beef49) |
-| mutants caught at `ore` | at least 26 of 30 | 26 of 30 | signoff mutants, Closure pass 8 (6beef49) |
+| lookups per 1000 cycles | at least 1000 | 1000 | signoff bench `lookups`, Release 1.0 (64d951c) |
+| page beats per 1000 cycles | at least 1000 | 1000 | signoff bench `workload`, Release 1.0 (64d951c) |
+| objects per 1000 cycles | at least 1000 | 1000 | signoff bench `objects`, Release 1.0 (64d951c) |
+| hit to `prd_valid` | at most 7 cycles | 6 | signoff bench `latency`, Release 1.0 (64d951c) |
+| utilization at RTL freeze | 52% | 52.03% on the frozen netlist (50.80% on the present one) | First full pass (da62304); present netlist: Release 1.0 (64d951c) |
+| placed cells, both levels (taps, endcaps, fill and decap left out) | about 48,000 | 103,883 (41,339 in `ore_lanes`, 62,544 in `ore`) | Release 1.0 (64d951c) |
+| SLVT share of instances | at most 32% | 17.2% | Release 1.0 (64d951c) |
+| setup, slow corner, routed | 0 ps | +15.6 ps (`ore_lanes`), +17.4 ps (`ore`), +9.4 ps flat | Release 1.0 (64d951c) |
+| hold, routed | 0 ps | +2.8 ps (`ore_lanes`), +3.3 ps (`ore`), +2.9 ps flat (fast corner) | Release 1.0 (64d951c) |
+| static IR drop | 1.8% `ore`, 0.6% `ore_lanes` | 0.51% (`ore_lanes`); `ore` 1.48% VSS, 1.63% VDD_AON, 0.46% VDD_SW | Release 1.0 (64d951c) |
+| DRC and LVS | clean | deck, LVS and router clean at both levels | Release 1.0 (64d951c) |
+| line and branch coverage | at least 90% | 99.7% and 99.6% (`ore`), 100% (`ore_lanes`) | signoff coverage, Release 1.0 (64d951c) |
+| mutants caught at `ore` | at least 26 of 30 | 26 of 30 | signoff mutants, Release 1.0 (64d951c) |
 
 Timing is sign-off's, with extracted parasitics, 5% derates and the
 uncertainty of the specification. The SRAM views are typical only, so every
@@ -88,40 +86,34 @@ Closed:
   in each cycle of a transfer between the clocks in both directions
 - constraints for `func`, `func_iso` and `shift` at both levels, with the
   top's crossing list complete
-- `ore_lanes`: SIGNOFF PASS, and `signoff run --release` PASS, in run
-  "Closure pass 8" (timing, clocks, the slew limit, gate-level runs,
-  power, IR drop, DRC and LVS)
-- `ore`: SIGNOFF PASS, and `signoff run --release` PASS, in run "Closure
-  pass 8": setup, hold, the slew limit (worst 289.3 ps), the clock limits
-  (port-register skew 44.4 ps, clock slew 23.9 ps), static drop on all
-  three supplies, gate-level runs 24 of 24, size (52,295 cells against
-  66,000), the router (no marker), the deck and LVS clean, global route
-  without overflow and `levels`
+- release 1.0 (commit 64d951c, run "Release 1.0"): one `make signoff`
+  from a clean checkout, and `signoff run --release` on both levels
+- `ore_lanes`: SIGNOFF PASS and `--release` PASS (timing, clocks, the slew
+  limit, gate-level runs, power, IR drop, DRC and LVS)
+- `ore`: SIGNOFF PASS and `--release` PASS: setup, hold, the slew limit
+  (worst 289.3 ps), the clock limits (port-register skew 44.4 ps, clock
+  slew 23.9 ps), static drop on all three supplies, gate-level runs 24 of
+  24, size (52,295 cells against 66,000), the router (no marker), the deck
+  and LVS clean, global route without overflow and `levels`
+- flat timing of both final netlists in every mode and corner with the
+  hand-off constraints of each corner: setup +9.4 ps, hold +2.9 ps
 - the isolation, power-off simulation, reset, scan-shift, clock-tree,
-  assertion and bump checks on the final databases (run "Closure pass 8")
+  assertion and bump checks on the final databases
 - the always-on strip's clock: its registers have a leaf of their own, fed
   round the partition through repeaters every 80 um, and lie within the
   port-register skew in every corner
-- flat timing of both final netlists in every mode and corner with the
-  hand-off constraints of each corner: setup +9.4 ps, hold +2.9 ps (the
-  databases of run "Closure pass 8", with commit 64d951c's hand-off)
 
 Open (each target with its figure in `signoff/pending`):
-- release 1.0: one `make signoff` of a commit with the hand-off SDC of each
-  corner, from a clean checkout, passing throughout, and `signoff run
-  --release` on both levels; in closure pass 8 the make failed on flat
-  timing (hold -7.0 ps at the fast corner with the slow corner's SDC) and
-  its own top sign-off was stopped for lack of memory
 - the placed-cell count, 103,883 against about 48,000, after the lane
   count, the shared tag pool and the SRAM clocking; utilization 50.80%
   against the frozen 52%
-- the hand-off Liberty views against the netlists (`make handoff-compare`):
-  on the views of closure pass 8, 37 of 144 figures differ by more than
-  8 ps, 30 of them the views' earliest clock to output (the view keeps
-  only the latest arc), input setup and hold of `pd_tvalid`, `pd_tid[3]`
-  and `obj_tready` at the slow corner by 8.9 to 10.6 ps, and `pwr_sw_good`
-  setup by 31.3 ps (slow) and 12.9 ps (fast); the latest clock to output
-  agrees within 8 ps on every port
+- the hand-off Liberty views against the netlists (`make handoff-compare`,
+  on closure pass 8's views, which equal the release's): 37 of 144 figures
+  differ by more than 8 ps, 30 of them the views' earliest clock to output
+  (the view keeps only the latest arc), input setup and hold of
+  `pd_tvalid`, `pd_tid[3]` and `obj_tready` at the slow corner by 8.9 to
+  10.6 ps, and `pwr_sw_good` setup by 31.3 ps (slow) and 12.9 ps (fast);
+  the latest clock to output agrees within 8 ps on every port
 
 ## Running it
 
