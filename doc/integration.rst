@@ -403,7 +403,10 @@ each from the path with the worst slack at the port. The table goes to
 rejects a view in which one setup arc was moved by 50 ps.
 
 On the hand-off of run "Closure pass 7", 38 of 144 figures differ by more
-than 8 ps, and the target fails. No compared path passes an SRAM. The
+than 8 ps, and the target fails; the table below is that run's. On the
+views of run "Closure pass 8", which equal those of release 1.0, 37 differ,
+of the same kinds (30 earliest clock to output, five input setup and hold
+figures at the slow corner by 8.9 to 10.6 ps, and ``pwr_sw_good`` setup). No compared path passes an SRAM. The
 ``pwr_sw_good`` hold check has no path on either side and is counted apart.
 
 .. list-table::
@@ -492,5 +495,6 @@ Open items
   results.
 * No route into the keep-out is reserved. The monitor's signals can reach it
   only across the outline, which the LEF obstructs on every layer.
-* The Liberty comparison fails on closure pass 7's hand-off, on the
-  earliest clock to output above all, for the reasons above.
+* The Liberty comparison fails on the hand-offs of closure passes 7 and 8
+  (the latter equal to release 1.0's), on the earliest clock to output
+  above all, for the reasons above.
