@@ -28,6 +28,7 @@ flat_cells = $(foreach vt,LVT RVT SLVT, \
 FLAT_SRAMS ?= $(FLAT_NLDM)/fakeram_256x128.lib $(FLAT_NLDM)/fakeram7_64x256.lib
 FLAT_LIBERTY_slow ?= $(call flat_cells,SS) $(FLAT_SRAMS)
 FLAT_LIBERTY_fast ?= $(call flat_cells,FF) $(FLAT_SRAMS)
+FLAT_LIBERTY_typical ?= $(call flat_cells,TT) $(FLAT_SRAMS)
 
 # The constraints are those handed off with the top, whose port budgets count
 # from the top's register nearest the mean clock arrival, as in sign-off. The

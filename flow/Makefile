@@ -226,29 +226,36 @@ $(PROJECT_DIR)/runs/%_place.png: $(BUILD_DIR)/%/place.done $(PROJECT_DIR)/flow/s
 	  PICTURE_WIDTH=$(if $(filter ore,$*),1600,700) openroad -no_init -exit flow/scripts/picture.tcl
 
 # HAND-OFF VIEWS
-# GDS, LEF, pin order, netlist, SPEF and the UPF of the routed top, with a
-# Liberty view for each functional mode at every corner, and the constraints
-# of every mode at every corner (the port budgets' reference register is
-# chosen at each corner).
+# GDS, LEF, pin order, netlist, SPEF and the UPF of the routed top, the
+# partition's netlist and SPEF (the top's netlist names it as a module), the
+# constraints of every mode at every corner (the port budgets' reference
+# register is chosen at each corner, in the top's own session), and for each
+# functional mode at every corner a Liberty view and its early view (the
+# earliest clock to output), both from the final netlists of both levels.
 HANDOFF_DIR := $(PROJECT_DIR)/build/handoff
-HANDOFF_MODES := func func_iso
-HANDOFF_SDC_MODES := shift
+HANDOFF_LIBERTY_MODES := func func_iso
+HANDOFF_SDC_MODES := func func_iso shift
 HANDOFF_CORNERS := slow typical fast
 
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/handoff.done
 
-$(HANDOFF_DIR)/handoff.done: $(BUILD_DIR)/ore/finish.done $(PROJECT_DIR)/flow/scripts/handoff_views.tcl \
+$(HANDOFF_DIR)/handoff.done: $(BUILD_DIR)/ore/finish.done $(BUILD_DIR)/ore_lanes/finish.done \
+  $(PROJECT_DIR)/flow/scripts/handoff_views.tcl $(PROJECT_DIR)/flow/scripts/handoff_liberty.tcl \
   $(PROJECT_DIR)/flow/scripts/handoff_layout.tcl $(wildcard $(PROJECT_DIR)/power/*.upf)
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	$(call orfs,ore) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/handoff_layout.tcl HANDOFF_DIR=$(HANDOFF_DIR)
-	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-	  $(call orfs,ore) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/handoff_views.tcl \
-	  HANDOFF_DIR=$(HANDOFF_DIR) VIEW_MODE=$(mode) VIEW_CORNER=$(corner) VIEW_LIBERTY=1 PROJECT_DIR=$(PROJECT_DIR) &&)) true
 	$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	  $(call orfs,ore) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/handoff_views.tcl \
-	  HANDOFF_DIR=$(HANDOFF_DIR) VIEW_MODE=$(mode) VIEW_CORNER=$(corner) VIEW_LIBERTY=0 PROJECT_DIR=$(PROJECT_DIR) &&)) true
+	  HANDOFF_DIR=$(HANDOFF_DIR) VIEW_MODE=$(mode) VIEW_CORNER=$(corner) PROJECT_DIR=$(PROJECT_DIR) &&)) true
 	cp $(call results,ore)/6_final.gds $(call results,ore)/6_final.v $(call results,ore)/6_final.spef $(HANDOFF_DIR)/
+	cp $(call results,ore_lanes)/6_final.v $(HANDOFF_DIR)/ore_lanes.v
+	cp $(call results,ore_lanes)/6_final.spef $(HANDOFF_DIR)/ore_lanes.spef
+	$(foreach mode,$(HANDOFF_LIBERTY_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  VIEW_MODE=$(mode) VIEW_CORNER=$(corner) HANDOFF_DIR=$(HANDOFF_DIR) VIEW_CELL_LIBERTY="$(FLAT_LIBERTY_$(corner))" \
+	  sta -no_init -no_splash -threads 4 -exit $(PROJECT_DIR)/flow/scripts/handoff_liberty.tcl \
+	  > $(BUILD_DIR)/ore/handoff_liberty_$(mode)_$(corner).log 2>&1 \
+	  && grep -h '^VIEWS\|^Kept' $(BUILD_DIR)/ore/handoff_liberty_$(mode)_$(corner).log &&)) true
 	cp $(PROJECT_DIR)/power/ore.upf $(PROJECT_DIR)/power/ore_lanes.upf $(HANDOFF_DIR)/
 	touch $@
 
@@ -288,16 +295,21 @@ handoff-compare: $(HANDOFF_DIR)/handoff.done
 	$(call handoff_compare,$(COMPARE_DIR),$(COMPARE_LIBERTY_DIR),$(COMPARE_CORNERS))
 
 # CHECK OF THE COMPARISON
-# The slow view of func with the setup of req_valid 50 ps later must fail on
-# that row.
+# The slow view of func with the setup of req_valid 50 ps later, and its early
+# view with the clock to output of upd_ready 50 ps earlier, must fail on those
+# two rows.
 COMPARE_FAILS_DIR ?= $(PROJECT_DIR)/build/handoff_compare-fails
 
 handoff-compare-fails:
 	mkdir -p $(COMPARE_FAILS_DIR)
 	GOOD_LIBERTY=$(COMPARE_LIBERTY_DIR)/ore_func_slow.lib CHECK_LIBERTY=$(COMPARE_FAILS_DIR)/ore_func_slow.lib \
 	  tclsh $(PROJECT_DIR)/tests/cases/handoff_setup_moved.tcl
+	GOOD_LIBERTY=$(COMPARE_LIBERTY_DIR)/ore_func_slow_early.lib CHECK_LIBERTY=$(COMPARE_FAILS_DIR)/ore_func_slow_early.lib \
+	  tclsh $(PROJECT_DIR)/tests/cases/handoff_early_moved.tcl
 	if ( $(call handoff_compare,$(COMPARE_FAILS_DIR),$(COMPARE_FAILS_DIR),slow) ) > $(COMPARE_FAILS_DIR)/run.log 2>&1; then \
-	  echo "The hand-off comparison passed a view with a setup arc moved by 50 ps."; exit 1; fi
+	  echo "The hand-off comparison passed views with arcs moved by 50 ps."; exit 1; fi
 	grep -Eq '^request +req_valid +setup +slow .* FAIL' $(COMPARE_FAILS_DIR)/compare.txt \
 	  || { echo "The hand-off comparison failed, but not on the moved setup of req_valid."; exit 1; }
-	echo "The hand-off comparison failed on the moved setup arc, as it must."
+	grep -Eq '^update +upd_ready +clock_to_output_min +slow .* FAIL' $(COMPARE_FAILS_DIR)/compare.txt \
+	  || { echo "The hand-off comparison failed, but not on the moved early clock to output of upd_ready."; exit 1; }
+	echo "The hand-off comparison failed on the moved setup arc and the moved early arc, as it must."

@@ -15,10 +15,11 @@ set interfaces {
 
 # A difference above this fails the port. Both sides are timed without
 # derates, as write_timing_model writes the view, so the differences are the
-# view's own: scalar checks taken at one input slew, output tables interpolated
-# along the load axis, and the partition read as its Liberty view when the
-# top's views were written. We allow 8 ps, the hold uncertainty, because a
-# larger error in the view would use up that margin at the chip's top.
+# view's own: scalar checks taken at one input slew (the view's inputs have no
+# driver, the netlist's the constraints' BUFx4), output tables interpolated
+# along the load axis, and the early view's output transitions taken from the
+# latest path. We allow 8 ps, the hold uncertainty, because a larger error in
+# the view would use up that margin at the chip's top.
 set tolerance [expr {[info exists ::env(COMPARE_TOLERANCE)] ? $::env(COMPARE_TOLERANCE) : 8.0}]
 
 # Figures of one port, as write_timing_model forms them: the setup and hold
@@ -124,8 +125,11 @@ switch $view {
   liberty {
     # LIBERTY IN A WRAPPER
     set corner $::env(COMPARE_CORNER)
+    # The view gives the latest arrivals and the early view the earliest, read
+    # as the maximum and the minimum library.
     set block_liberty $::env(COMPARE_LIBERTY_DIR)/ore_func_$corner.lib
-    read_liberty $block_liberty
+    read_liberty -max $block_liberty
+    read_liberty -min $::env(COMPARE_LIBERTY_DIR)/ore_func_${corner}_early.lib
     foreach file $::env(COMPARE_LIBERTY) {
       read_liberty $file
     }

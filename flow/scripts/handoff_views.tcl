@@ -1,5 +1,7 @@
-# HAND-OFF TIMING VIEW
+# HAND-OFF CONSTRAINTS
 # One mode and one corner a session, from the routed top and its extraction.
+# The Liberty views are written from both final netlists with these
+# constraints (handoff_liberty.tcl).
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
 set handoff_dir $::env(HANDOFF_DIR)
@@ -21,11 +23,6 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/ore.$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/6_final.spef
-
-# Scan shift is handed off as constraints only.
-if {$::env(VIEW_LIBERTY)} {
-  write_timing_model -library_name ore_${mode}_$corner $handoff_dir/ore_${mode}_$corner.lib
-}
 
 # MODE CONSTRAINTS
 # Written once a mode and corner, with the port budgets resolved at that
