@@ -235,7 +235,7 @@ Clocks and port budgets
      - asynchronous to ``clk_core``, APB only
 
 ``clk_core`` enters on the north edge and ``pclk`` on the south edge, and
-both are buffered inside the block. The Liberty views are written without a driver on the clock ports, so their
+both are buffered inside the block. The Liberty views are written without a driver on any port, so their
 arcs start at the clock pin and include the block's own insertion delay.
 The block was closed with 28 ps of setup and 8 ps of hold uncertainty on
 every clock and 5% on-chip variation on cells and nets.
@@ -361,10 +361,14 @@ Views
      - timing of the block with VDD_SW on, at the slow, typical and fast corners
    * - ``ore_func_iso_<corner>.lib``
      - timing with VDD_SW off and the clamps closed, at the same corners
+   * - ``ore_<mode>_<corner>_early.lib``
+     - the early view of each of those: the same cell with the earliest clock to output, to be read as the minimum library beside the view as the maximum
    * - ``ore.<mode>.<corner>.sdc``
      - the block's constraints in ``func``, ``func_iso`` and ``shift`` at the slow, typical and fast corners, with the port budgets resolved at that corner
    * - ``6_final.v``, ``6_final.spef``
      - netlist and extraction of ``ore``, with ``u_lanes`` as an instance of ``ore_lanes``
+   * - ``ore_lanes.v``, ``ore_lanes.spef``
+     - netlist and extraction of ``ore_lanes``, which the top's netlist names as a module; read the extraction with ``read_spef -path u_lanes``
    * - ``ore.upf``, ``ore_lanes.upf``
      - power intent of the block and of the partition
    * - ``ore_pins.csv``
@@ -372,11 +376,28 @@ Views
 
 The Liberty views carry no derates, because ``write_timing_model`` sets them
 aside, so the chip's own on-chip variation applies to the block's arcs as
-to any cell. Their input arcs include the delay of the
-``BUFx4_ASAP7_75t_R`` that the constraints place on every data input. Each
-clock-to-output arc holds the latest arrival only, and the same value is
-used as the earliest, so a hold check at a receiver of an ORE output is
-optimistic by the spread between the block's early and late paths.
+to any cell. They are written from the final netlists of both levels with
+the hand-off constraints, less the ``BUFx4_ASAP7_75t_R`` driver that the
+constraints place on every data input, so their input checks start at the
+pin, taken at a zero input transition, and the chip's own driver and wire
+come before it.
+
+``write_timing_model`` keeps the latest arrival of each clock-to-output arc
+only, and a tool that reads the view alone takes the same value as the
+earliest. A hold check at a receiver of an ORE output would then be
+optimistic by the spread between the block's early and late paths: up to
+304 ps at the slow corner and 207 ps at the fast corner, at ``upd_ready``.
+The early view ``ore_<mode>_<corner>_early.lib`` is therefore written
+beside each view, in the same session (``flow/scripts/handoff_liberty.tcl``):
+each clock-to-output table of the view is moved by the difference between
+the earliest and the latest arrival at its port in the netlists, rise and
+fall apart, and every other group is the view's own. Read both at one
+corner, for example::
+
+    read_liberty -max ore_func_fast.lib
+    read_liberty -min ore_func_fast_early.lib
+
+The output transitions of the early view are those of the latest path.
 
 What rests on estimates
 -----------------------
@@ -394,107 +415,67 @@ Liberty against the netlist
 
 ``make handoff-compare`` times the final netlists of both levels with their
 extraction and ``ore.func.<corner>.sdc``, and then the view ``ore_func_<corner>.lib``
-alone in a wrapper, at the slow and fast corners. For a few ports of each
-interface it compares the setup and hold requirement of each input and the
-latest and earliest clock to output of each output, both without derates,
-each from the path with the worst slack at the port. The table goes to
-``build/handoff/compare.txt``, and the target fails on any difference above
-8 ps, the hold uncertainty. ``make handoff-compare-fails`` shows that it
-rejects a view in which one setup arc was moved by 50 ps.
+with its early view alone in a wrapper, at the slow and fast corners. For a
+few ports of each interface it compares the setup and hold requirement of
+each input and the latest and earliest clock to output of each output, both
+without derates, each from the path with the worst slack at the port. The
+table goes to ``build/handoff/compare.txt``, and the target fails on any
+difference above 8 ps, the hold uncertainty. ``make handoff-compare-fails``
+shows that it rejects a view in which one setup arc was moved 50 ps later
+and an early view in which one clock to output was moved 50 ps earlier.
 
-On the hand-off of run "Closure pass 7", 38 of 144 figures differ by more
-than 8 ps, and the target fails; the table below is that run's. On the
-views of run "Closure pass 8", which equal those of release 1.0, 37 differ,
-of the same kinds (30 earliest clock to output, five input setup and hold
-figures at the slow corner by 8.9 to 10.6 ps, and ``pwr_sw_good`` setup). No compared path passes an SRAM. The
-``pwr_sw_good`` hold check has no path on either side and is counted apart.
+Run "Hand-off from the netlists" wrote the views of this section from the
+databases of release 1.0 and compared them: all 144 figures agree within
+8 ps (two ``pwr_sw_good`` hold figures have no path on either side, since
+the constraints bound that input by a maximum delay only). No compared path
+passes an SRAM.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Slow corner, within 8 ps
-     - Fast corner, within 8 ps
+     - Slow corner: within 8 ps, largest difference
+     - Fast corner: within 8 ps, largest difference
    * - setup of an input
-     - 16 of 20
-     - 19 of 20
+     - 20 of 20, -7.2 ps (``pd_tdata[255]``)
+     - 20 of 20, -2.9 ps (``upd_way[1]``)
    * - hold of an input
-     - 16 of 20 (one without a path)
-     - 19 of 20 (one without a path)
+     - 19 of 19, +6.8 ps (``pd_tdata[255]``)
+     - 19 of 19, +2.7 ps (``upd_way[1]``)
    * - clock to output, latest
-     - 16 of 16
-     - 16 of 16
-   * - clock to output, earliest
-     - 0 of 16
-     - 2 of 16
+     - 16 of 16, -3.0 ps (``pwr_sw_en``)
+     - 16 of 16, -3.4 ps (``pwr_sw_en``)
+   * - clock to output, earliest (early view)
+     - 16 of 16, -2.7 ps (``pwr_sw_en``)
+     - 16 of 16, -3.5 ps (``pwr_sw_en``)
 
-Typical rows:
+The views' input checks are taken with no driver at the pin, so with a zero
+input transition, while the netlist is timed with the constraints' BUFx4
+driver: on every compared input but ``pwr_sw_good``, the view's setup
+requirement is smaller by 4.1 to 7.2 ps at the slow corner and 1.0 to
+2.9 ps at the fast corner, and its hold requirement larger by 3.6 to 6.8 ps
+and 1.4 to 2.7 ps. A chip that drives these pins with slow edges should keep
+that much of its setup margin.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Figure
-     - Corner
-     - Netlist (ps)
-     - Liberty (ps)
-     - Difference (ps)
-   * - ``req_valid``
-     - setup
-     - slow
-     - 93.4
-     - 94.6
-     - 1.2
-   * - ``obj_tdata[0]``
-     - clock to output, latest
-     - fast
-     - 368.4
-     - 367.6
-     - -0.8
-   * - ``obj_tdata[0]``
-     - clock to output, earliest
-     - fast
-     - 335.6
-     - 366.4
-     - 30.8
-   * - ``upd_ready``
-     - clock to output, earliest
-     - slow
-     - 438.0
-     - 737.6
-     - 299.6
-   * - ``obj_tready``
-     - hold
-     - slow
-     - 178.5
-     - 167.5
-     - -11.0
-   * - ``pwr_sw_good``
-     - setup
-     - slow
-     - -165.0
-     - -133.8
-     - 31.2
-
-The latest clock to output agrees everywhere, the object stream included,
-and the clamp path is a one-cycle arc. Two groups differ:
-
-* The earliest clock to output of every output but two is late by up to
-  300 ps, because the view holds the latest arrival only. A hold check at
-  the chip's top against the view is optimistic by that much, so hold into
-  a neighbour must be judged on the netlist and SPEF.
-* Three inputs differ by 8.4 to 11.0 ps at the slow corner (``pd_tvalid``,
-  ``pd_tid[3]``, ``obj_tready``, setup and hold), and ``pwr_sw_good``,
-  which enters a synchronizer, by 12.8 to 31.2 ps in setup.
+Earlier views, written by ``write_timing_model`` in the top's own database
+with the partition read as its view, failed this comparison on 37 of the
+144 figures (run "Closure pass 8", whose views equal release 1.0's): the
+earliest clock to output of every output but two was the latest, up to
+301 ps late (``upd_ready``, slow corner); the setup and hold of
+``pd_tvalid`` and ``pd_tid[3]`` at the slow corner were 8.9 to 9.7 ps off
+in the optimistic direction for hold, because the view counted the
+constraints' driver into its checks and the wrapper counted it again, and
+``obj_tready`` by 10.6 ps, from the partition's view; and ``pwr_sw_good``
+setup by 31.3 ps. The same views held a maximum clock-tree latency of
+80.1 ps at ``clk_core`` against a minimum of 263.9 ps; the views written
+from the netlists hold 427.7 ps (slow corner), the latest register of
+either level.
 
 Open items
 ----------
 
-* The hand-off holds no view of ``ore_lanes``, so ``6_final.v`` and
-  ``6_final.spef`` cannot be timed or simulated without the partition's own
-  results.
 * No route into the keep-out is reserved. The monitor's signals can reach it
   only across the outline, which the LEF obstructs on every layer.
-* The Liberty comparison fails on the hand-offs of closure passes 7 and 8
-  (the latter equal to release 1.0's), on the earliest clock to output
-  above all, for the reasons above.
+* Release 1.0 (commit 64d951c) handed off the earlier views described above;
+  ``make handoff`` from a later commit writes the views of this section from
+  the same databases.

@@ -102,18 +102,17 @@ Closed:
 - the always-on strip's clock: its registers have a leaf of their own, fed
   round the partition through repeaters every 80 um, and lie within the
   port-register skew in every corner
+- the hand-off Liberty views against the netlists (`make handoff-compare`,
+  run "Hand-off from the netlists", commit 2f9e6dd, on release 1.0's
+  databases): all 144 compared figures within 8 ps, the earliest clock to
+  output from the early view. Release 1.0 itself handed off the earlier
+  views, written in the top's database, which gave the latest clock to
+  output as the earliest (up to 301 ps late) and failed 37 of the 144
 
 Open (each target with its figure in `signoff/pending`):
 - the placed-cell count, 103,883 against about 48,000, after the lane
   count, the shared tag pool and the SRAM clocking; utilization 50.80%
   against the frozen 52%
-- the hand-off Liberty views against the netlists (`make handoff-compare`,
-  on closure pass 8's views, which equal the release's): 37 of 144 figures
-  differ by more than 8 ps, 30 of them the views' earliest clock to output
-  (the view keeps only the latest arc), input setup and hold of
-  `pd_tvalid`, `pd_tid[3]` and `obj_tready` at the slow corner by 8.9 to
-  10.6 ps, and `pwr_sw_good` setup by 31.3 ps (slow) and 12.9 ps (fast);
-  the latest clock to output agrees within 8 ps on every port
 
 ## Running it
 
@@ -130,7 +129,7 @@ with assertions on (and shows that run reject a bad case). Other targets:
 | Target | What it does |
 |---|---|
 | `make signoff` | both levels to GDS, the hand-off views, `signoff run` on `ore_lanes` and `ore`, and the project's own checks (hours) |
-| `make handoff` | the top's GDS, LEF, Liberty for `func` and `func_iso` at each corner, netlist, SPEF, the SDC of each mode at each corner, UPF and pin order in `build/handoff/` |
+| `make handoff` | the top's GDS, LEF, netlist, SPEF, UPF and pin order, the partition's netlist and SPEF, the SDC of each mode at each corner, and for `func` and `func_iso` at each corner a Liberty view and its early view (earliest clock to output), both from the netlists, in `build/handoff/` |
 | `make handoff-compare` | the Liberty views against the netlists and SPEF at a few ports of each interface |
 | `make record` | `signoff run --record` on both levels, after a change that moves the figures |
 | `make ore_lanes-finish`, `make ore-finish` | one level to GDS |
