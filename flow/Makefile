@@ -231,7 +231,8 @@ $(PROJECT_DIR)/runs/%_place.png: $(BUILD_DIR)/%/place.done $(PROJECT_DIR)/flow/s
 # constraints of every mode at every corner (the port budgets' reference
 # register is chosen at each corner, in the top's own session), and for each
 # functional mode at every corner a Liberty view and its early view (the
-# earliest clock to output), both from the final netlists of both levels.
+# earliest clock to output), both from the final netlists of both levels. A
+# first session a corner keeps the data inputs' transitions for the views.
 HANDOFF_DIR := $(PROJECT_DIR)/build/handoff
 HANDOFF_LIBERTY_MODES := func func_iso
 HANDOFF_SDC_MODES := func func_iso shift
@@ -251,11 +252,13 @@ $(HANDOFF_DIR)/handoff.done: $(BUILD_DIR)/ore/finish.done $(BUILD_DIR)/ore_lanes
 	cp $(call results,ore)/6_final.gds $(call results,ore)/6_final.v $(call results,ore)/6_final.spef $(HANDOFF_DIR)/
 	cp $(call results,ore_lanes)/6_final.v $(HANDOFF_DIR)/ore_lanes.v
 	cp $(call results,ore_lanes)/6_final.spef $(HANDOFF_DIR)/ore_lanes.spef
-	$(foreach mode,$(HANDOFF_LIBERTY_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-	  VIEW_MODE=$(mode) VIEW_CORNER=$(corner) HANDOFF_DIR=$(HANDOFF_DIR) VIEW_CELL_LIBERTY="$(FLAT_LIBERTY_$(corner))" \
+	$(foreach corner,$(HANDOFF_CORNERS),$(foreach step,transitions $(HANDOFF_LIBERTY_MODES),\
+	  VIEW_STEP=$(if $(filter transitions,$(step)),transitions,views) \
+	  VIEW_MODE=$(if $(filter transitions,$(step)),func,$(step)) VIEW_CORNER=$(corner) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  VIEW_SLEW_FILE=$(BUILD_DIR)/ore/handoff_transitions_$(corner).sdc VIEW_CELL_LIBERTY="$(FLAT_LIBERTY_$(corner))" \
 	  sta -no_init -no_splash -threads 4 -exit $(PROJECT_DIR)/flow/scripts/handoff_liberty.tcl \
-	  > $(BUILD_DIR)/ore/handoff_liberty_$(mode)_$(corner).log 2>&1 \
-	  && grep -h '^VIEWS\|^Kept' $(BUILD_DIR)/ore/handoff_liberty_$(mode)_$(corner).log &&)) true
+	  > $(BUILD_DIR)/ore/handoff_liberty_$(step)_$(corner).log 2>&1 \
+	  && grep -h '^TRANSITIONS\|^VIEWS\|^Kept' $(BUILD_DIR)/ore/handoff_liberty_$(step)_$(corner).log &&)) true
 	cp $(PROJECT_DIR)/power/ore.upf $(PROJECT_DIR)/power/ore_lanes.upf $(HANDOFF_DIR)/
 	touch $@
 

@@ -15,10 +15,10 @@ set interfaces {
 
 # A difference above this fails the port. Both sides are timed without
 # derates, as write_timing_model writes the view, so the differences are the
-# view's own: scalar checks taken at one input slew (the view's inputs have no
-# driver, the netlist's the constraints' BUFx4), output tables interpolated
-# along the load axis, and the early view's output transitions taken from the
-# latest path. We allow 8 ps, the hold uncertainty, because a larger error in
+# view's own: scalar checks taken at one input transition, the wrapper's
+# driver loaded by the pin's capacitance lumped where the netlist's drives
+# the extracted net, output tables interpolated along the load axis, and the
+# early view's output transitions taken from the latest path. We allow 8 ps, the hold uncertainty, because a larger error in
 # the view would use up that margin at the chip's top.
 set tolerance [expr {[info exists ::env(COMPARE_TOLERANCE)] ? $::env(COMPARE_TOLERANCE) : 8.0}]
 

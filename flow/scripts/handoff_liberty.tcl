@@ -1,28 +1,19 @@
 # HAND-OFF LIBERTY VIEWS
-# One mode and one corner a session: the view ore_<mode>_<corner>.lib and its
-# early view ore_<mode>_<corner>_early.lib, both from the final netlists of
-# both levels with their extraction and the hand-off constraints of that mode
-# and corner, whose port budgets the top's own session resolved.
+# The views are written from both final netlists with the hand-off
+# constraints, not from the top's database: there the partition is read as
+# its own view, and the views of closure pass 8 missed obj_tready's hold by
+# 10.6 ps at the slow corner.
 #
-# The view is written from both netlists rather than from the top's database,
-# where the partition is read as its own view: written so, the views of
-# closure pass 8 differed from the netlists by 8.9 to 10.6 ps in the setup
-# and hold of pd_tvalid, pd_tid[3] and obj_tready at the slow corner, inputs
-# that end in the partition, whose view holds one scalar check a pin.
-#
-# write_timing_model keeps only the latest arrival of each clock-to-output
-# arc, so the view alone gives a hold check at the chip's top the latest
-# clock to output as its earliest: up to 304 ps later than the netlist at the
-# slow corner and 207 ps at the fast corner (upd_ready, closure pass 8). The
-# early view is a copy of the view whose clock-to-output tables (cell_rise
-# and cell_fall of each rising_edge arc) are moved by the difference between
-# the earliest and the latest arrival at the port, rise and fall apart. Every
-# other group is the view's own, so the early view is read as the minimum
-# library beside the view as the maximum (read_liberty -min and -max). Both
-# are written without derates: write_timing_model sets them aside.
+# write_timing_model keeps only the latest clock to output, which a view
+# read alone also gives as the earliest: up to 301 ps late at the slow corner
+# and 206 ps at the fast corner in closure pass 8 (upd_ready), so a hold
+# check at the chip's top is optimistic by that much. The early view is the
+# view with each clock-to-output table moved to the earliest arrival at its
+# port, to be read with read_liberty -min beside the view with -max.
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set handoff_dir $::env(HANDOFF_DIR)
+set slew_file $::env(VIEW_SLEW_FILE)
 set late_file $handoff_dir/ore_${mode}_$corner.lib
 set early_file $handoff_dir/ore_${mode}_${corner}_early.lib
 
@@ -35,6 +26,35 @@ read_verilog $handoff_dir/6_final.v
 link_design ore
 read_spef $handoff_dir/6_final.spef
 read_spef -path u_lanes $handoff_dir/ore_lanes.spef
+
+# INPUT TRANSITIONS
+# The view's input checks are scalar, taken at one transition a pin. The
+# first session of a corner reads the constraints as written and keeps the
+# transition that their BUFx4 driver gives at each data input, as an SDC of
+# set_input_transition. Taken at no transition, the checks were up to 7.2 ps
+# off the netlist's at the slow corner.
+if {$::env(VIEW_STEP) eq "transitions"} {
+  read_sdc $handoff_dir/ore.$mode.$corner.sdc
+  set channel [open $slew_file w]
+  set count 0
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    foreach side {max min} {
+      foreach edge {rise fall} {
+        set slew [get_property $port slew_${side}_$edge]
+        if {![string is double -strict $slew]} {
+          error "no $side $edge transition at $name"
+        }
+        puts $channel [format "set_input_transition -%s -%s %.3f \[get_ports {%s}\]" $edge $side $slew $name]
+      }
+    }
+    incr count
+  }
+  close $channel
+  puts "TRANSITIONS $corner: $count data inputs"
+  exit
+}
+
 # The constraints' driving cell on each data input is left out: the view's
 # arcs start at the pin, and the chip's own driver and wire come before it.
 # Read with it, the view counted the driver's delay into its load into every
@@ -64,6 +84,7 @@ puts -nonewline $sdc_channel $kept_commands
 close $sdc_channel
 read_sdc $sdc_file
 file delete $sdc_file
+read_sdc $slew_file
 unset_timing_derate
 
 # THE VIEW
