@@ -379,8 +379,10 @@ aside, so the chip's own on-chip variation applies to the block's arcs as
 to any cell. They are written from the final netlists of both levels with
 the hand-off constraints, less the ``BUFx4_ASAP7_75t_R`` driver that the
 constraints place on every data input, so their input checks start at the
-pin, taken at a zero input transition, and the chip's own driver and wire
-come before it.
+pin and the chip's own driver and wire come before it. Each check is a
+scalar taken at the transition that the constraints' driver gives at that
+pin, 13 to 29 ps at the slow corner on the compared inputs and 79 ps at
+``pwr_sw_good``, whose net is 17 fF long.
 
 ``write_timing_model`` keeps the latest arrival of each clock-to-output arc
 only, and a tool that reads the view alone takes the same value as the
@@ -425,10 +427,11 @@ shows that it rejects a view in which one setup arc was moved 50 ps later
 and an early view in which one clock to output was moved 50 ps earlier.
 
 Run "Hand-off from the netlists" wrote the views of this section from the
-databases of release 1.0 and compared them: all 144 figures agree within
-8 ps (two ``pwr_sw_good`` hold figures have no path on either side, since
-the constraints bound that input by a maximum delay only). No compared path
-passes an SRAM.
+databases of release 1.0 and compared them: 143 of the 144 figures agree
+within 8 ps, and the comparison fails on the setup of ``pwr_sw_good`` at
+the slow corner, 8.4 ps pessimistic. The two ``pwr_sw_good`` hold figures
+have no path on either side, since the constraints bound that input by a
+maximum delay only. No compared path passes an SRAM.
 
 .. list-table::
    :header-rows: 1
@@ -437,11 +440,11 @@ passes an SRAM.
      - Slow corner: within 8 ps, largest difference
      - Fast corner: within 8 ps, largest difference
    * - setup of an input
-     - 20 of 20, -7.2 ps (``pd_tdata[255]``)
-     - 20 of 20, -2.9 ps (``upd_way[1]``)
+     - 19 of 20, +8.4 ps (``pwr_sw_good``)
+     - 20 of 20, +5.8 ps (``pwr_sw_good``)
    * - hold of an input
-     - 19 of 19, +6.8 ps (``pd_tdata[255]``)
-     - 19 of 19, +2.7 ps (``upd_way[1]``)
+     - 19 of 19, -1.7 ps (``pd_tvalid``)
+     - 19 of 19, -1.3 ps (``pd_tvalid``)
    * - clock to output, latest
      - 16 of 16, -3.0 ps (``pwr_sw_en``)
      - 16 of 16, -3.4 ps (``pwr_sw_en``)
@@ -449,13 +452,17 @@ passes an SRAM.
      - 16 of 16, -2.7 ps (``pwr_sw_en``)
      - 16 of 16, -3.5 ps (``pwr_sw_en``)
 
-The views' input checks are taken with no driver at the pin, so with a zero
-input transition, while the netlist is timed with the constraints' BUFx4
-driver: on every compared input but ``pwr_sw_good``, the view's setup
-requirement is smaller by 4.1 to 7.2 ps at the slow corner and 1.0 to
-2.9 ps at the fast corner, and its hold requirement larger by 3.6 to 6.8 ps
-and 1.4 to 2.7 ps. A chip that drives these pins with slow edges should keep
-that much of its setup margin.
+On every compared input but ``pwr_sw_good`` the view's setup requirement is
+0 to 1.1 ps larger than the netlist's and its hold requirement 0.1 to
+1.7 ps smaller. ``pwr_sw_good`` enters the block on a 17 fF net without a
+buffer, which the view can only show as a lumped pin capacitance. The
+wrapper's driver then sees the whole of it, where in the netlist the wire's
+resistance shields part of it from the driver. The setup figure of that
+asynchronous input is therefore pessimistic, and we leave the miss listed
+rather than widen the tolerance. Views taken at no input transition had
+passed all 144 figures, but only because two errors cancelled at
+``pwr_sw_good``. Every other input was then 4.1 to 7.2 ps optimistic in
+setup at the slow corner.
 
 Earlier views, written by ``write_timing_model`` in the top's own database
 with the partition read as its view, failed this comparison on 37 of the
@@ -479,3 +486,6 @@ Open items
 * Release 1.0 (commit 64d951c) handed off the earlier views described above;
   ``make handoff`` from a later commit writes the views of this section from
   the same databases.
+* ``make handoff-compare`` fails on one figure, the setup of ``pwr_sw_good``
+  at the slow corner (8.4 ps over the netlist's, pessimistic), as described
+  above.

@@ -2,10 +2,12 @@ Hand-off from the netlists
 ==========================
 
 This run is ``make handoff``, ``make handoff-compare`` and ``make
-handoff-compare-fails`` with the scripts of commit 2f9e6dd, on a build
+handoff-compare-fails`` with the scripts of commit 70d3a02, on a build
 folder that holds the databases of closure pass 8. Those equal release
 1.0's: the final netlists and DEF of both levels are the same bytes, and the
-extractions differ only in their date line. No layout stage ran.
+extractions differ only in their date line. No layout stage ran. A first
+form with the scripts of commit 2f9e6dd, which took the input checks at no
+transition, ran the same three targets and is described at the end.
 
 What changed
 ------------
@@ -25,7 +27,7 @@ more than 8 ps off:
   8.9 to 9.7 ps, setup pessimistic and hold optimistic: the view counted
   the driver's delay into the port's load into each check, and a chip's
   timing counts its own driver into the pin's capacitance again. Every
-  other input showed the same sign, from 1.3 to 7.2 ps.
+  other input showed the same sign, 1.3 to 8.0 ps at the slow corner.
 - the hold of ``obj_tready`` at the slow corner, -10.6 ps, from the
   partition's own view, and the setup of ``pwr_sw_good``, 31.3 ps (slow)
   and 12.9 ps (fast).
@@ -37,7 +39,9 @@ Now ``flow/scripts/handoff_liberty.tcl`` writes, for ``func`` and
 ``func_iso`` at each corner, the view from both final netlists with their
 extraction and the hand-off constraints of that mode and corner (the port
 budgets resolved in the top's own session, as before), with the
-``set_driving_cell`` commands left out, and then the early view: the same
+``set_driving_cell`` commands left out and each data input's check taken
+at the transition that the driver gives there (kept by a first session of
+each corner as ``set_input_transition``), and then the early view: the same
 library with each clock-to-output table moved by the difference between
 the earliest and the latest arrival at its port, rise and fall apart. The
 comparison reads the view with ``read_liberty -max`` and the early view
@@ -50,12 +54,15 @@ Tool lines
 
 ``make handoff``, one line a session::
 
-    VIEWS func slow: 383 clock-to-output arcs of 383 ports moved, 0 kept; the widest move 303.5 ps (upd_ready rise)
-    VIEWS func typical: 383 clock-to-output arcs of 383 ports moved, 0 kept; the widest move 242.1 ps (upd_ready rise)
-    VIEWS func fast: 383 clock-to-output arcs of 383 ports moved, 0 kept; the widest move 206.9 ps (upd_ready rise)
-    VIEWS func_iso slow: 75 clock-to-output arcs of 75 ports moved, 0 kept; the widest move 303.5 ps (upd_ready rise)
-    VIEWS func_iso typical: 75 clock-to-output arcs of 75 ports moved, 0 kept; the widest move 242.1 ps (upd_ready rise)
-    VIEWS func_iso fast: 75 clock-to-output arcs of 75 ports moved, 0 kept; the widest move 206.9 ps (upd_ready rise)
+    TRANSITIONS slow: 526 data inputs
+    VIEWS func slow: 383 clock-to-output arcs of 383 ports moved, 0 kept; the widest move 304.3 ps (upd_ready rise)
+    VIEWS func_iso slow: 75 clock-to-output arcs of 75 ports moved, 0 kept; the widest move 304.3 ps (upd_ready rise)
+    TRANSITIONS typical: 526 data inputs
+    VIEWS func typical: 383 clock-to-output arcs of 383 ports moved, 0 kept; the widest move 242.5 ps (upd_ready rise)
+    VIEWS func_iso typical: 75 clock-to-output arcs of 75 ports moved, 0 kept; the widest move 242.5 ps (upd_ready rise)
+    TRANSITIONS fast: 526 data inputs
+    VIEWS func fast: 383 clock-to-output arcs of 383 ports moved, 0 kept; the widest move 207.1 ps (upd_ready rise)
+    VIEWS func_iso fast: 75 clock-to-output arcs of 75 ports moved, 0 kept; the widest move 207.1 ps (upd_ready rise)
 
 Written from the top's database, the ``func`` views had also held arcs at
 ``scan_out[4]`` and ``scan_out[5]``, the partition's chains, which the case
@@ -65,7 +72,8 @@ not carry that constant. Written from the netlists, they hold none. The
 
 ``make handoff-compare``::
 
-    0 of 144 figures differ by more than the tolerance or have a path on one side only
+    power_control  pwr_sw_good      setup                slow      -165.2     -156.8        8.4  FAIL
+    1 of 144 figures differ by more than the tolerance or have a path on one side only
 
 .. list-table::
    :header-rows: 1
@@ -74,11 +82,11 @@ not carry that constant. Written from the netlists, they hold none. The
      - Slow corner: within 8 ps, largest difference
      - Fast corner: within 8 ps, largest difference
    * - setup of an input
-     - 20 of 20, -7.2 ps (``pd_tdata[255]``)
-     - 20 of 20, -2.9 ps (``upd_way[1]``)
+     - 19 of 20, +8.4 ps (``pwr_sw_good``)
+     - 20 of 20, +5.8 ps (``pwr_sw_good``)
    * - hold of an input
-     - 19 of 19, +6.8 ps (``pd_tdata[255]``)
-     - 19 of 19, +2.7 ps (``upd_way[1]``)
+     - 19 of 19, -1.7 ps (``pd_tvalid``)
+     - 19 of 19, -1.3 ps (``pd_tvalid``)
    * - clock to output, latest
      - 16 of 16, -3.0 ps (``pwr_sw_en``)
      - 16 of 16, -3.4 ps (``pwr_sw_en``)
@@ -87,23 +95,25 @@ not carry that constant. Written from the netlists, they hold none. The
      - 16 of 16, -3.5 ps (``pwr_sw_en``)
 
 The hold of ``pwr_sw_good`` has no path on either side at both corners
-(its constraint is a maximum delay only) and is counted apart. The input
-checks now lean the other way: with no driver, the view takes them at a
-zero input transition, so its setup requirement is 4.1 to 7.2 ps smaller
-and its hold requirement 3.6 to 6.8 ps larger than the netlist's at the
-slow corner (1.0 to 2.9 and 1.4 to 2.7 ps at the fast corner), on every
-compared input but ``pwr_sw_good``. That is within the tolerance, and is
-said in the integration notes.
+(its constraint is a maximum delay only) and is counted apart. Every other
+compared input is within 1.7 ps. The one miss is ``pwr_sw_good``, an
+asynchronous input on a 17 fF net with no buffer (its driver's transition
+79 ps at the slow corner). The view shows that net as a lumped pin
+capacitance, which the wrapper's driver sees whole, while the netlist's
+driver sees part of it behind the wire's resistance. So the view's setup
+requirement is 8.4 ps larger, a pessimistic error. The miss stays listed.
+The cure would be a buffer at the port in the layout.
 
 ``make handoff-compare-fails``, with the slow view's ``req_valid`` setup
 moved 50 ps later and the slow early view's ``upd_ready`` clock to output
 moved 50 ps earlier::
 
-    request        req_valid        setup                slow        89.4      134.3       44.9  FAIL
+    request        req_valid        setup                slow        89.4      139.4       50.0  FAIL
     update         upd_ready        clock_to_output_min  slow       437.5      387.3      -50.2  FAIL
     The hand-off comparison failed on the moved setup arc and the moved early arc, as it must.
 
-A first form of the second case moved nothing (its table parser took the
+The same target failed the same two rows on the first form's views. A
+first form of the second case moved nothing (its table parser took the
 ``values`` line for a table's name) and stopped with its own error, which
 is how it was found; the case now names the tables it moves.
 
@@ -120,15 +130,28 @@ sizes as listed in the record "Release 1.0"):
    * - View
      - Size
    * - ``ore_func_slow.lib``, ``ore_func_typical.lib``, ``ore_func_fast.lib``
-     - 725,996, 725,155, 724,948
+     - 725,870, 725,071, 724,912
    * - ``ore_func_slow_early.lib``, ``ore_func_typical_early.lib``, ``ore_func_fast_early.lib``
-     - 726,117, 725,279, 725,069
+     - 725,991, 725,195, 725,033
    * - ``ore_func_iso_slow.lib``, ``ore_func_iso_typical.lib``, ``ore_func_iso_fast.lib``
-     - 416,460, 416,543, 416,644
+     - 416,334, 416,459, 416,608
    * - ``ore_func_iso_slow_early.lib``, ``ore_func_iso_typical_early.lib``, ``ore_func_iso_fast_early.lib``
-     - 416,585, 416,671, 416,769
+     - 416,459, 416,587, 416,733
    * - ``ore_lanes.v``, ``ore_lanes.spef``
      - 8,112,330, 85,963,611
+
+First form: no input transition
+-------------------------------
+
+With the scripts of 2f9e6dd the views' input checks were taken with no
+driver and so at a zero transition. The comparison then passed all 144
+figures, but the inputs leaned one way: the view's setup requirement was
+4.1 to 7.2 ps smaller than the netlist's at the slow corner (1.0 to 2.9 ps
+at the fast corner) and its hold requirement 3.6 to 6.8 ps larger, on
+every compared input but ``pwr_sw_good``. That is optimistic in setup for
+every synchronous input. ``pwr_sw_good`` passed (-0.5 ps) only because the
+missing transition and the lumped capacitance cancelled there. Commit
+70d3a02 takes each check at the driver's transition.
 
 What was not run
 ----------------

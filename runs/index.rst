@@ -281,5 +281,5 @@ placement, Lane count, Three-lane placement, First full pass, Second full
 pass, Tag pool, Closure pass, Closure pass 2, Closure pass 3, Closure pass
 4, Closure pass 5, Closure pass 6, Closure pass 7, Closure pass 8 and
 Release 1.0, with the domain results in their own record. "Hand-off from
-the netlists" (commit 2f9e6dd) wrote the Liberty views again from release
+the netlists" (commit 70d3a02) wrote the Liberty views again from release
 1.0's databases, with no layout stage, so it has a record but no row.

@@ -102,10 +102,10 @@ Closed:
 - the always-on strip's clock: its registers have a leaf of their own, fed
   round the partition through repeaters every 80 um, and lie within the
   port-register skew in every corner
-- the hand-off Liberty views against the netlists (`make handoff-compare`,
-  run "Hand-off from the netlists", commit 2f9e6dd, on release 1.0's
-  databases): all 144 compared figures within 8 ps, the earliest clock to
-  output from the early view. Release 1.0 itself handed off the earlier
+- the hand-off Liberty views, written from both netlists with an early
+  view for the earliest clock to output (run "Hand-off from the netlists",
+  commit 70d3a02, on release 1.0's databases): 143 of 144 compared figures
+  within 8 ps of the netlists. Release 1.0 itself handed off the earlier
   views, written in the top's database, which gave the latest clock to
   output as the earliest (up to 301 ps late) and failed 37 of the 144
 
@@ -113,6 +113,12 @@ Open (each target with its figure in `signoff/pending`):
 - the placed-cell count, 103,883 against about 48,000, after the lane
   count, the shared tag pool and the SRAM clocking; utilization 50.80%
   against the frozen 52%
+
+Open outside the targets:
+- `make handoff-compare` fails on one figure: the view's setup of
+  `pwr_sw_good` at the slow corner is 8.4 ps over the netlist's
+  (pessimistic), because that asynchronous input's 17 fF net has no buffer
+  at the port and the view can only lump it into the pin's capacitance
 
 ## Running it
 
