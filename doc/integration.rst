@@ -454,8 +454,9 @@ maximum delay only. No compared path passes an SRAM.
 
 On every compared input but ``pwr_sw_good`` the view's setup requirement is
 0 to 1.1 ps larger than the netlist's and its hold requirement 0.1 to
-1.7 ps smaller. ``pwr_sw_good`` enters the block on a 17 fF net without a
-buffer, which the view can only show as a lumped pin capacitance. The
+1.7 ps smaller. The input buffer of ``pwr_sw_good`` was placed 125 um from
+its pin, beside the power sequencer that it feeds, so the pin drives 17 fF
+of wire, which the view can only show as a lumped pin capacitance. The
 wrapper's driver then sees the whole of it, where in the netlist the wire's
 resistance shields part of it from the driver. The setup figure of that
 asynchronous input is therefore pessimistic, and we leave the miss listed

@@ -97,12 +97,15 @@ not carry that constant. Written from the netlists, they hold none. The
 The hold of ``pwr_sw_good`` has no path on either side at both corners
 (its constraint is a maximum delay only) and is counted apart. Every other
 compared input is within 1.7 ps. The one miss is ``pwr_sw_good``, an
-asynchronous input on a 17 fF net with no buffer (its driver's transition
-79 ps at the slow corner). The view shows that net as a lumped pin
+asynchronous input whose buffer (``input325``) the placer put 125 um from
+the pin, at (47.5, 77.5) um beside the power sequencer that it feeds, so
+the pin drives 17 fF of wire (its driver's transition 79 ps at the slow
+corner). The view shows that net as a lumped pin
 capacitance, which the wrapper's driver sees whole, while the netlist's
 driver sees part of it behind the wire's resistance. So the view's setup
 requirement is 8.4 ps larger, a pessimistic error. The miss stays listed.
-The cure would be a buffer at the port in the layout.
+The cure would be to hold that buffer at its pin in the layout, which this
+run did not change.
 
 ``make handoff-compare-fails``, with the slow view's ``req_valid`` setup
 moved 50 ps later and the slow early view's ``upd_ready`` clock to output

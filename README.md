@@ -117,8 +117,9 @@ Open (each target with its figure in `signoff/pending`):
 Open outside the targets:
 - `make handoff-compare` fails on one figure: the view's setup of
   `pwr_sw_good` at the slow corner is 8.4 ps over the netlist's
-  (pessimistic), because that asynchronous input's 17 fF net has no buffer
-  at the port and the view can only lump it into the pin's capacitance
+  (pessimistic), because that asynchronous input's buffer was placed
+  125 um from its pin, beside the power sequencer, and the view can only
+  lump the 17 fF of that wire into the pin's capacitance
 
 ## Running it
 
