@@ -156,10 +156,23 @@ every synchronous input. ``pwr_sw_good`` passed (-0.5 ps) only because the
 missing transition and the lumped capacitance cancelled there. Commit
 70d3a02 takes each check at the driver's transition.
 
-What was not run
-----------------
+Clean run of the whole flow
+---------------------------
 
-``make signoff`` was not run with these scripts: the layout, sign-off and
-the own checks do not read the Liberty views (flat timing reads the
-constraints, which are unchanged), so their figures are release 1.0's.
-Release 1.0 itself handed off the earlier views.
+One ``make signoff`` of commit 0ce166b (these scripts and this record's
+first draft) from a fresh clone into an empty build folder, 22:54 to 02:21
+UTC, then ``make handoff-compare``. The make ended without error::
+
+    SIGNOFF PASS ore_lanes: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS ore: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    isolation PASS  power-sim PASS  reset-x PASS  scan-shift PASS  flat-timing PASS
+    targets OPEN  clock-tree PASS  assertions PASS  bumps PASS
+
+Sign-off compared its figures with ``runs/signoff.csv`` (the ``record``
+item passed), and flat timing read setup +9.4 ps and hold +2.9 ps, as in
+release 1.0. The final netlists and DEF of both levels are the same bytes
+as release 1.0's, and the Liberty views and early views the same bytes as
+this record's. ``make handoff-compare`` gave the same single miss
+(``pwr_sw_good`` setup, slow corner, 8.4 ps). The hand-off folder held
+407 MB. ``signoff run --release`` was not run on this build; release 1.0's
+stands. Release 1.0 itself handed off the earlier views.

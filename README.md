@@ -105,7 +105,9 @@ Closed:
 - the hand-off Liberty views, written from both netlists with an early
   view for the earliest clock to output (run "Hand-off from the netlists",
   commit 70d3a02, on release 1.0's databases): 143 of 144 compared figures
-  within 8 ps of the netlists. Release 1.0 itself handed off the earlier
+  within 8 ps of the netlists. A clean `make signoff` of commit 0ce166b
+  gave the same layouts as release 1.0, both levels SIGNOFF PASS and every
+  own check passing but targets. Release 1.0 itself handed off the earlier
   views, written in the top's database, which gave the latest clock to
   output as the earliest (up to 301 ps late) and failed 37 of the 144
 
