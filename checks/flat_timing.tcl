@@ -26,13 +26,8 @@ if {$spef eq "none"} {
 }
 
 # CONSTRAINTS
-# The flow's constraints leave the scan enable free, so that hold repair sees
-# the shift paths. Sign-off holds it low in the functional modes, and so does
-# this check.
+# The hand-off constraints of the mode, as sign-off reads them.
 source $::env(FLAT_SDC)
-if {$mode in {func func_iso}} {
-  set_case_analysis 0 [get_ports scan_en]
-}
 
 # The hand-off constraints derate only the top's SRAMs. The partition's
 # buffer SRAMs have a typical view only too, and its own constraints give

@@ -104,12 +104,9 @@ set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[3]}]
 set_output_delay {*}$apb_clock -max [expr {0.4 * $apb_period}] [get_ports {scan_out[3]}]
 set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[3]}]
 
-# scan_en is static in operation and settles well ahead of the shift clock in
-# test. It is timed here only so that the flow repairs the shift paths behind
-# it, with 10% of the period outside, since its tree spans the die and also
-# reaches the pclk flops through the clock crossing bound below. It changes
-# only in test, never within 10% of a period after an edge, so hold repair
-# leaves the scan enable tree alone.
+# scan_en is held by case analysis in every mode (0 in func and func_iso, 1 in
+# shift), so no mode times it. Its budget is for shift: it changes only in
+# test, and never within 10% of a period of an edge.
 set_input_delay {*}$core_clock -max [expr {0.1 * $core_period}] [get_ports scan_en]
 set_input_delay {*}$core_clock -min [expr {0.1 * $core_period}] [get_ports scan_en]
 
@@ -156,10 +153,9 @@ set_max_delay -ignore_clock_latency -from $status_bundle -to $status_capture $co
 set_false_path -hold -from $status_bundle -to $status_capture
 
 # scan enable into pclk flops
-# scan_en is timed against clk_core and is static outside shift. Its paths to
-# the pclk flops keep the one-period bound and have no hold check. Before the
-# flops are swapped for scan flops scan_en reaches no register, and the bound
-# is left out.
+# Where scan_en is not held by case analysis, its paths to the pclk flops keep
+# the one-period bound and have no hold check. Before the flops are swapped
+# for scan flops scan_en reaches no register, and the bound is left out.
 if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]] > 0} {
   set apb_registers [all_registers -clock pclk]
   set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to $apb_registers $core_period

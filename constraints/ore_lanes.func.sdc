@@ -3,7 +3,10 @@ set core_period 937.5
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 
 # MODE
-# Functional operation holds test_mode low, so the reset synchronizer is in use.
+# Functional operation holds test_mode and scan_en low (the specification's
+# mode table): the reset synchronizer is in use, the scan flops take their
+# functional data and the clock gates their enables.
 set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 
 source constraints/ore_lanes.ports.sdc

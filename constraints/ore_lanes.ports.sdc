@@ -73,10 +73,9 @@ set_output_delay {*}$core_clock -min 0 $credit_outputs
 
 # scan
 # The tester drives the chains at the shift clock and takes 40% of the period
-# at each end. scan_en is static in operation and is timed here only so that
-# the flow repairs the shift paths behind it. It changes only in test, 40% of
-# a shift period after an edge, so its earliest arrival is 40% of this period
-# too, and hold repair leaves the scan enable tree alone.
+# at each end. scan_en is held by case analysis in every mode (0 in func, 1
+# in shift), so no mode times it; its budget is for shift, where it changes
+# only in test, 40% of a shift period after an edge.
 set scan_budget [expr {0.4 * $core_period}]
 set_input_delay {*}$core_clock -max $scan_budget [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
