@@ -278,13 +278,16 @@ count from the mean arrival of the clock at the block's port registers.
      - the chain's clock
      - 40% of the period
      - 40% of the period
-   * - ``scan_en``
+   * - ``scan_en``, in ``shift`` only
      - ``clk_core``
      - 10% of the period, early and late
      -
 
-Every other minimum delay is 0. Inputs are modelled as driven by a
-``BUFx4_ASAP7_75t_R`` and outputs as loaded by 4 fF. In the hand-off SDC
+The functional modes hold ``scan_en`` and ``test_mode`` at 0 by case
+analysis, so neither is timed there. Every other minimum delay is 0. Inputs are modelled as driven by a
+``BUFx4_ASAP7_75t_R`` and outputs as loaded by 4 fF. The object stream
+must reach host DMA through no component that removes null bytes, because
+a miss or error beat keeps no byte. In the hand-off SDC
 each budget names the clock pin of one port register inside the block as
 its reference (``-reference_pin``), so that SDC applies to the block's
 netlist only. The reference is the top's register nearest the mean arrival,

@@ -185,17 +185,19 @@ The hash uses the committed 64-bit seed ``S``. With ``h = key ^ S``:
 * ``key_tag[i]`` is the XOR of every ``h[j]`` with ``j mod 8 == i`` (``i`` = 0 to 7).
 
 Both functions are linear, so two keys that differ in bits ``j``, ``j+8``,
-``j+9`` and ``j+17`` share set and key tag. Only 17 key bits are checked,
-so an absent key matches a full set with a probability of about 1.6%. The
-command unit checks the key stored with the object.
+``j+9`` and ``j+17`` share set and key tag. Every key bit feeds one set bit
+and one key-tag bit, so set and key tag have equal parity and 16 bits are
+checked: an absent key matches a full set with a probability of about 3.1%.
+The command unit checks the key stored with the object.
 
 Update
    An accepted update hashes ``upd_key`` and writes ``{key_tag, upd_page,
    upd_offset, upd_length}`` into way ``upd_way`` of its set. It is written
    exactly three cycles after its transfer. An update with ``upd_offset +
    upd_length > 16384`` is accepted, not written, and counted in
-   ``UPDATE_REJECTS``. An update whose key tag equals that of another valid
-   way of its set is written and counted in ``UPDATE_CLASHES``.
+   ``UPDATE_REJECTS``. A written update of non-zero length whose key tag
+   equals that of another valid way of its set is counted in
+   ``UPDATE_CLASHES``.
    ``upd_length`` of 0 empties the way. ``upd_ready`` is low in the cycle
    after each accepted update, so updates can be accepted every other cycle.
 
@@ -237,10 +239,12 @@ Miss and error
    Status 3 is never sent.
 
 An error is returned for an object that no lane can take because every
-lane holds an object that continues past the beat. Only overlapping index
-contents lead there, because at most ``LANES`` reads are issued at a time
-and each read has at most one object that continues past a beat. Each
-error is counted in ``OBJECT_ERRORS``.
+lane holds an object that continues past the beat. Only overlapping
+objects of one page lead there, whether the index holds them together or an
+update moves a key onto bytes that overlap its old object while a read of
+the page is open, because at most ``LANES`` reads are issued at a time and
+each read has at most one object that continues past a beat. Each refused
+object is counted once in ``OBJECT_ERRORS``, however many tags it has.
 
 Page reads and merging
 ----------------------
@@ -272,13 +276,16 @@ different reads may come in any order and may interleave. Beats are
 counted per read ID, and the read ends with its 512th beat whatever
 ``pd_tlast`` says. A beat whose ``pd_tlast`` disagrees with the count is
 counted in ``TLAST_MISMATCHES``. A beat for a read ID that is not issued is
-dropped and counted in ``BEATS_DROPPED``. The entry becomes free after its
-512th beat.
+dropped and counted in ``BEATS_DROPPED``. A dropped beat is counted in
+``BEATS_DROPPED`` only. ``TLAST_MISMATCHES`` counts a beat when the
+dispatcher takes it, which a stalled object stream can delay. The entry
+becomes free once its 512th beat has passed to the lanes, which a stalled
+object stream can delay.
 
 ``pd_tready`` falls only while the lanes have no room for the objects that
 start in the waiting beats, or while an object answered with error status
 sends its error responses. A beat in which at most three (``LANES``) objects start or
-end passes in one cycle, and each further object costs a cycle.
+end passes in one cycle, and each further object costs at most one cycle.
 
 Relocation
 ----------
@@ -287,8 +294,10 @@ Compaction first rewrites every index entry of the old page through the
 update port, then writes the old page number to ``RELOC_PAGE`` and 1 to
 ``RELOC_CTRL.start``. ``RELOC_STATUS.done`` reads 0 from the write of
 ``start`` until no open read and no decided or undecided lookup past the
-index read holds that page, and then 1. A status read in the first access
-after ``start`` reads 0. Lookups for that page accepted before the rewrite
+index read holds that page, and then 1. The write of ``start`` clears done, so no
+read after it returns the done of an earlier relocation. After ``presetn``,
+done reads 0 until a new start has finished; after ``rst_core_n`` alone it
+reads 1. A relocation that a reset ended is started again. Lookups for that page accepted before the rewrite
 are still served from the old page.
 
 Requests that meet
@@ -374,8 +383,9 @@ and is 1 after reset.
 ``DRAIN`` goes to ``FALL`` when the count of accepted requests equals the
 count of responses sent, the merge table and pipeline are empty and every
 lane credit has returned. ``FALL`` goes to ``OFF`` when ``pwr_sw_good`` is
-low, at the earliest after three cycles. The index and the update port stay
-live in every state.
+low, at the earliest after three cycles. ``RAMP`` and ``RESET`` go to
+``FALL`` when ``PWR_CTRL.on`` is 0. ``DRAIN`` and ``FALL`` run to their end
+whatever it is. The index and the update port stay live in every state.
 
 The clamp enable is registered beside the clamps, so the clamps follow the
 state one cycle late. They open in the second cycle of ``ON``, 9 cycles
@@ -409,7 +419,10 @@ The first configuration after either reset starts no relocation and no
 clear command, and ends any relocation in progress. No port accepts a
 transfer while the logic behind it is in reset. ``rst_core_n`` must also
 reset the buffer fabric's return path, so no beat of a read issued before
-it arrives after it.
+it arrives after it. ``rst_core_n`` must also reset host DMA's
+object-stream receiver, since a response in progress ends without
+``obj_tlast``. After ``rst_core_n`` alone the core takes the last committed
+seed again; a staged seed still waits for its commit.
 
 Registers
 ---------
@@ -422,7 +435,9 @@ the end of the access phase's first cycle, and a write takes effect at the
 end of the access. An access whose access phase begins in ``presetn`` waits
 until the register file has left its reset. ``apb_pslverr`` is set for an address that is
 not listed, which reads 0. Values from the core reach the register file
-within 16 ``pclk`` cycles.
+within 16 ``pclk`` cycles. A write-only register reads 0 without
+``apb_pslverr``. Bits not named under Fields read 0 and ignore writes. A
+write reaches the core within 16 ``pclk`` cycles of the end of its access.
 
 .. list-table::
    :header-rows: 1
@@ -441,7 +456,7 @@ within 16 ``pclk`` cycles.
      - ``STATUS``
      - RO
      - 0
-     - [0] ready (configured, no clear, lanes on); [1] clear running; [6:4] power state
+     - [0] ready (configured, no clear, power state ``ON``); [1] clear running; [6:4] power state
    * - 0x008
      - ``SEED_LO``
      - RW
@@ -461,7 +476,7 @@ within 16 ``pclk`` cycles.
      - ``RELOC_PAGE``
      - RW
      - 0
-     - page being relocated
+     - page of the next start
    * - 0x018
      - ``RELOC_CTRL``
      - WO

@@ -176,8 +176,8 @@ Interleaved reads exhaust the lanes
    on the same stream. We decided that the reader issues a read only while
    fewer than ``LANES`` reads are issued and not ended. An open read has at
    most one object continuing across a beat boundary, so a lane is always
-   free for the next object, and an error again needs overlapping index
-   contents.
+   free for the next object, and an error again needs overlapping objects of
+   one page.
 
 A full object took a second descriptor
    A hit for an object that already had its maximum of tags took a second

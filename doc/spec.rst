@@ -251,10 +251,10 @@ Each of the ``LANES`` = 3 lanes takes one object at a time and keeps it
 until its last beat. Descriptors of one read never overlap in legal index
 contents, so at most one object continues across a beat boundary, and a
 beat in which at most three objects start or end passes in one cycle. Each
-further object holds the beat one more cycle. A beat is never held for a
+further object holds the beat at most one more cycle. A beat is never held for a
 lane that only a later beat can free. An object that would need one is
-answered with error status and counted, which only overlapping index
-contents can cause.
+answered with error status and counted, which only overlapping objects of
+one page can cause.
 
 .. list-table:: Lane buffer
    :header-rows: 1
