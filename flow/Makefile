@@ -221,14 +221,16 @@ ore_lanes-abstract: $(BUILD_DIR)/ore_lanes/abstract.done
 
 # CHECK OF THE CHECK
 # The floorplan check must reject the placed partition with one pin moved off
-# its side.
+# its side, on that pin.
 .PHONY: check-moved-pin
 check-moved-pin: $(BUILD_DIR)/ore_lanes/place.done
 	cd $(PROJECT_DIR) && GOOD_ODB=$(call results,ore_lanes)/3_place.odb CHECK_ODB=$(BUILD_DIR)/ore_lanes/moved_pin.odb \
 	  openroad -no_init -exit tests/cases/floorplan_moved_pin.tcl
 	if $(call orfs,ore_lanes) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/check_floorplan.tcl \
-	  CHECK_ODB=$(BUILD_DIR)/ore_lanes/moved_pin.odb; then \
+	  CHECK_ODB=$(BUILD_DIR)/ore_lanes/moved_pin.odb > $(BUILD_DIR)/ore_lanes/moved_pin.log 2>&1; then \
 	  echo "The floorplan check passed a moved pin."; exit 1; fi
+	grep -F 'FAIL pin_edge ore_lanes: lane_data[0] is on NORTH, not WEST' $(BUILD_DIR)/ore_lanes/moved_pin.log || \
+	  { echo "The floorplan check failed, but not on the moved pin."; exit 1; }
 
 # LAYOUT PICTURES
 .PHONY: pictures
