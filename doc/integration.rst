@@ -17,7 +17,9 @@ The block is a rectangle of 267.5 x 205.77 um with its core 1.08 um inside
 the edge. Signal pins stand on M4 on the west and east edges and on M5 on
 the south and north edges, at a pitch of 0.096 um. Signals inside the block
 route on M1 to M7, and M8 and M9 carry power only. The LEF view obstructs
-every layer over the whole outline.
+every layer over the whole outline. The own check ``floorplan-final`` of
+``make signoff`` finds each pin on its edge and every signal wire at or below
+M7 in the final database.
 
 Each interface keeps to one span of its edge, and within it the pins follow
 a fixed order. The spans below are those that the floorplan allows. The
@@ -323,7 +325,10 @@ Keep-out
 
 A square of 20 x 20 um at x 97 to 117 um and y 92.885 to 112.885 um is kept
 for the thermal and process monitor. ORE has no cell, signal or power shape
-on M1 to M7 in it. Its power straps on M8 and M9 are not cut there.
+on M1 to M7 in it. Its power straps on M8 and M9 are not cut there. The
+same check holds the final database to this: no cell, pin, fill, routed wire,
+via or power shape may overlap the square on M1 to M7, and the M1 to M7
+obstructions must cover it.
 The monitor is the only thing that may stand there. Note that the LEF view
 still obstructs the square on every layer, like the rest of the outline, so
 the obstruction must be opened on M1 to M7 before the monitor is placed.

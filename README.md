@@ -174,6 +174,7 @@ The project's own checks cover what `signoff` does not measure:
 | `clock-tree` | skew and insertion delay at the port registers of each level and across the boundary, and clock slew where the SDC limits it |
 | `assertions` | the twelve bench runs built with assertions on, so that the clamp-enable assertion is evaluated (also in CI) |
 | `bumps` | writes the bumps' feed points again from the top's floorplan and finds them unchanged in `signoff/ore.toml` |
+| `floorplan-final` | the floorplan check on the final database of each level with that level's settings: no cell, pin, fill, wire, via or power shape on M1 to M7 in the top's keep-out, every pin on its edge, signal pins and wires at or below M7, macros in R0 or MY, and every scan flop enabled from `scan_en`; utilization is given for information. CI runs the same check on the placed partition only |
 
 Results go to `build/`, which may be a link to a cache folder.
 
