@@ -9,7 +9,7 @@ FLOORPLAN_TOP_ODB ?= $(call RESULTS,ore)/$(FLOORPLAN_STAGE).odb
 FLOORPLAN_PARTITION_ODB ?= $(call RESULTS,ore_lanes)/$(FLOORPLAN_STAGE).odb
 FLOORPLAN_DIR ?= build/checks/floorplan-final
 FLOORPLAN_FAILS_DIR ?= build/checks/floorplan-final-fails
-FLOORPLAN_FAILS_CASES ?= moved_pin keepout_cell keepout_wire
+FLOORPLAN_FAILS_CASES ?= moved_pin keepout_cell keepout_wire keepout_power
 
 # level, database, folder
 floorplan_run = echo "floorplan: $(1) $(2)"; \
@@ -33,8 +33,9 @@ check-floorplan-final:
 
 # CHECK OF THE CHECK
 # The top with obj_tvalid moved to the south edge, with a cell in the
-# keep-out, and with a net given an M4 wire across the keep-out and an M8
-# wire beside it: each must fail, on the pin, the cell or the net.
+# keep-out, with a net given an M4 wire across the keep-out and an M8 wire
+# beside it, and with an M3 ground stripe across the keep-out: each must
+# fail, on the pin, the cell or the net.
 check-floorplan-final-fails:
 	rm -rf $(FLOORPLAN_FAILS_DIR)
 	@for case in $(FLOORPLAN_FAILS_CASES); do \
@@ -58,4 +59,7 @@ check-floorplan-final-fails:
 	  { echo "The floorplan check failed, but not on the M4 wire of $$net in the keep-out."; exit 1; }; \
 	grep -qF "FAIL signal_layer ore: $$net has a wire on M8" $(FLOORPLAN_FAILS_DIR)/keepout_wire/report.txt || \
 	  { echo "The floorplan check failed, but not on the M8 wire of $$net."; exit 1; }
-	echo "The floorplan check rejects the moved pin, the cell and the wires in the keep-out, as it must."
+	net=$$(sed -n 's/^net //p' $(FLOORPLAN_FAILS_DIR)/keepout_power/case.txt); \
+	grep -qF "FAIL keepout ore: $$net has a special M3 wire in the keep-out" $(FLOORPLAN_FAILS_DIR)/keepout_power/report.txt || \
+	  { echo "The floorplan check failed, but not on the M3 stripe of $$net in the keep-out."; exit 1; }
+	echo "The floorplan check rejects the moved pin, and the cell, the wires and the stripe in the keep-out, as it must."
