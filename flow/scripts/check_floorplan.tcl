@@ -59,8 +59,8 @@ proc via_boxes {via x y} {
 
 # UTILIZATION
 # Cells, taps and SRAMs over the core. A hardened partition counts with its
-# own contents, read from its database. The limit holds at the floorplan, so
-# after the clock tree, hold repair and routing the figure is information.
+# own contents, read from its database. The limit holds at the floorplan, and
+# on a later database (UTILIZATION_INFO=1) the figure is given for information.
 set filled [filled_area $block]
 if {[info exists ::env(PARTITION_ODB)]} {
   set partition_db [odb::dbDatabase_create]
