@@ -33,7 +33,7 @@ check-floorplan: ore_lanes-check check-moved-pin
 # side with the hand-off views and then the project's own checks. Every step runs whatever an earlier one
 # gave. An own check that fails is open where signoff/pending lists its key,
 # or that of each item it failed.
-OWN_CHECKS := isolation power-sim reset-x scan-shift flat-timing targets clock-tree assertions bumps floorplan-final
+OWN_CHECKS := isolation power-sim reset-x scan-shift flat-timing targets clock-tree assertions bumps floorplan-final floorplan-final-fails
 
 .PHONY: signoff signoff-levels signoff-checks
 signoff: ore_lanes-abstract ore-finish
