@@ -293,12 +293,31 @@ Runs
      - 0
      - not routed
      - 53,910 cells after the tree
+   * - L1, ``ore_lanes``
+     - edd4290
+     - routed
+     - +15.4 (flow)
+     -
+     - +1.5 (flow)
+     - 0
+     - 0 (router)
+     - 4,473 um2 of standard cells
+   * - L1, ``ore``
+     - edd4290
+     - global route's hold repair, stopped
+     - -14.0
+     - -0.65
+     - -69.0
+     - not read
+     - not routed
+     -
 
 Each run that decided something has a record beside this table: Trial
 placement, Lane count, Three-lane placement, First full pass, Second full
 pass, Tag pool, Closure pass, Closure pass 2, Closure pass 3, Closure pass
 4, Closure pass 5, Closure pass 6, Closure pass 7, Closure pass 8 and
 Release 1.0, with the domain results in their own record; "Cell breakdown
-of release 1.0" and "Area recovery trials" belong to release 1.1. "Hand-off from
+of release 1.0" and "Area recovery trials" belong to release 1.1, and
+"Repair trials" to the RTL repairs after it. "Hand-off from
 the netlists" (commit 70d3a02) wrote the Liberty views again from release
 1.0's databases, with no layout stage, so it has a record but no row.
