@@ -1,10 +1,8 @@
 Repair trials
 =============
 
-These runs were made while the RTL repairs of the lane hand-over, the valid
-outputs in reset and the joins of queued reads were written, to find what
-the layout of the repaired design will meet. Neither level of them is
-signed off, and neither holds the RTL repairs.
+These runs find what the next layout of both levels will meet. Neither
+level of them is signed off.
 
 L1: commit edd4290
 ------------------

@@ -29,20 +29,25 @@ reads OPEN. Utilization is a target at the RTL freeze and was met there
 (52.03%); the present netlist fills 50.80% of the same outline, since the
 tag pool shrank it after the outline was fixed.
 
-**Release 1.1 is in progress** (run record "Area recovery trials"). The
-RTL of the lanes, the merge table and the dispatcher is smaller (synthesis:
-`ore_lanes` 29,063 to 25,678 cells, `ore` 57,561 to 51,878), each change
-proved against release 1.0's RTL by `make check-equivalence` and passing
-the locked bench, and the flow now removes the causes of most added cells.
-The partition of this commit is laid out and passes `signoff run
-signoff/ore_lanes.toml` on its own (trial R3: 30,311 placed cells against
-41,339, 2,795 hold buffers against 8,719, setup +22.4 ps, hold +1.3 ps,
-65.4 mW against 68.0 mW). The top is not: its global route's hold repair
-stopped with three hold buffers it could not place, at -45 ps on the
-dispatcher's lane tag registers (trial T4), so `make signoff` of this
-commit does not finish, no flat timing, hand-off comparison or own checks
-have been run on release 1.1, and the figures below are release 1.0's.
-Release 1.0 is rebuilt with `git checkout 64d951c && make signoff`.
+**The present commit is not laid out.** After release 1.0 the RTL of the
+lanes, the merge table and the dispatcher was made smaller (run record
+"Area recovery trials"; synthesis: `ore_lanes` 29,063 to 25,678 cells,
+`ore` 57,561 to 51,878), each change proved against release 1.0's RTL by
+`make check-equivalence` and passing the locked bench. Since then the
+functional modes hold `scan_en` at 0 by case analysis at both levels, as
+the specification's mode table says, which the flow and the flat check read
+as they are, and the floorplan check runs on both final databases in
+`make signoff` (`floorplan-final`, with its bad cases in
+`floorplan-final-fails`).
+
+A trial layout of this RTL with the scan enable change (run record "Repair
+trials", L1) routed the partition, and stopped in the top's global route
+with 611 hold misses (worst -89.8 ps), where the clock port drives the
+register tree and the clock gate tree over one 243 um net. That is not yet
+mended, so `make signoff` of this commit has not been run to its end, and
+no sign-off, flat timing, hand-off comparison or own check has been run on
+it. The figures below are release 1.0's. Release 1.0 is rebuilt with
+`git checkout 64d951c && make signoff`.
 
 ## RTL freeze
 
@@ -132,6 +137,19 @@ Open (each target with its figure in `signoff/pending`):
   count, the shared tag pool and the SRAM clocking
 
 Open outside the targets:
+- three faults of the RTL, found against the requirements and the AXI4-Stream
+  reset rule: a beat in which one object ends and the next begins, or one
+  with two or three one-beat objects, loses a cycle while the other lanes
+  hold objects of other reads; `prd_valid` and `obj_tvalid` stay high for
+  one or two edges after `rst_core_n` is asserted; and a request for an
+  object in the first two beats of a page whose read is still queued opens
+  another read of that page instead of joining it
+- the layout of this commit: the top's clock port drives the register tree
+  and the clock gate tree over one unbuffered net, whose wire delay left
+  611 hold misses in global route in trial L1 (run record "Repair
+  trials"); both levels must then be signed off in `func`, `func_iso` and
+  `shift`, and pass flat timing and the own checks, `floorplan-final` on
+  the top for the first time
 - `make handoff-compare` fails on one figure: the view's setup of
   `pwr_sw_good` at the slow corner is 8.4 ps over the netlist's
   (pessimistic), because that asynchronous input's buffer was placed
