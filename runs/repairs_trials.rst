@@ -21,7 +21,7 @@ every one of them an SE pin on one unbuffered ``scan_en`` net::
 The repair after placement leaves a net that case analysis holds constant
 alone, so the scan enable tree, which it had built while ``scan_en`` was
 timed, was never built. The placement hook now lifts the case analysis for
-that repair step only (``flow/scripts/place_fanout.tcl``, commit aae6061).
+that repair step only (``flow/scripts/place_fanout.tcl``, commit 0356533).
 On L1's partition, the step then inserted 1,634 buffers in 521 nets
 against 1,360 in 520, and ``scan_en`` drives one buffer.
 
