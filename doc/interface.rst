@@ -558,7 +558,7 @@ write reaches the core within 16 ``pclk`` cycles of the end of its access.
      - ``UPDATE_CLASHES``
      - RO
      - 0
-     - updates written over a key tag held by another way
+     - updates of non-zero length written over a key tag held by another way
    * - 0x060
      - ``UPDATE_REJECTS``
      - RO
