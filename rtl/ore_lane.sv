@@ -55,10 +55,10 @@ module ore_lane
   assign rotated = stage[5];
 
   // BUFFER SPACE
-  // An object that goes on past its first beat takes its buffer space and
-  // queue entry at its second beat, whose start byte field carries its
-  // aligned beats minus one. Until then whole objects of other reads are
-  // placed ahead of it, and after that behind its whole extent.
+  // An object that goes on past its first beat takes its buffer space at its
+  // second beat, whose start byte field carries its aligned beats minus one.
+  // Until then whole objects of other reads are placed ahead of it, and after
+  // that behind its whole extent.
   logic [ADDR_W-1:0] fill;             // next aligned beat of the held object
   logic [ADDR_W-1:0] alloc;            // first aligned beat past every placed object
   logic pending;                       // held object has no space yet
@@ -176,27 +176,32 @@ module ore_lane
   end
 
   // OBJECT QUEUE
+  // An object takes its entry when it is complete, so whole objects placed
+  // behind the held object are read ahead of it. Their space lies behind the
+  // held extent, so their beat credits are kept until the held object has
+  // been read.
   logic [LANE_OBJECTS-1:0][MAX_TAGS-1:0][15:0] queue_tags;
   logic [LANE_OBJECTS-1:0][1:0] queue_tag_count;
+  logic [LANE_OBJECTS-1:0][ADDR_W-1:0] queue_start; // address of the first beat
   logic [LANE_OBJECTS-1:0][ADDR_W-1:0] queue_end;   // address of the last beat
   logic [LANE_OBJECTS-1:0][4:0] queue_bytes;
+  logic [LANE_OBJECTS-1:0] queue_behind;            // placed behind the held extent
   logic [QUEUE_W:0] queue_tail;        // next free entry
-  logic [QUEUE_W:0] queue_held;        // entry of the held object once it has space
   logic [QUEUE_W:0] queue_head;        // object being read
   logic [QUEUE_W-1:0] tail;
   logic [QUEUE_W-1:0] head;
-  logic [QUEUE_W-1:0] end_entry;       // entry that this command completes
   logic allocate;
 
   assign tail = queue_tail[QUEUE_W-1:0];
   assign head = queue_head[QUEUE_W-1:0];
-  assign allocate = whole | settling;
-  assign end_entry = (reserved & ~whole) ? queue_held[QUEUE_W-1:0] : tail;
+  assign allocate = whole | closing;
 
-  // TAGS OF THE HELD OBJECT
-  // Kept from its first beat until it takes its entry.
+  // HELD OBJECT
+  // Its tags are kept from its first beat and its start from its second,
+  // until it takes its entry.
   logic [MAX_TAGS-1:0][15:0] held_tags;
   logic [1:0] held_tag_count;
+  logic [ADDR_W-1:0] held_start;
   logic held_tags_clk;
 
   ore_clock_gate u_held_tags_gate (
@@ -211,13 +216,19 @@ module ore_lane
     held_tag_count <= tag_count;
   end
 
-  // The end address and bytes arrive with the last beat, which may come
-  // after the first, so they have a clock gate of their own.
+  always_ff @(posedge clk) begin
+    if (settling) begin
+      held_start <= alloc;
+    end
+  end
+
+  logic [ADDR_W-1:0] start_addr;
   logic [ADDR_W-1:0] end_addr;
   logic [4:0] end_bytes;
   logic [MAX_TAGS-1:0][15:0] entry_tags_in;
   logic [1:0] entry_tag_count_in;
 
+  assign start_addr = (reserved & ~whole) ? held_start : alloc;
   assign end_addr = write_addr + ADDR_W'(write_merged & write_direct);
   assign end_bytes = end_byte - shift;
   assign entry_tags_in = whole ? tags : held_tags;
@@ -225,11 +236,12 @@ module ore_lane
 
   for (genvar q = 0; q < LANE_OBJECTS; q++) begin : g_entry
     logic entry_clk;
-    logic end_clk;
     logic [MAX_TAGS-1:0][15:0] entry_tags;
     logic [1:0] entry_tag_count;
+    logic [ADDR_W-1:0] entry_start;
     logic [ADDR_W-1:0] entry_end;
     logic [4:0] entry_bytes;
+    logic entry_behind;
 
     ore_clock_gate u_entry_gate (
       .clk     (clk),
@@ -238,136 +250,100 @@ module ore_lane
       .gclk    (entry_clk)
     );
 
-    ore_clock_gate u_end_gate (
-      .clk     (clk),
-      .en      ((whole | closing) & (end_entry == QUEUE_W'(q))),
-      .test_en (scan_en),
-      .gclk    (end_clk)
-    );
-
     always_ff @(posedge entry_clk) begin
       entry_tags <= entry_tags_in;
       entry_tag_count <= entry_tag_count_in;
-    end
-
-    always_ff @(posedge end_clk) begin
+      entry_start <= start_addr;
       entry_end <= end_addr;
       entry_bytes <= end_bytes;
+      entry_behind <= whole & reserved;
     end
 
     assign queue_tags[q] = entry_tags;
     assign queue_tag_count[q] = entry_tag_count;
+    assign queue_start[q] = entry_start;
     assign queue_end[q] = entry_end;
     assign queue_bytes[q] = entry_bytes;
+    assign queue_behind[q] = entry_behind;
   end
 
   // READ STATE
   logic [ADDR_W-1:0] read_addr;        // next beat to read
   logic [ADDR_W-1:0] object_addr;      // first beat of the head object
   logic [1:0] copy;                    // tag being sent
-  logic [QUEUE_W:0] queue_done;        // entries ahead of the first incomplete one
-  logic [QUEUE_W:0] queue_settled;     // queue_done one edge later
+  logic [QUEUE_W:0] queue_settled;     // queue_tail one edge later
   logic final_copy;
+  logic read_behind;                   // head object lies behind the held extent
   logic read_bank;                     // bank of the read in flight
   logic read_step;
   logic read_repeat;
   logic read_advance;
 
-  // An object is complete once its last beat is written, and is offered one
-  // cycle later, when its fields have reached the head registers below.
-  // Whole objects placed behind the held object wait for it.
-  assign queue_done = reserved ? queue_held : queue_tail;
+  // An entry is offered one cycle after it is written, when its fields have
+  // reached the head registers below.
   assign read_request = (queue_head != queue_settled) & ~bank_write[read_addr[0]];
 
   assign read_step = read_grant & ~read_last;
   assign read_repeat = read_grant & read_last & ~final_copy;
   assign read_advance = read_grant & read_last & final_copy;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      queue_tail <= '0;
-      queue_held <= '0;
-      queue_settled <= '0;
-      queue_head <= '0;
-      read_addr <= '0;
-      object_addr <= '0;
-      copy <= '0;
-      beat_credit <= 1'b0;
-      object_credit <= 1'b0;
-    end else begin
-      if (allocate) begin
-        queue_tail <= queue_tail + 1'b1;
-      end
-      if (settling) begin
-        queue_held <= queue_tail;
-      end
-      queue_settled <= queue_done;
-
-      if (read_step) begin
-        read_addr <= read_addr + 1'b1;
-      end
-      if (read_repeat) begin
-        read_addr <= object_addr;
-        copy <= copy + 1'b1;
-      end
-      if (read_advance) begin
-        read_addr <= read_addr + 1'b1;
-        object_addr <= read_addr + 1'b1;
-        copy <= '0;
-        queue_head <= queue_head + 1'b1;
-      end
-
-      // Space is returned as the final copy reads it
-      beat_credit <= read_grant & final_copy;
-      object_credit <= read_advance;
-    end
-  end
-
   // HEAD REGISTERS
   // The fields of the beat offered next are registered, so the arbiter sees
   // no queue multiplexer. They move to another entry or copy only while the
   // queue is empty or on the last beat of a copy. Which entry and copy that
   // is follows from registers, so one select serves every case and the grant
-  // only chooses between it and the held fields.
+  // only chooses between it and the held fields. While the queue is empty
+  // they follow the entry at its head.
   logic queue_empty;
+  logic [QUEUE_W:0] queue_next;
   logic [QUEUE_W-1:0] next_head;
   logic [1:0] next_copy;
   logic [ADDR_W-1:0] next_addr;
   logic load;
+  logic load_object;
   logic [QUEUE_W-1:0] load_entry;
   logic [1:0] load_copy;
+  logic [ADDR_W-1:0] load_start;
   logic [ADDR_W-1:0] load_addr;
   logic [15:0] load_tag;
   logic [ADDR_W-1:0] load_end;
   logic [4:0] load_bytes;
   logic [1:0] load_tag_count;
+  logic load_behind;
   logic [ADDR_W-1:0] head_end;
 
   assign queue_empty = queue_head == queue_settled;
-  assign next_head = head + 1'b1;
+  assign queue_next = queue_head + 1'b1;
+  assign next_head = queue_next[QUEUE_W-1:0];
   assign next_copy = copy + 1'b1;
   assign next_addr = read_addr + 1'b1;
 
-  // An empty queue follows the object being written, a final copy loads the
-  // first copy of the next object, and any other copy the next copy.
+  // An empty queue follows its head entry, a final copy loads the first copy
+  // of the next object, and any other copy the next copy. The read address
+  // takes an entry's start only once that entry is written.
   assign load = queue_empty | (read_grant & read_last);
   assign load_entry = (queue_empty | ~final_copy) ? head : next_head;
   assign load_copy = (queue_empty | final_copy) ? '0 : next_copy;
-  assign load_addr = queue_empty ? read_addr : (final_copy ? next_addr : object_addr);
+  assign load_addr = (queue_empty | final_copy) ? load_start : object_addr;
+  assign load_object = (queue_empty & (queue_head != queue_tail)) | (read_advance & (queue_next != queue_tail));
 
   always_comb begin
     load_tag = '0;
+    load_start = '0;
     load_end = '0;
     load_bytes = '0;
     load_tag_count = '0;
+    load_behind = 1'b0;
     head_end = '0;
     for (int q = 0; q < LANE_OBJECTS; q++) begin
       for (int t = 0; t < MAX_TAGS; t++) begin
         load_tag = load_tag | (queue_tags[q][t] & {16{(load_entry == QUEUE_W'(q)) && (load_copy == 2'(t))}});
       end
+      load_start = load_start | (queue_start[q] & {ADDR_W{load_entry == QUEUE_W'(q)}});
       load_end = load_end | (queue_end[q] & {ADDR_W{load_entry == QUEUE_W'(q)}});
       load_bytes = load_bytes | (queue_bytes[q] & {5{load_entry == QUEUE_W'(q)}});
       load_tag_count = load_tag_count | (queue_tag_count[q] & {2{load_entry == QUEUE_W'(q)}});
+      load_behind = load_behind | (queue_behind[q] & (load_entry == QUEUE_W'(q)));
       head_end = head_end | (queue_end[q] & {ADDR_W{head == QUEUE_W'(q)}});
     end
   end
@@ -378,6 +354,7 @@ module ore_lane
       read_last <= load_addr == load_end;
       read_bytes <= load_bytes;
       final_copy <= load_copy == load_tag_count;
+      read_behind <= load_behind;
     end else if (read_grant) begin
       read_last <= next_addr == head_end;
     end
@@ -385,6 +362,66 @@ module ore_lane
 
   always_ff @(posedge clk) begin
     read_bank <= read_addr[0];
+  end
+
+  // CREDITS
+  // Space is freed as the final copy reads it. The beats of an object behind
+  // the held extent are kept back until the held object has been read, and
+  // then returned one a cycle, after the beats freed in that cycle.
+  logic freed;
+  logic releasing;
+  logic [ADDR_W:0] deferred;           // beats read behind the held extent
+  logic [ADDR_W:0] owed;               // beats freed and not yet returned
+  logic owed_sent;
+
+  assign freed = read_grant & final_copy;
+  assign releasing = read_advance & ~read_behind;
+  assign owed_sent = (owed != '0) & ~(freed & ~read_behind);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_tail <= '0;
+      queue_settled <= '0;
+      queue_head <= '0;
+      read_addr <= '0;
+      object_addr <= '0;
+      copy <= '0;
+      deferred <= '0;
+      owed <= '0;
+      beat_credit <= 1'b0;
+      object_credit <= 1'b0;
+    end else begin
+      if (allocate) begin
+        queue_tail <= queue_tail + 1'b1;
+      end
+      queue_settled <= queue_tail;
+
+      if (read_step) begin
+        read_addr <= next_addr;
+      end
+      if (read_repeat) begin
+        read_addr <= object_addr;
+        copy <= next_copy;
+      end
+      if (read_advance) begin
+        copy <= '0;
+        queue_head <= queue_next;
+      end
+      if (load_object) begin
+        read_addr <= load_addr;
+        object_addr <= load_addr;
+      end
+
+      if (releasing) begin
+        deferred <= '0;
+      end else if (freed & read_behind) begin
+        deferred <= deferred + 1'b1;
+      end
+      owed <= owed + (releasing ? deferred : '0) - (ADDR_W+1)'(owed_sent);
+
+      beat_credit <= (freed & ~read_behind) | (owed != '0);
+      object_credit <= read_advance;
+    end
   end
 
   // BUFFER BANKS
@@ -419,9 +456,9 @@ module ore_lane
   end
 
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
-                   queue_empty || ({read_tag, read_last, read_bytes, final_copy}
+                   queue_empty || ({read_tag, read_last, read_bytes, final_copy, read_behind}
                                    == {queue_tags[head][copy], read_addr == queue_end[head],
-                                       queue_bytes[head], copy == queue_tag_count[head]}));
+                                       queue_bytes[head], copy == queue_tag_count[head], queue_behind[head]}));
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !queue_empty || (copy == '0));
 
   // At most one ending and one starting object a command, the ending one held
@@ -443,6 +480,12 @@ module ore_lane
                    !reserved || ((extent_end != fill) && (ADDR_W'(extent_end - fill) <= ADDR_W'(32))));
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
                    !(reserved && closing && (ADDR_W'(fill + ADDR_W'(writes)) != extent_end)));
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(reserved && (queue_tail == queue_held)));
+
+  // Beats kept back behind the held extent wait for an entry of the held
+  // object, or for the object itself while it is still being written
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+                   !((queue_head == queue_tail) && !reserved && (deferred != '0)));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+                   !(read_advance && read_behind && (queue_next == queue_tail) && !reserved));
 
 endmodule
