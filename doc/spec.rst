@@ -396,9 +396,7 @@ Both resets are asserted asynchronously and released through
 reset synchronously, so that scan can replace it. The valid and ready
 outputs of the ``clk_core`` ports are ANDed with the synchronized core
 reset, which asserts asynchronously, so they fall with ``rst_core_n`` ahead
-of the edge that clears their registers. ``obj_tvalid`` takes the reset from
-a second synchronizer beside the east ports, because the core synchronizer
-stands at the north edge by ``rst_core_n``, about 260 um of wire away. Those registers are clear before
+of the edge that clears their registers. Those registers are clear before
 the reset releases, so the gates open onto low outputs. The minimum lengths in
 the interface note (4 ``clk_core`` cycles and 2 ``pclk`` cycles) are long
 enough for the reset synchronizer, which holds the synchronized reset for

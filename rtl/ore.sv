@@ -196,7 +196,6 @@ module ore
   logic       clamp_enable_q;   // low clamps every partition output
   logic       iso_n;
   logic       clamped_tvalid;
-  logic       stream_rst_n;     // core reset beside the object stream's ports
   logic       obj_done_q;
 
   // RESET SYNCHRONIZERS
@@ -208,17 +207,6 @@ module ore
     .arst_n    (rst_core_n),
     .test_mode (test_mode),
     .rst_n     (core_rst_n)
-  );
-
-  // The object stream's valid is gated by a synchronizer of its own, which
-  // placement puts beside the east ports. Through the core synchronizer the
-  // gate's input crossed the die from the north edge. Its release may differ
-  // from core_rst_n's by an edge, while the clamps still hold the stream low.
-  ore_reset_sync u_stream_reset_sync (
-    .clk       (clk_core),
-    .arst_n    (rst_core_n),
-    .test_mode (test_mode),
-    .rst_n     (stream_rst_n)
   );
 
   ore_reset_sync u_apb_reset_sync (
@@ -458,7 +446,7 @@ module ore
 
   // The reset asserts asynchronously, so it drops the object stream ahead of
   // the edge that clears the clamp enable.
-  assign obj_tvalid = clamped_tvalid & stream_rst_n;
+  assign obj_tvalid = clamped_tvalid & core_rst_n;
 
   ore_iso_clamp #(
     .WIDTH (2 * LANES + 1)

@@ -50,13 +50,6 @@ reason = "the core reset is asserted asynchronously and released through its own
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n"]
-to = ["u_stream_reset_sync.meta", "u_stream_reset_sync.released"]
-modes = ["func", "func_iso"]
-reason = "the object stream's valid is gated by a copy of the core reset, asserted asynchronously and released through its own two-flop reset synchronizer on clk_core"
-
-[[crossing]]
-scheme = "reset"
 from = ["presetn"]
 to = ["u_apb_reset_sync.meta", "u_apb_reset_sync.released"]
 modes = ["func", "func_iso"]
