@@ -152,12 +152,3 @@ set status_capture [get_cells {u_apb/counters* u_apb/seed_active* u_apb/status_r
 set_max_delay -ignore_clock_latency -from $status_bundle -to $status_capture $core_period
 set_false_path -hold -from $status_bundle -to $status_capture
 
-# scan enable into pclk flops
-# Where scan_en is not held by case analysis, its paths to the pclk flops keep
-# the one-period bound and have no hold check. Before the flops are swapped
-# for scan flops scan_en reaches no register, and the bound is left out.
-if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]] > 0} {
-  set apb_registers [all_registers -clock pclk]
-  set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to $apb_registers $core_period
-  set_false_path -hold -from [get_ports scan_en] -to $apb_registers
-}
