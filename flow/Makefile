@@ -89,8 +89,10 @@ GRT_VARS_ore_lanes := SLEW_MARGIN=30 CAP_MARGIN=20 SETUP_SLACK_MARGIN=40 \
 # arrival nearer the gated registers' (regs_chain.tcl).
 CTS_VARS_ore_lanes := CLOCK_SINK_REACH=18 SMALL_GATE_SINKS=24 REGS_CHAIN_BALANCE=1 SRAM_CLOCK_FEED=1 \
   CLOCK_GATE_MASTER=ICGx3_ASAP7_75t_R
+# The top's leaf buffers move to the median of their registers, and a leaf
+# over 40 um (half perimeter) is split (post_cts_ore.tcl).
 CTS_VARS_ore := CLOCK_SINK_REACH=25 CLOCK_GATE_EARLY=30 STRIP_FEED_PITCH=80 SMALL_GATE_SINKS=24 \
-  ORE_SDC=$(PROJECT_DIR)/flow/ore/flow.sdc
+  CLOCK_LEAF_SPAN=40 ORE_SDC=$(PROJECT_DIR)/flow/ore/flow.sdc
 
 # The post-route ECO swaps threshold voltages to 5 ps of setup slack, and
 # drives the nets of pins over 300 ps of slew (the limit is 320) harder. Hold

@@ -23,6 +23,104 @@ foreach entry $::partition_clock_gates {
   utl::info FLW 927 "$inst_name/CLK on the root net $net_name, at [$gate getLocation]."
 }
 
+# LEAF BUFFERS
+# The builder leaves each leaf buffer at the branch point of its cluster, at
+# one corner of its registers. The merge table's gated leaves spread over up
+# to 70 um from their buffers, and the routed top read 402 of 10,063 clock
+# pins over 60 ps of slew at the typical corner (worst 157.2 ps, trial L6).
+# Each leaf buffer moves to the median of its registers, and a leaf whose
+# registers span more than CLOCK_LEAF_SPAN um (half perimeter) is split along
+# its longer side, the far half taking a copy of the buffer on the same input
+# net. The builder's dummy loads stay where they are.
+proc ::ore_leaf_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    if {[string match clkload* [$inst getName]]} continue
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential]} { return {} }
+    lappend loads $iterm
+  }
+  return $loads
+}
+
+proc ::ore_median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc ::ore_place_leaf {buffer loads} {
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set master [$buffer getMaster]
+  $buffer setLocation [expr {[::ore_median $xs] - [$master getWidth] / 2}] \
+    [expr {[::ore_median $ys] - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+}
+
+proc ::ore_split_leaf {buffer net span} {
+  set loads [::ore_leaf_loads $net]
+  if {[llength $loads] == 0} return
+  set points {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $iterm $x $y]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] < 4 || $width + $height <= $span} {
+    ::ore_place_leaf $buffer $loads
+    return
+  }
+
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set points [lsort -integer -index $axis $points]
+  set half [expr {[llength $points] / 2}]
+  set block [ord::get_db_block]
+  incr ::ore_leaf_copies
+  set name "[$buffer getName]_split$::ore_leaf_copies"
+  set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+  set copy_net [odb::dbNet_create $block ${name}_net]
+  $copy_net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] ne "POWER" && [$iterm getSigType] ne "GROUND"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    } elseif {[$iterm getIoType] eq "OUTPUT"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect $copy_net
+    }
+  }
+  foreach point [lrange $points $half end] {
+    set iterm [lindex $point 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  ::ore_split_leaf $buffer $net $span
+  ::ore_split_leaf $copy $copy_net $span
+}
+
+set ::ore_leaf_copies 0
+set leaf_span [expr {round($::env(CLOCK_LEAF_SPAN) * [$block getDbUnitsPerMicron])}]
+set leaves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  if {[llength [::ore_leaf_loads [$output getNet]]] == 0} continue
+  ::ore_split_leaf $inst [$output getNet] $leaf_span
+  incr leaves
+}
+global_connect
+detailed_placement -max_displacement {2000 400}
+utl::info FLW 976 "$leaves leaf buffers placed at their registers, $::ore_leaf_copies copies for leaves over $::env(CLOCK_LEAF_SPAN) um."
+
 # STRIP CLOCK
 source [file join [file dirname [info script]] strip_clock.tcl]
 
