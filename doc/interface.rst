@@ -293,13 +293,15 @@ object stream can delay.
 
 ``pd_tready`` falls only while an object that starts in the waiting beats
 is offered a lane without room for it, or while an object answered with
-error status sends its error responses. Lanes are offered in turn, and an
-object that does not fit the lane it is offered waits for the next lane in
-the next cycle, so a lane short of room can cost a cycle even while another
-lane has room. While the lanes have room, a beat in which at most three
-(``LANES``) objects start or end passes in one cycle, in whatever order the
-beats of the issued reads interleave, and each further object costs at most
-one cycle.
+error status sends its error responses. A lane runs short of room only while
+the object stream holds its objects back, or while more than 96 beats of
+whole objects wait behind one object of another read that is still arriving.
+Lanes are offered in turn, and an object that does not fit the lane it is
+offered waits for the next lane in the next cycle, so a lane short of room
+can cost a cycle even while another lane has room. A beat in which at most
+three (``LANES``) objects start or end passes in one cycle, in whatever
+order the beats of the issued reads interleave, and each further object
+costs at most one cycle.
 
 Relocation
 ----------

@@ -273,8 +273,8 @@ places the objects of a beat as follows:
 With an object that ends and one that starts, at most one whole object is
 left for the two other lanes. Without the ending object, the read holds no
 lane, so at least one lane is open for the starting object and the other two
-take up to two whole objects. While the lanes have room, a beat in which
-at most three objects start or end therefore passes in one cycle, however
+take up to two whole objects. A beat in which at most three objects start
+or end therefore passes in one cycle, however
 the beats of the reads interleave, and each further object holds the beat
 at most one more cycle.
 A beat is never held for a lane that only a later beat can free. An object
@@ -301,12 +301,20 @@ once it has taken an object. Lanes are offered in turn, the lane of a
 hand-over first, and an object that does not fit the lane it is offered
 waits a cycle for the next one. A lane with no beat credit or no object
 slot left is not offered. An object that goes on past its first beat
-takes its buffer space and queue entry at its second beat. The command of
-that beat carries the object's aligned beats minus one in its start byte
-field, which a further beat does not otherwise use. Whole objects placed on
-the lane before then are queued ahead of it, and later ones behind its
-whole extent, so the buffer is still filled and read in address order. The
+takes its buffer space at its second beat. The command of that beat carries
+the object's aligned beats minus one in its start byte field, which a
+further beat does not otherwise use. Whole objects placed on the lane before
+then lie ahead of its space, and later ones behind its whole extent. The
 held object keeps its own write pointer meanwhile.
+
+Every object takes its queue entry when it is complete, so whole objects
+placed behind a held object of another read are read ahead of it, and an
+object slot is held only while the output has not taken the object. The
+buffer space is returned in address order, so the beats of whole objects
+behind the held extent are returned to the dispatcher after the held object
+has been read, one a cycle. A held object takes up to 32 of the lane's 128
+beats, so the lanes run short of room while the output takes objects only
+when more than 96 beats of whole objects lie behind one held object.
 
 A hand-over command is first and last with the start byte above the end
 byte, which a whole object never has. The partition decodes it, and the
@@ -322,16 +330,18 @@ read latency. This gives one object per cycle when every object is one
 beat.
 
 Each lane keeps its objects in a queue of eight entries. An entry holds the
-object's tags and tag count, written when the object takes its entry, and
-its end address and the bytes of its last beat, written at its last beat.
-The lane keeps the tags of an object's first beat until its second. Each group sits
+object's tags and tag count, its start and end addresses, the bytes of its
+last beat and a mark for space behind the held extent, all written at the
+object's last beat. The lane keeps the tags of a held object from its first
+beat and its start address from its second until then. Each entry sits
 behind a clock gate of its own instead of a hold multiplexer on each bit.
 
 The fields of the beat that a lane offers next (tag, last beat, bytes and
 final copy) are registered, so the arbiter sees no queue select. They move
 to another entry or copy only in two cases:
 
-- while the queue is empty, they follow the object being written
+- while the queue is empty, they follow the entry at its head, and the read
+  address takes that entry's start once it is written
 - on the last beat of a copy, they take the next copy of the object, or the
   first copy of the next object after its final copy
 
