@@ -49,12 +49,14 @@ ROUTE_INPUTS_ore := $(call project_files,flow/ore/config.mk flow/scripts/global_
   flow/scripts/route_around.tcl flow/scripts/evict_cells.tcl flow/scripts/strip_group.tcl \
   flow/scripts/repair_ore.tcl flow/scripts/constant_nets.tcl flow/scripts/route_markers.tcl)
 
-# The top's global route takes its own layer adjustments. Repair after it
+# The top's global route takes its own layer adjustments, and no nets are
+# ranked by slack in any of its routes (global_route_ore.tcl). Repair after it
 # keeps margins for the extracted wires, as the partition's does, and its
 # repeaters are moved off the partition and the keep-out before each
 # legalization. Antenna repair is left out: the kit has no antenna rules.
 GRT_VARS_ore := PRE_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/global_route_ore.tcl \
-  GLOBAL_ROUTE_ARGS="-congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose" \
+  GLOBAL_ROUTE_ARGS="-congestion_iterations 15 -congestion_report_iter_step 5 -critical_nets_percentage 0 \
+  -allow_congestion -verbose" \
   SKIP_ANTENNA_REPAIR=1 SLEW_MARGIN=20 CAP_MARGIN=20 SETUP_SLACK_MARGIN=20
 
 # Its detailed routing stops after 15 passes. The signal nets of the markers

@@ -9,6 +9,26 @@ unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.15
 
+# ROUTER OPTIONS ON EVERY CALL
+# Every global route of this stage, the incremental brackets included, ranks
+# no nets by slack and may end with congestion. The router's default of 10%
+# of nets by setup slack ripped up the clock-gate tree nets north of the
+# keep-out (trial L6: a clock net of 139 um between pins 39 um apart). The
+# command clears -allow_congestion on each call that leaves it out, and the
+# resizer's own incremental routes keep the options of the last call.
+if {[info commands ::ore_global_route] eq ""} {
+  rename ::global_route ::ore_global_route
+  proc ::global_route {args} {
+    if {"-critical_nets_percentage" ni $args} {
+      lappend args -critical_nets_percentage 0
+    }
+    if {"-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    ::ore_global_route {*}$args
+  }
+}
+
 # NETS ACROSS THE PARTITION
 source [file join [file dirname [info script]] route_around.tcl]
 detailed_placement -max_displacement {2000 400}
