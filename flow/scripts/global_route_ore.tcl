@@ -53,6 +53,6 @@ source [file join [file dirname [info script]] evict_cells.tcl]
 source [file join [file dirname [info script]] strip_group.tcl]
 source [file join [file dirname [info script]] repair_ore.tcl]
 
-# TEST MODE NETS
+# TEST MODE AND SCAN ENABLE NETS
 source [file join [file dirname [info script]] constant_nets.tcl]
 ::ore_repair_constant_nets
