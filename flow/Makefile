@@ -30,9 +30,10 @@ PLACE_INPUTS_ore_lanes := $(call project_files,flow/ore_lanes/config.mk flow/scr
   flow/scripts/scan_order.tcl flow/scripts/place_fanout.tcl)
 CTS_INPUTS_ore_lanes := $(call project_files,flow/ore_lanes/config.mk flow/scripts/cts_prepare.tcl flow/scripts/post_cts.tcl \
   flow/scripts/scan_restitch.tcl flow/scripts/scan_order.tcl \
-  flow/scripts/small_gates.tcl flow/scripts/regs_chain.tcl flow/ore_lanes/flow.sdc)
+  flow/scripts/small_gates.tcl flow/scripts/regs_chain.tcl flow/scripts/scan_hops.tcl flow/ore_lanes/flow.sdc)
 ROUTE_INPUTS_ore_lanes := $(call project_files,flow/ore_lanes/config.mk flow/scripts/evict_cells.tcl \
-  flow/scripts/global_route_ore_lanes.tcl flow/scripts/constant_nets.tcl flow/scripts/grt_hold.tcl)
+  flow/scripts/global_route_ore_lanes.tcl flow/scripts/constant_nets.tcl flow/scripts/grt_hold.tcl \
+  flow/scripts/scan_hops.tcl)
 
 SYNTH_INPUTS_ore := $(call project_files,flow/ore/config.mk rtl/*.sv constraints/ore.*.sdc)
 FLOORPLAN_INPUTS_ore := $(call project_files,flow/scripts/floorplan_ore.tcl \
@@ -44,20 +45,24 @@ CTS_INPUTS_ore := $(call project_files,flow/ore/config.mk flow/scripts/evict_cel
   flow/scripts/cts_prepare.tcl flow/scripts/post_cts.tcl flow/scripts/channel_buffers.tcl \
   flow/scripts/cts_prepare_ore.tcl flow/scripts/post_cts_ore.tcl flow/scripts/strip_clock.tcl \
   flow/scripts/clock_gate_balance.tcl flow/scripts/scan_restitch.tcl \
-  flow/scripts/scan_order.tcl flow/scripts/small_gates.tcl flow/ore/flow.sdc)
+  flow/scripts/scan_order.tcl flow/scripts/small_gates.tcl flow/scripts/scan_hops.tcl flow/ore/flow.sdc)
 ROUTE_INPUTS_ore := $(call project_files,flow/ore/config.mk flow/scripts/global_route_ore.tcl \
   flow/scripts/route_around.tcl flow/scripts/evict_cells.tcl flow/scripts/strip_group.tcl \
-  flow/scripts/repair_ore.tcl flow/scripts/constant_nets.tcl flow/scripts/route_markers.tcl)
+  flow/scripts/repair_ore.tcl flow/scripts/constant_nets.tcl flow/scripts/route_markers.tcl \
+  flow/scripts/grt_hold.tcl flow/scripts/scan_hops.tcl)
 
 # The top's global route takes its own layer adjustments, and no nets are
 # ranked by slack in any of its routes (global_route_ore.tcl). Repair after it
 # keeps margins for the extracted wires, as the partition's does, and its
 # repeaters are moved off the partition and the keep-out before each
 # legalization. Antenna repair is left out: the kit has no antenna rules.
+# Hold is repaired once more after the scan inputs on shared nets get their
+# own buffers (grt_hold.tcl, scan_hops.tcl), with 20 ps of setup kept.
 GRT_VARS_ore := PRE_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/global_route_ore.tcl \
   GLOBAL_ROUTE_ARGS="-congestion_iterations 15 -congestion_report_iter_step 5 -critical_nets_percentage 0 \
   -allow_congestion -verbose" \
-  SKIP_ANTENNA_REPAIR=1 SLEW_MARGIN=20 CAP_MARGIN=20 SETUP_SLACK_MARGIN=20
+  SKIP_ANTENNA_REPAIR=1 SLEW_MARGIN=20 CAP_MARGIN=20 SETUP_SLACK_MARGIN=20 \
+  POST_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/grt_hold.tcl GRT_HOLD_SETUP_MARGIN=20
 
 # Its detailed routing stops after 15 passes. The signal nets of the markers
 # left then are routed again in one more run of the router, which takes

@@ -8,6 +8,14 @@
 # with GRT_HOLD_SETUP_MARGIN ps of setup kept; the ECO on the routed
 # database recovers setup by swaps.
 estimate_parasitics -global_routing
+
+# SCAN HOPS
+source [file join [file dirname [info script]] scan_hops.tcl]
+global_route -start_incremental
+::ore_isolate_scan_hops grt_scan_hop $::env(HOLD_SLACK_MARGIN)
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -setup_margin $::env(GRT_HOLD_SETUP_MARGIN) -verbose
 global_route -start_incremental

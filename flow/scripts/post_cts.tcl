@@ -243,6 +243,11 @@ set_propagated_clock [all_clocks]
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# SCAN HOPS
+source [file join [file dirname [info script]] scan_hops.tcl]
+::ore_isolate_scan_hops cts_scan_hop $::env(HOLD_SLACK_MARGIN)
+estimate_parasitics -placement
 repair_timing_helper
 
 # Hold repair crowds its buffers in front of the SRAMs' pin edges, which the
