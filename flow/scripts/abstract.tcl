@@ -10,21 +10,29 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(RESULTS_DIR)/$source_stage.odb
 
+# WIRES AND CONSTRAINTS
+# The routed partition is timed on its extraction, earlier stages on
+# placement estimates, with the clock propagated once the tree is built. The
+# constraints take the clock's mean arrival as they are read, so the wires
+# come first. They are read again after the constraints, because the
+# estimate gives the clock nets their own wire RC only once the clocks exist.
+source $::env(PLATFORM_DIR)/setRC.tcl
+proc read_wires {source_stage} {
+  if {$source_stage eq "6_final"} {
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+  } else {
+    estimate_parasitics -placement
+  }
+}
+read_wires $source_stage
+
 set ::clock_tree_built [expr {$source_stage ne "3_place"}]
 read_sdc $::env(ORE_SDC)
 set_clock_latency -source 0 [all_clocks]
-
-# The routed partition is timed on its extraction, earlier stages on
-# placement estimates, with the clock propagated once the tree is built.
-source $::env(PLATFORM_DIR)/setRC.tcl
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
-if {$source_stage eq "6_final"} {
-  read_spef $::env(RESULTS_DIR)/6_final.spef
-} else {
-  estimate_parasitics -placement
-}
+read_wires $source_stage
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
   $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib

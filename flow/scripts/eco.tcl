@@ -17,10 +17,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
 
-set ::clock_tree_built 1
-read_sdc $::env(ORE_SDC)
-set_propagated_clock [all_clocks]
-
 # EXTRACTION
 proc extract {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -32,7 +28,16 @@ proc extract {} {
 proc slacks {} {
   list [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]
 }
+
+# CONSTRAINTS ON THE EXTRACTED WIRES
+# The constraints take the clock's mean arrival as they are read, so the
+# wires are extracted first, as at sign-off. In trial L6 the constraints read
+# before the wires gave pd_tid[3] to skid_valid +20.61 ps here, where
+# sign-off read -1.84 ps.
 extract
+set ::clock_tree_built 1
+read_sdc $::env(ORE_SDC)
+set_propagated_clock [all_clocks]
 lassign [slacks] setup_before hold_before
 utl::info FLW 951 [format "Before the ECO: setup %.1f ps, hold %.1f ps." $setup_before $hold_before]
 

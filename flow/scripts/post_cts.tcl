@@ -230,8 +230,11 @@ source [file join [file dirname [info script]] scan_restitch.tcl]
 # TIMING REPAIR AFTER THE TREE
 # Port budgets count from the clock's mean arrival at the registers, which is
 # known only once the tree is built, so the constraints are read again before
-# the repair that the flow's own clock tree step leaves out.
+# the repair that the flow's own clock tree step leaves out. The arrival is
+# taken as the constraints are read, so the wires are estimated first.
 set ::clock_tree_built 1
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 read_sdc $::env(ORE_SDC)
 set_propagated_clock [all_clocks]
 
@@ -241,8 +244,6 @@ set_propagated_clock [all_clocks]
 # 34 ps for 1.4 times the area, and the SRAMs' write data need 50 to 70 ps
 # more than their shortest paths give.
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
 
 # SCAN HOPS
 source [file join [file dirname [info script]] scan_hops.tcl]
