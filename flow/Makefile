@@ -58,10 +58,12 @@ ROUTE_INPUTS_ore := $(call project_files,flow/ore/config.mk flow/scripts/global_
 # legalization. Antenna repair is left out: the kit has no antenna rules.
 # Hold is repaired once more after the scan inputs on shared nets get their
 # own buffers (grt_hold.tcl, scan_hops.tcl), with 20 ps of setup kept.
+# Slew keeps 30%: in trial L6 a BUFx16f repeater driving 15 loads on
+# u_merge/net10043 read 331 ps at the typical and fast corners (limit 320).
 GRT_VARS_ore := PRE_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/global_route_ore.tcl \
   GLOBAL_ROUTE_ARGS="-congestion_iterations 15 -congestion_report_iter_step 5 -critical_nets_percentage 0 \
   -allow_congestion -verbose" \
-  SKIP_ANTENNA_REPAIR=1 SLEW_MARGIN=20 CAP_MARGIN=20 SETUP_SLACK_MARGIN=20 \
+  SKIP_ANTENNA_REPAIR=1 SLEW_MARGIN=30 CAP_MARGIN=20 SETUP_SLACK_MARGIN=20 \
   POST_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/grt_hold.tcl GRT_HOLD_SETUP_MARGIN=20
 
 # Its detailed routing stops after 15 passes. The signal nets of the markers
@@ -77,10 +79,15 @@ DRT_VARS_ore := DETAILED_ROUTE_END_ITERATION=15 NUM_CORES=14 \
 # The routed partition of this release's second trial missed the slew limit
 # at one SRAM write-data driver (335 ps against 320, a 95 um wire from an
 # AO221x1 that no swap can drive harder), so slew keeps 30% there; and hold
-# is repaired once more with 10 ps of setup kept (grt_hold.tcl).
-GRT_VARS_ore_lanes := SLEW_MARGIN=30 CAP_MARGIN=20 SETUP_SLACK_MARGIN=40 \
+# is repaired once more with 10 ps of setup kept (grt_hold.tcl). Load keeps
+# 30% too: in trial L6 an AOI21x1 driving SRAM write_data[437] read
+# 23.54 fF against its limit of 23.04.
+GRT_VARS_ore_lanes := SLEW_MARGIN=30 CAP_MARGIN=30 SETUP_SLACK_MARGIN=40 \
   PRE_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/global_route_ore_lanes.tcl \
   POST_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/grt_hold.tcl GRT_HOLD_SETUP_MARGIN=10
+
+# The partition's detailed route runs alone, so it takes 14 threads.
+DRT_VARS_ore_lanes := NUM_CORES=14
 
 # Registers more than CLOCK_SINK_REACH um from their leaf buffer move to a
 # nearer leaf of the same clock gate (post_cts.tcl). In the partition the
