@@ -30,9 +30,10 @@ PLACE_INPUTS_ore_lanes := $(call project_files,flow/ore_lanes/config.mk flow/scr
   flow/scripts/scan_order.tcl flow/scripts/place_fanout.tcl)
 CTS_INPUTS_ore_lanes := $(call project_files,flow/ore_lanes/config.mk flow/scripts/cts_prepare.tcl flow/scripts/post_cts.tcl \
   flow/scripts/scan_restitch.tcl flow/scripts/scan_order.tcl \
-  flow/scripts/small_gates.tcl flow/scripts/regs_chain.tcl flow/ore_lanes/flow.sdc)
+  flow/scripts/small_gates.tcl flow/scripts/regs_chain.tcl flow/scripts/scan_hops.tcl flow/ore_lanes/flow.sdc)
 ROUTE_INPUTS_ore_lanes := $(call project_files,flow/ore_lanes/config.mk flow/scripts/evict_cells.tcl \
-  flow/scripts/global_route_ore_lanes.tcl flow/scripts/constant_nets.tcl flow/scripts/grt_hold.tcl)
+  flow/scripts/global_route_ore_lanes.tcl flow/scripts/constant_nets.tcl flow/scripts/grt_hold.tcl \
+  flow/scripts/scan_hops.tcl)
 
 SYNTH_INPUTS_ore := $(call project_files,flow/ore/config.mk rtl/*.sv constraints/ore.*.sdc)
 FLOORPLAN_INPUTS_ore := $(call project_files,flow/scripts/floorplan_ore.tcl \
@@ -44,18 +45,26 @@ CTS_INPUTS_ore := $(call project_files,flow/ore/config.mk flow/scripts/evict_cel
   flow/scripts/cts_prepare.tcl flow/scripts/post_cts.tcl flow/scripts/channel_buffers.tcl \
   flow/scripts/cts_prepare_ore.tcl flow/scripts/post_cts_ore.tcl flow/scripts/strip_clock.tcl \
   flow/scripts/clock_gate_balance.tcl flow/scripts/scan_restitch.tcl \
-  flow/scripts/scan_order.tcl flow/scripts/small_gates.tcl flow/ore/flow.sdc)
+  flow/scripts/scan_order.tcl flow/scripts/small_gates.tcl flow/scripts/scan_hops.tcl flow/ore/flow.sdc)
 ROUTE_INPUTS_ore := $(call project_files,flow/ore/config.mk flow/scripts/global_route_ore.tcl \
   flow/scripts/route_around.tcl flow/scripts/evict_cells.tcl flow/scripts/strip_group.tcl \
-  flow/scripts/repair_ore.tcl flow/scripts/constant_nets.tcl flow/scripts/route_markers.tcl)
+  flow/scripts/repair_ore.tcl flow/scripts/constant_nets.tcl flow/scripts/route_markers.tcl \
+  flow/scripts/grt_hold.tcl flow/scripts/scan_hops.tcl)
 
-# The top's global route takes its own layer adjustments. Repair after it
+# The top's global route takes its own layer adjustments, and no nets are
+# ranked by slack in any of its routes (global_route_ore.tcl). Repair after it
 # keeps margins for the extracted wires, as the partition's does, and its
 # repeaters are moved off the partition and the keep-out before each
 # legalization. Antenna repair is left out: the kit has no antenna rules.
+# Hold is repaired once more after the scan inputs on shared nets get their
+# own buffers (grt_hold.tcl, scan_hops.tcl), with 20 ps of setup kept.
+# Slew keeps 30%: in trial L6 a BUFx16f repeater driving 15 loads on
+# u_merge/net10043 read 331 ps at the typical and fast corners (limit 320).
 GRT_VARS_ore := PRE_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/global_route_ore.tcl \
-  GLOBAL_ROUTE_ARGS="-congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose" \
-  SKIP_ANTENNA_REPAIR=1 SLEW_MARGIN=20 CAP_MARGIN=20 SETUP_SLACK_MARGIN=20
+  GLOBAL_ROUTE_ARGS="-congestion_iterations 15 -congestion_report_iter_step 5 -critical_nets_percentage 0 \
+  -allow_congestion -verbose" \
+  SKIP_ANTENNA_REPAIR=1 SLEW_MARGIN=30 CAP_MARGIN=20 SETUP_SLACK_MARGIN=20 \
+  POST_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/grt_hold.tcl GRT_HOLD_SETUP_MARGIN=20
 
 # Its detailed routing stops after 15 passes. The signal nets of the markers
 # left then are routed again in one more run of the router, which takes
@@ -70,10 +79,15 @@ DRT_VARS_ore := DETAILED_ROUTE_END_ITERATION=15 NUM_CORES=14 \
 # The routed partition of this release's second trial missed the slew limit
 # at one SRAM write-data driver (335 ps against 320, a 95 um wire from an
 # AO221x1 that no swap can drive harder), so slew keeps 30% there; and hold
-# is repaired once more with 10 ps of setup kept (grt_hold.tcl).
-GRT_VARS_ore_lanes := SLEW_MARGIN=30 CAP_MARGIN=20 SETUP_SLACK_MARGIN=40 \
+# is repaired once more with 10 ps of setup kept (grt_hold.tcl). Load keeps
+# 30% too: in trial L6 an AOI21x1 driving SRAM write_data[437] read
+# 23.54 fF against its limit of 23.04.
+GRT_VARS_ore_lanes := SLEW_MARGIN=30 CAP_MARGIN=30 SETUP_SLACK_MARGIN=40 \
   PRE_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/global_route_ore_lanes.tcl \
   POST_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/grt_hold.tcl GRT_HOLD_SETUP_MARGIN=10
+
+# The partition's detailed route runs alone, so it takes 14 threads.
+DRT_VARS_ore_lanes := NUM_CORES=14
 
 # Registers more than CLOCK_SINK_REACH um from their leaf buffer move to a
 # nearer leaf of the same clock gate (post_cts.tcl). In the partition the
