@@ -367,16 +367,26 @@ module ore_lane
   // CREDITS
   // Space is freed as the final copy reads it. The beats of an object behind
   // the held extent are kept back until the held object has been read, and
-  // then returned one a cycle, after the beats freed in that cycle.
+  // then returned one a cycle, after the beats freed in that cycle. The grant
+  // arrives late, so each count's outcomes are formed from registers and the
+  // grant only chooses among them.
   logic freed;
+  logic freed_direct;
   logic releasing;
   logic [ADDR_W:0] deferred;           // beats read behind the held extent
   logic [ADDR_W:0] owed;               // beats freed and not yet returned
-  logic owed_sent;
+  logic owed_left;
+  logic [ADDR_W:0] owed_less;
+  logic [ADDR_W:0] owed_released;
+  logic [ADDR_W:0] deferred_more;
 
   assign freed = read_grant & final_copy;
+  assign freed_direct = freed & ~read_behind;
   assign releasing = read_advance & ~read_behind;
-  assign owed_sent = (owed != '0) & ~(freed & ~read_behind);
+  assign owed_left = owed != '0;
+  assign owed_less = owed - 1'b1;
+  assign owed_released = owed + deferred;
+  assign deferred_more = deferred + 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -412,14 +422,21 @@ module ore_lane
         object_addr <= load_addr;
       end
 
+      // A release comes with the last beat's own credit, so nothing owed is
+      // sent in that cycle
       if (releasing) begin
         deferred <= '0;
-      end else if (freed & read_behind) begin
-        deferred <= deferred + 1'b1;
+        owed <= owed_released;
+      end else begin
+        if (freed & read_behind) begin
+          deferred <= deferred_more;
+        end
+        if (owed_left & ~freed_direct) begin
+          owed <= owed_less;
+        end
       end
-      owed <= owed + (releasing ? deferred : '0) - (ADDR_W+1)'(owed_sent);
 
-      beat_credit <= (freed & ~read_behind) | (owed != '0);
+      beat_credit <= freed_direct | owed_left;
       object_credit <= read_advance;
     end
   end
