@@ -186,8 +186,8 @@ earlier RTL and rides on the run of its subject.
    * - 26
      - Three reads are issued and their beats come in turn, PA, PB, PC. PB and PC each hold a lane with an object of 1,023 bytes at offset 64, and PA holds nine objects of 100 bytes back to back from offset 69, so beats 5, 8, 11, 14, 17, 20, 24 and 27 of PA end one object and start the next. The lane that the ending object frees was offered only in the next cycle, and lanes held by other reads took nothing, so each of those beats lost a cycle, and so did a beat of PA with two or three one-beat objects while other reads held lanes.
      - Medium
-     - A lane ends its held object and starts the next in one command (a hand-over), and a lane whose held object the beat does not touch takes whole objects, queued ahead of the held object until its second beat and behind its extent after that. The starting object gets a lane only in a cycle in which every whole object of its group gets one, so a beat is still never held for a lane that only a later beat frees.
-     - ``interleave``. ``full_lane`` and ``spent_lane``, with ``obj_tready`` low: a chain of hand-overs, or every third object of a read, spends one lane's credits to exactly zero, and the objects behind it pass to the other lanes with ``pd_tready`` high (``spent_lane`` once for each lane). ``make check-equivalence``: the dispatcher against release 1.0's with the same repair applied to the release's copy, and the lane's changed registers against release 1.0's next-state function for the commands that release could send.
+     - A lane ends its held object and starts the next in one command (a hand-over), and a lane whose held object the beat does not touch takes whole objects, placed ahead of the held object's space until its second beat and behind its extent after that. Every object takes its queue entry when complete, so whole objects behind a held object of another read are read ahead of it and hold no object slot while the output takes them. Their beats are returned after the held object has been read, since space is freed in address order, so a lane runs short only with more than 96 beats of whole objects behind one held object. The starting object gets a lane only in a cycle in which every whole object of its group gets one, so a beat is still never held for a lane that only a later beat frees.
+     - ``interleave``, with three one-beat objects in each of nine beats of one read while one or two other reads hold lanes (``pd_tready`` was low 4 and 2 cycles when whole objects took entries behind the held object). ``behind_space``: one read's held object stops after its space is taken while up to 110 whole objects of another read land behind it, every beat taken up to 88 behind, then the held read is released and a power-down waits for every lane credit. ``full_lane`` and ``spent_lane``, with ``obj_tready`` low: a chain of hand-overs, or every third object of a read, spends one lane's credits to exactly zero, and the objects behind it pass to the other lanes with ``pd_tready`` high (``spent_lane`` once for each lane). ``make check-equivalence``: the dispatcher against release 1.0's with the same repair applied to the release's copy, and the lane's changed registers against release 1.0's next-state function for the commands that release could send.
    * - 27
      - Three reads hold every read slot without beats, and a read of page P waits queued behind them. Requests for objects in beats 0 and 1 of P then each open another full read of P, because the join margin of 2 beats applied in every state of the read. A looser rule can lose a tag instead: a join decided in the cycle of the read's ``prd`` transfer with beat 0 sent at once, or a join at the beat that an issued read accepts at the decision's edge.
      - Medium
