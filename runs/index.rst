@@ -347,6 +347,33 @@ Runs
      - 0
      - 7 (router, not ended)
      -
+   * - L6, ``ore_lanes`` (a branch that did not land)
+     - not landed
+     - GDS, SIGNOFF FAIL (electrical: 88 SE pins at 339 ps)
+     - met (sign-off)
+     -
+     - met (sign-off)
+     - not kept
+     - not reached
+     -
+   * - L6, ``ore`` (same run)
+     - not landed
+     - GDS, SIGNOFF FAIL (electrical, slack, clocks, crossings, exceptions, routing)
+     - -1.8
+     -
+     - -18.5
+     - not kept
+     - 2 (router, M5 and M6 at the keep-out)
+     -
+   * - L7, ``ore_lanes``
+     - 61c3764
+     - global route
+     - +25.8 (flow, margin 40)
+     -
+     - -70.5 (flow)
+     - 0
+     - not routed
+     - 32,353 cells in synthesis
 
 Each run that decided something has a record beside this table: Trial
 placement, Lane count, Three-lane placement, First full pass, Second full

@@ -181,9 +181,108 @@ by default, left hold at -57.4 ps, so that is not the mend either. The tree must
 and balanced on an estimate of the layers that its nets take, which is
 open.
 
+L6: both levels signed off, from a tree that did not land
+----------------------------------------------------------
+
+L6 laid out both levels of a branch of 115971f that carried an earlier
+form of the lane queue change and the router change of the clock probe (no
+nets ranked by slack, congestion allowed on every call of the top's global
+route), and ran ``make signoff`` on them. Its commits did not land, and
+the repairs that it asked for are made again in the commits named below. Both levels routed, and sign-off failed at both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``ore_lanes``
+     - ``ore``
+   * - electrical
+     - 88 SE pins at 339 ps (limit 320), 1 pin over its load
+     - 222 SE pins up to 409 ps, 5 pins at 331 ps on one repeater net
+   * - slack
+     - passed
+     - setup -1.8 ps (``pd_tid[3]`` to ``skid_valid``), hold -18.5 ps at
+       the fast corner (``lane_data[49]`` QN to a merge ``slot_tag`` SI)
+   * - clocks
+     - passed
+     - 402 of 10,063 clock pins over 60 ps at the typical corner, worst
+       157.2 ps
+   * - crossings and exceptions
+     - passed
+     - the stream's reset synchronizer merged into the core one by
+       synthesis; two ``scan_en`` exceptions matched no path
+   * - routing
+     - not reached
+     - 2 spacing violations on M5 and M6 at the keep-out's obstruction edge
+   * - bench, gate-level runs, drop, DRC, LVS
+     - not reached
+     - passed
+
+The causes and the commits that answer them:
+
+- ``scan_en`` and ``test_mode`` are held at 0 in the functional
+  constraints, so the repairs after global route left their nets alone.
+  Every ``repair_design`` of that stage now runs with both cases lifted
+  (eda3ae4).
+- The hold misses were scan inputs on nets shared with functional loads.
+  Each such scan input under the hold margin gets its own buffer before
+  hold repair after the tree and after global route, and the top repairs
+  hold once more after global route (7455eab).
+- The port budgets' reference register is chosen from clock arrivals when
+  the constraints are read. The ECO read them before its extraction and
+  timed ``pd_tid[3]`` to ``skid_valid`` at +20.61 ps, where sign-off read
+  -1.84 ps. The ECO, the repair after the tree and the partition views now
+  load wires first (2f33acc, 66c9e5b).
+- A ``BUFx16f`` repeater with 15 loads read 331 ps at the typical and fast
+  corners, and an ``AOI21x1`` on an SRAM's write data 23.54 fF against
+  23.04 fF; the top keeps 30% slew margin and the partition 30% load
+  margin at global route (d3b1896).
+- The clock misses sit on the merge table's gated leaves, whose buffers
+  the tree builder leaves at a corner of their registers, up to 70 um away.
+  The top's leaf buffers now move to the median of their registers, and a
+  leaf over 40 um is split in two (8ce161c). On L6's tree the placement
+  estimate went from 490 clock pins over 60 ps to 2.
+- Synthesis merged the stream's synchronizer with the core one, so
+  ``obj_tvalid`` takes the core reset again and the crossing entry is gone
+  (7d3cbf9). The ``scan_en`` bound to the ``pclk`` flops is removed
+  (e546676), since case analysis holds ``scan_en`` in every mode.
+
+The router's two spacing violations at the keep-out's edge have no mend
+in the tree.
+
+L7: commit 61c3764
+------------------
+
+Both levels of the lane queue change (entries taken when complete) with
+the repairs above, laid out in one build folder with ``make -j2``, 8
+threads a level.
+
+A first placement of the lane change (02a56d7) put the grant to the lane's
+credit counter behind an adder: on the placed estimate ``owed[7]`` read
+-574.0 ps and the repair after the tree started at -637.3 ps. The counts
+are now formed from registers and the grant only selects among them
+(61c3764), and the run was started again.
+
+The partition's repair after the tree ended at setup -46.7 ps
+(``wd_in[56]`` of an SRAM) and hold -55.1 ps (``west_start_byte[14]``).
+Global route had no overflow; its setup repair ended at +25.8 ps against a
+margin of 40 ps, and its hold repair at -70.5 ps at ``west_end_byte[13]``,
+a lane command input, with 7 hold buffers::
+
+    final |  7 | 1384 | 217 | 20 | 45 | +0.3% |  25.824 | -739.9 | 0.0 | 6 | west_going_on\[1\]$_SDFF_PN0_/D
+    final |  0 |    7 |   0 | +1.1% | -70.450 | -815.874 | west_end_byte[13]$_DFF_P_/D
+
+The leaf buffer change was tried on this commit's placed top against the
+placed partition's views, in a build of its own: 917 leaf buffers were
+placed and 90 copies made. On the placement estimate at the slow corner,
+with clock wires on M5, one clock pin of 10,063 stays over 60 ps, the
+partition's clock gate on the unbuffered root net (218.2 ps).
+
 Not run
 -------
 
-No sign-off, flat timing or own check was run on any of these runs. No
-top was routed, L3 and the probe did not run past global route, and L5's
-detailed route had not ended.
+Sign-off ran on L6 only, and stopped at the partition's electrical
+item, so its later items were not reached there. No flat timing or own
+check was run on any of these runs. L3 and the probe did not run past
+global route, L5's detailed route had not ended, and L7 is described as
+far as it had run.

@@ -40,13 +40,18 @@ that fails before it and passes after it, or a check of its own:
   three one-beat objects, passes in one cycle while the other lanes hold
   objects of other reads (test `interleave`): a lane ends its object and
   starts the next in one command, and a lane held by another read takes
-  whole objects, which grows `ore_lanes` to 31,471 cells in synthesis;
-  the partition decodes each lane command's kind ahead of its west edge
-  registers, which a trial layout needed for the lanes' read side (tests
-  `full_lane` and `spent_lane` cover lanes short of credits)
+  whole objects; the partition decodes each lane command's kind ahead of
+  its west edge registers, which a trial layout needed for the lanes' read
+  side (tests `full_lane` and `spent_lane` cover lanes short of credits)
+- every lane object takes its queue entry when it is complete, so whole
+  objects behind a held object of another read are read out ahead of it
+  and crowded beats no longer stall while the output is free (tests
+  `interleave` and `behind_space`); their beat credits return after the
+  held object, so a lane runs short only with more than 96 beats of whole
+  objects behind one held object. `ore_lanes` synthesizes to 32,353 cells
+  and `ore` to 52,689 (commit 61c3764)
 - `prd_valid` and `obj_tvalid` are low from the assertion of `rst_core_n`
-  (test `reset_valid`); `obj_tvalid` takes the reset from a second
-  synchronizer beside the east ports
+  (test `reset_valid`)
 - a request for an object of a page whose read is still queued joins it in
   any beat, and an issued read keeps a margin of one beat (test
   `queued_join`, the pipeline model)
@@ -56,17 +61,27 @@ that fails before it and passes after it, or a check of its own:
   (`floorplan-final`) and is seen to reject a moved pin and a cell, a wire
   and a power stripe in the keep-out
 
-Trial layouts (run record "Repair trials") show what is left. With the
-scan enable change alone (L1) the partition routed and the top stopped in
-global route with 611 hold misses (worst -89.8 ps): the clock reaches the
-dispatcher's gated registers about 55 ps later after global route than on
-the M5 estimate that the tree is balanced on. With the RTL repairs, the
-partition's global route read -25.5 ps of setup and -44.0 ps of hold at
-its lane command inputs (L3), which its clock gates built as `ICGx3`
-turned into +10.9 and +10.1 ps (L5). The top's clock is not mended and
-neither level has been routed with the repairs, so `make signoff` of this
-commit has not been run to its end, and no sign-off, flat timing, hand-off
-comparison or own check has been run on it. The figures below are release 1.0's. Release 1.0 is rebuilt with
+Trial layouts (run record "Repair trials") show what is left. L6, from a
+branch that did not land, routed both levels and ran `make signoff`: the
+partition failed on scan-enable slew and the top on slew, setup -1.8 ps,
+hold -18.5 ps, 402 clock pins over 60 ps, two exceptions, a merged reset
+synchronizer and two router violations at the keep-out's edge. The flow
+and constraint changes that answer them are in this commit (scan-enable
+repair at global route, own buffers for scan inputs on shared nets, wires
+loaded before the constraints, slew and load margins, top leaf buffers at
+their registers), but have not been through a finished layout. L7, of
+commit 61c3764, reached the partition's global route with no overflow,
+setup met and hold -70.5 ps at a lane command input, and its top was
+placed. No sign-off, flat timing, hand-off comparison or own check has
+run on this commit.
+
+**The last finished layout is of commit 64d951c (release 1.0).** It lacks
+every repair above: the faults of `prd_valid` and `obj_tvalid` in reset,
+of requests for a queued read's first beats, and of the lane rate with
+reads interleaved are in it; it was signed off with `scan_en` timed in the
+functional modes while its flow and its flat check held it at 0; and the
+top's floorplan check never ran on its final database. The figures below
+are release 1.0's. Release 1.0 is rebuilt with
 `git checkout 64d951c && make signoff`.
 
 ## RTL freeze
@@ -122,7 +137,7 @@ Closed:
   notes (`doc/integration.rst`)
 - the full-size RTL, passing its twelve testbench runs at both levels
   (three of them now also run `interleave`, `full_lane`, `spent_lane`,
-  `queued_join` and `reset_valid`), with coverage over 99% and 26 of 30
+  `queued_join`, `reset_valid` and `behind_space`), with coverage over 99% and 26 of 30
   mutants caught at the top; the resets run
   covers each reset alone in mid-traffic, an access in the first cycle
   after each, both at their minimum lengths in either order, and each reset
@@ -159,17 +174,18 @@ Open (each target with its figure in `signoff/pending`):
   count, the shared tag pool and the SRAM clocking
 
 Open outside the targets:
-- the layout of the present commit, with the RTL repairs above: the top's
-  clock tree is balanced on an M5 wire estimate that its routed branch and
-  leaf nets do not meet, which left 611 hold misses in global route in
-  trial L1 (run record "Repair trials"); both levels must then be laid
-  out, signed off in `func`, `func_iso` and `shift`, and pass
-  flat timing and the own checks, `floorplan-final` on the top for the
-  first time
+- the layout of the present commit, with the RTL repairs above: both
+  levels must be laid out, signed off in `func`, `func_iso` and `shift`,
+  and pass flat timing and the own checks, `floorplan-final` on the top
+  for the first time; in L7 the partition's hold repair at global route
+  ended at -70.5 ps at its lane command inputs, and L6's two router
+  violations at the keep-out's edge have no mend
 - the dispatcher's timing after the hand-over repair: in a timing estimate
   of the unit alone (its synthesis in `sta` at the slow corner, ideal
   clock, no wires) its worst path between registers has 387.7 ps of slack
-  against 445.6 ps before the repair; it has not been timed in a layout
+  against 445.6 ps before the repair; in a layout it was timed only in
+  L6's routed top, a branch that did not land, whose worst setup path
+  (-1.8 ps) was `pd_tid[3]` to `skid_valid`
 - `make handoff-compare` fails on one figure: the view's setup of
   `pwr_sw_good` at the slow corner is 8.4 ps over the netlist's
   (pessimistic), because that asynchronous input's buffer was placed
