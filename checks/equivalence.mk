@@ -1,8 +1,13 @@
 # EQUIVALENCE
-# The lane's registers changed since release 1.0 are checked against that
-# release's next-state function by induction, with covers that show the
-# proof reaches repeated copies and a full queue. The arbiter is matched
-# with release 1.0's by signal names and proved equal signal by signal.
+# The lane's read request, head fields, queue entries, read and write
+# addresses and credits are checked against release 1.0's next-state
+# function by induction, for the commands that release could send. In those
+# no whole object arrives beside a held one, so no entry is placed behind a
+# held extent and no beat credit is kept back. Covers show that the proof
+# reaches repeated copies, a full queue and objects of several beats loaded
+# from their entries. The written data is not compared. The arbiter is
+# matched with release 1.0's by signal names and proved equal signal by
+# signal.
 # The dispatcher and the merge table are proved the same way once their
 # clock gates are turned back into hold multiplexers.
 EQUIVALENCE_DIR := build/formal
