@@ -182,12 +182,12 @@ earlier RTL and rides on the run of its subject.
      - The lanes' head registers hold their fields unless the queue is empty or a copy ends, the queue's end addresses and bytes load behind clock gates, and the arbiter's output register holds its beat inverted. A head entry written while the queue holds an object, an object that completes in the cycle the queue empties, a grant on the last beat of a final copy while the next object's first beat arrives, or a reset with objects queued would leave a stale tag, byte count or last flag.
      - High
      - The head registers load from one select of the queue while the queue is empty or on the last beat of a copy, with the entry and copy chosen from registers, and hold otherwise. The head entry is never written while the queue holds an object, because the dispatcher starts no object on a lane holding eight. The arbiter loads its inverted register under the same enable, also in reset, so the ports are unchanged.
-     - ``make check-equivalence``: the lane's changed registers against release 1.0's next-state function by k-induction, with covers of a fourth copy and a full queue, and the arbiter against release 1.0's signal by signal. Both fail on their cases in ``make check-equivalence-fails``, and the lane proof fails without its grant or credit assumptions. The arbiter proof does not model clock gates, so ``ore_lanes`` was also compared with release 1.0's in a simulation outside the project's checks, 10.5 million cycles with full queues of four-copy objects, back-to-back one-beat objects, ``obj_tready`` low for up to 1,600 cycles, ``sw_rst_n`` with objects queued and random power-up state, with no port difference. The locked bench at both levels, mutants (30 of 30) and coverage of ``ore_lanes`` pass. Scan shift was not simulated on a netlist of this RTL.
+     - ``make check-equivalence``: the lane's read request, head fields, queue entries, addresses and credits against release 1.0's next-state function by k-induction for the commands that release could send, with covers of a fourth copy, a full queue and objects of several beats loaded from their entries, and the arbiter against release 1.0's signal by signal. Both fail on their cases in ``make check-equivalence-fails``, and the lane proof is left unproved without its eight-entry, whole-object or extent assumptions. The written data is not compared. The arbiter proof does not model clock gates, so ``ore_lanes`` was also compared with release 1.0's in a simulation outside the project's checks, 10.5 million cycles with full queues of four-copy objects, back-to-back one-beat objects, ``obj_tready`` low for up to 1,600 cycles, ``sw_rst_n`` with objects queued and random power-up state, with no port difference. The locked bench at both levels, mutants (30 of 30) and coverage of ``ore_lanes`` pass. Scan shift was not simulated on a netlist of this RTL.
    * - 26
      - Three reads are issued and their beats come in turn, PA, PB, PC. PB and PC each hold a lane with an object of 1,023 bytes at offset 64, and PA holds nine objects of 100 bytes back to back from offset 69, so beats 5, 8, 11, 14, 17, 20, 24 and 27 of PA end one object and start the next. The lane that the ending object frees was offered only in the next cycle, and lanes held by other reads took nothing, so each of those beats lost a cycle, and so did a beat of PA with two or three one-beat objects while other reads held lanes.
      - Medium
      - A lane ends its held object and starts the next in one command (a hand-over), and a lane whose held object the beat does not touch takes whole objects, placed ahead of the held object's space until its second beat and behind its extent after that. Every object takes its queue entry when complete, so whole objects behind a held object of another read are read ahead of it and hold no object slot while the output takes them. Their beats are returned after the held object has been read, since space is freed in address order, so a lane runs short only with more than 96 beats of whole objects behind one held object. The starting object gets a lane only in a cycle in which every whole object of its group gets one, so a beat is still never held for a lane that only a later beat frees.
-     - ``interleave``, with three one-beat objects in each of nine beats of one read while one or two other reads hold lanes (``pd_tready`` was low 4 and 2 cycles when whole objects took entries behind the held object). ``behind_space``: one read's held object stops after its space is taken while up to 110 whole objects of another read land behind it, every beat taken up to 88 behind, then the held read is released and a power-down waits for every lane credit. ``full_lane`` and ``spent_lane``, with ``obj_tready`` low: a chain of hand-overs, or every third object of a read, spends one lane's credits to exactly zero, and the objects behind it pass to the other lanes with ``pd_tready`` high (``spent_lane`` once for each lane). ``make check-equivalence``: the dispatcher against release 1.0's with the same repair applied to the release's copy, and the lane's changed registers against release 1.0's next-state function for the commands that release could send.
+     - ``interleave``, with three one-beat objects in each of nine beats of one read while one or two other reads hold lanes (``pd_tready`` was low 4 and 2 cycles when whole objects took entries behind the held object). ``behind_space``: one read's held object stops after its space is taken while up to 110 whole objects of another read land behind it, every beat taken up to 88 behind, then the held read is released and a power-down waits for every lane credit. ``full_lane`` and ``spent_lane``, with ``obj_tready`` low: a chain of hand-overs, or every third object of a read, spends one lane's credits to exactly zero, and the objects behind it pass to the other lanes with ``pd_tready`` high (``spent_lane`` once for each lane). ``make check-equivalence``: the dispatcher against release 1.0's with the same repair applied to the release's copy, and the lane against release 1.0's next-state function for the commands that release could send, which have no whole object beside a held one, so the queue order at completion and the kept credits rest on the bench tests above.
    * - 27
      - Three reads hold every read slot without beats, and a read of page P waits queued behind them. Requests for objects in beats 0 and 1 of P then each open another full read of P, because the join margin of 2 beats applied in every state of the read. A looser rule can lose a tag instead: a join decided in the cycle of the read's ``prd`` transfer with beat 0 sent at once, or a join at the beat that an issued read accepts at the decision's edge.
      - Medium

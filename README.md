@@ -186,6 +186,14 @@ Open outside the targets:
   against 445.6 ps before the repair; in a layout it was timed only in
   L6's routed top, a branch that did not land, whose worst setup path
   (-1.8 ps) was `pd_tid[3]` to `skid_valid`
+- the lane proof covers only the commands that release 1.0 could send:
+  whole objects beside a held object, entries behind a held extent, the
+  kept beat credits and hand-overs are covered by the bench tests
+  (`interleave`, `behind_space`, `full_lane`, `spent_lane`) and the lane's
+  assertions, not by a proof, and the written data is not compared
+- kept beat credits are returned one a cycle only in cycles without a
+  credit of their own, so while a lane reads a beat every cycle they wait;
+  no test measures the rate in that case
 - `make handoff-compare` fails on one figure: the view's setup of
   `pwr_sw_good` at the slow corner is 8.4 ps over the netlist's
   (pessimistic), because that asynchronous input's buffer was placed
