@@ -272,6 +272,13 @@ a lane command input, with 7 hold buffers::
     final |  7 | 1384 | 217 | 20 | 45 | +0.3% |  25.824 | -739.9 | 0.0 | 6 | west_going_on\[1\]$_SDFF_PN0_/D
     final |  0 |    7 |   0 | +1.1% | -70.450 | -815.874 | west_end_byte[13]$_DFF_P_/D
 
+The incremental route after that repair then disabled the non-default
+rule of one clock net after another to ease congestion (``GRT-0273`` on
+23 clock nets, among them the queue entries' gated clocks of lane 1 and
+the arbiter's response entries), and had run for over an hour without
+ending when this record was written. The top was placed and waits for the
+partition's routed views.
+
 The leaf buffer change was tried on this commit's placed top against the
 placed partition's views, in a build of its own: 917 leaf buffers were
 placed and 90 copies made. On the placement estimate at the slow corner,
