@@ -2472,6 +2472,33 @@
     wait_updates();
     stream_in_turn("three objects in a beat with one lane held", objects, 2);
 
+    // CROWDED BEATS WITH TWO LANES HELD
+    // Three objects of 5 bytes in every third beat from beat 4 to 28 of the first page, so each of
+    // those beats puts a whole object on a held lane, behind the object that holds it. Nine of
+    // them take more object slots than a lane has, yet their beats are far from filling it.
+    first = random_page();
+    second = random_page();
+    third = random_page();
+    objects.delete();
+    for (int beat = 4; beat <= 28; beat += 3)
+      for (int i = 0; i < 3; i++)
+        objects.push_back(add_object(first, BEAT_BYTES * beat + 10 * i, 5));
+    objects.push_back(add_object(second, 64, 1023));
+    objects.push_back(add_object(third, 64, 1023));
+    wait_updates();
+    stream_in_turn("crowded beats with two lanes held", objects, LANES);
+
+    // CROWDED BEATS WITH ONE LANE HELD
+    first = random_page();
+    second = random_page();
+    objects.delete();
+    for (int beat = 4; beat <= 28; beat += 3)
+      for (int i = 0; i < 3; i++)
+        objects.push_back(add_object(first, BEAT_BYTES * beat + 10 * i, 5));
+    objects.push_back(add_object(second, 64, 1023));
+    wait_updates();
+    stream_in_turn("crowded beats with one lane held", objects, 2);
+
     read_counter(COUNT_OBJECT_ERRORS, errors_after);
     if (errors_after != errors_before)
       fail($sformatf("OBJECT_ERRORS went from %0d to %0d", errors_before, errors_after));
