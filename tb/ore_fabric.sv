@@ -25,6 +25,9 @@ module ore_fabric
   input  bit           rotate,              // one beat of each open read in turn, in the order issued
   input  bit           hold_data,
   input  bit           hold_reads,
+  input  logic [31:0]  held_page,           // reads of this page send no beat from held_from on
+  input  int           held_from,
+  input  int           beat_limit,          // no read sends a beat from this one on
   input  int           stray_target,        // stray beats to send in all
   input  int           early_target,        // reads to end with an early pd_tlast
   input  int           missing_target,      // reads to end without pd_tlast
@@ -88,6 +91,12 @@ module ore_fabric
   // The return path is reset with the core, so no read crosses a reset.
   assign prd_ready = prd_ready_q & rst_n;
 
+  function automatic bit may_send(int id);
+    if (ready_cycle[id] > cycle || beat[id] >= beat_limit)
+      return 1'b0;
+    return page[id] != held_page || beat[id] < held_from;
+  endfunction
+
   function automatic int pick_read();
     int eligible [$];
     bit waiting_first;
@@ -96,12 +105,12 @@ module ore_fabric
       for (int step = 1; step <= order.size(); step++) begin
         int place;
         place = (turn + step) % order.size();
-        if (ready_cycle[order[place]] <= cycle)
+        if (may_send(order[place]))
           return order[place];
       end
       return -1;
     end
-    if (!interleave && current >= 0 && open[current] && ready_cycle[current] <= cycle)
+    if (!interleave && current >= 0 && open[current] && may_send(current))
       return current;
     if (!interleave && current >= 0 && open[current])
       return -1;
@@ -110,12 +119,12 @@ module ore_fabric
         if (beat[order[i]] == 0)
           waiting_first = 1'b1;
     foreach (order[i])
-      if (ready_cycle[order[i]] <= cycle && (!waiting_first || beat[order[i]] == 0))
+      if (may_send(order[i]) && (!waiting_first || beat[order[i]] == 0))
         eligible.push_back(order[i]);
     if (eligible.size() == 0)
       return -1;
     if (in_order)
-      return ready_cycle[order[0]] <= cycle ? order[0] : -1;
+      return may_send(order[0]) ? order[0] : -1;
     return eligible[$urandom_range(eligible.size() - 1)];
   endfunction
 
