@@ -62,7 +62,7 @@
     "plusargs": [
       "+test=workload",
       "+test=lookups",
-      "+test=objects,interleave,full_lane,spent_lane",
+      "+test=objects,interleave,full_lane,spent_lane,behind_space",
       "+test=latency",
       "+test=duplicates,queued_join",
       "+test=pressure",

@@ -1367,6 +1367,7 @@ module ore_tb;
         "spent_lane": test_spent_lane();
         "reset_valid": test_reset_valid();
         "queued_join": test_queued_join();
+        "behind_space": test_behind_space();
         default: fail($sformatf("unknown test %s", test_names[t]));
       endcase
       wait_quiet();

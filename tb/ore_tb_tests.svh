@@ -2597,6 +2597,125 @@
     end
   endtask
 
+  // SPACE BEHIND A HELD OBJECT
+  // The held page's read holds one object over beats 2 to 33, and its beats stop after beat 3, once
+  // the object has taken its buffer space. The streamed page's read then brings three one-beat
+  // objects in every fourth beat, and each such beat puts one of them on the held lane, behind the
+  // held object, while obj_tready stays high. Their beats are kept until the held object has been
+  // read, so the lane has room behind it for 96 of them (128 less the held object's 32). Up to 88
+  // behind, every beat must be taken when offered. Past 96 a beat may wait, which is only counted.
+  // The held read is then released, and once all is answered a power-down must pass DRAIN, which
+  // waits for every lane credit.
+  // The descriptors cannot hold every object at once, so objects are requested in batches and the
+  // fabric stops the streamed read short of each batch until its requests have been decided.
+  task automatic test_behind_space();
+    localparam int FIRST_BEAT = 12;
+    localparam int SPACING = 4;
+    localparam int BATCH = 7;                      // object beats
+    localparam int OBJECT_BEATS = 110;
+    localparam int CALM_BEATS = 88;
+    localparam int HELD_FROM = 4;
+    bit [31:0] held;
+    bit [31:0] streamed;
+    int held_object;
+    int objects [$];
+    int calm_end;
+    int beats_before;
+    int calm_offered;
+    int calm_refused;
+    int full_offered;
+    int full_refused;
+    bit streaming;
+    bit [31:0] errors_before;
+    bit [31:0] errors_after;
+
+    start_up(random_seed());
+    read_counter(COUNT_OBJECT_ERRORS, errors_before);
+    held = random_page();
+    streamed = random_page();
+    held_object = add_object(held, 64, 1023);
+    for (int k = 0; k < OBJECT_BEATS; k++)
+      for (int i = 0; i < 3; i++)
+        objects.push_back(add_object(streamed, BEAT_BYTES * (FIRST_BEAT + SPACING * k) + 11 * i,
+                                     4 + (k + 2 * i) % 7));
+    wait_updates();
+
+    fabric_rotate = 1'b1;
+    fabric_held_page = held;
+    fabric_held_from = HELD_FROM;
+    fabric_beat_limit = FIRST_BEAT - 3;
+    watch_page = streamed;
+    calm_end = FIRST_BEAT + SPACING * CALM_BEATS;
+    beats_before = fabric_beats_accepted;
+    calm_offered = 0;
+    calm_refused = 0;
+    full_offered = 0;
+    full_refused = 0;
+    streaming = 1'b1;
+    request_object(held_object);
+
+    fork
+      // REQUESTS AHEAD OF THE STREAMED READ
+      begin
+        for (int first = 0; first < OBJECT_BEATS; first += BATCH) begin
+          int last;
+          last = first + BATCH < OBJECT_BEATS ? first + BATCH : OBJECT_BEATS;
+          for (int i = 3 * first; i < 3 * last; i++)
+            request_object(objects[i]);
+          wait_requests();
+          cycles(8);
+
+          // The held object must take its space before the first whole object comes
+          if (first == 0)
+            for (int waited = 0; fabric_beats_accepted - beats_before < HELD_FROM + FIRST_BEAT - 3; waited++) begin
+              if (waited > 2000) begin
+                fail($sformatf("behind space: %0d beats taken before the first objects, expected %0d",
+                               fabric_beats_accepted - beats_before, HELD_FROM + FIRST_BEAT - 3));
+                break;
+              end
+              cycles(1);
+            end
+          fabric_beat_limit = FIRST_BEAT + SPACING * (last - 1) + 1;
+        end
+        wait_watch_beat(FIRST_BEAT + SPACING * (OBJECT_BEATS - 1) + 1);
+        streaming = 1'b0;
+      end
+
+      // BEATS REFUSED
+      // Sampled after the fabric has driven the beat for the next edge
+      while (streaming) begin
+        @(negedge clk_core);
+        #(period_ns * 0.1);
+        if (pd_tvalid && watch_beat < calm_end) begin
+          calm_offered++;
+          if (pd_tready !== 1'b1)
+            calm_refused++;
+        end else if (pd_tvalid) begin
+          full_offered++;
+          if (pd_tready !== 1'b1)
+            full_refused++;
+        end
+      end
+    join
+
+    $display("%t behind space: pd_tready low in %0d of %0d offered cycles with up to %0d objects behind the held one, in %0d of %0d with up to %0d",
+             $realtime, calm_refused, calm_offered, CALM_BEATS, full_refused, full_offered, OBJECT_BEATS);
+    if (calm_refused > 0)
+      fail($sformatf("behind space: pd_tready low in %0d cycles with a beat offered and at most %0d objects behind the held one",
+                     calm_refused, CALM_BEATS));
+
+    fabric_held_from = BEATS_PER_PAGE;
+    fabric_beat_limit = BEATS_PER_PAGE;
+    wait_quiet();
+    fabric_rotate = 1'b0;
+    watch_page = 32'hFFFF_FFFF;
+
+    read_counter(COUNT_OBJECT_ERRORS, errors_after);
+    if (errors_after != errors_before)
+      fail($sformatf("OBJECT_ERRORS went from %0d to %0d", errors_before, errors_after));
+    power_down_and_up();
+  endtask
+
   // VALID OUTPUTS IN RESET
   // A miss waits on the object stream with obj_tready low and a page read on prd with prd_ready
   // low. rst_core_n then falls at a different point of the cycle in each round and stays low for
