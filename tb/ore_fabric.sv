@@ -1,5 +1,8 @@
 module ore_fabric
   import ore_model::*;
+#(
+  parameter int HOLDS = 3
+)
 (
   input  logic         clk,
   input  logic         rst_n,
@@ -25,9 +28,8 @@ module ore_fabric
   input  bit           rotate,              // one beat of each open read in turn, in the order issued
   input  bit           hold_data,
   input  bit           hold_reads,
-  input  logic [31:0]  held_page,           // reads of this page send no beat from held_from on
-  input  int           held_from,
-  input  int           beat_limit,          // no read sends a beat from this one on
+  input  logic [31:0]  held_page [HOLDS],   // reads of held_page[i] send no beat from held_from[i] on
+  input  int           held_from [HOLDS],
   input  int           stray_target,        // stray beats to send in all
   input  int           early_target,        // reads to end with an early pd_tlast
   input  int           missing_target,      // reads to end without pd_tlast
@@ -92,9 +94,12 @@ module ore_fabric
   assign prd_ready = prd_ready_q & rst_n;
 
   function automatic bit may_send(int id);
-    if (ready_cycle[id] > cycle || beat[id] >= beat_limit)
+    if (ready_cycle[id] > cycle)
       return 1'b0;
-    return page[id] != held_page || beat[id] < held_from;
+    for (int i = 0; i < HOLDS; i++)
+      if (page[id] == held_page[i] && beat[id] >= held_from[i])
+        return 1'b0;
+    return 1'b1;
   endfunction
 
   function automatic int pick_read();

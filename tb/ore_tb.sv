@@ -134,9 +134,8 @@ module ore_tb;
   bit          fabric_rotate = 1'b0;
   bit          fabric_hold_data = 1'b0;
   bit          fabric_hold_reads = 1'b0;
-  logic [31:0] fabric_held_page = '0;
-  int          fabric_held_from = BEATS_PER_PAGE;
-  int          fabric_beat_limit = BEATS_PER_PAGE;
+  logic [31:0] fabric_held_page [LANES] = '{default: '0};
+  int          fabric_held_from [LANES] = '{default: BEATS_PER_PAGE};
   int          fabric_stray_target = 0;
   int          fabric_early_target = 0;
   int          fabric_missing_target = 0;
@@ -176,7 +175,6 @@ module ore_tb;
     .hold_reads          (fabric_hold_reads),
     .held_page           (fabric_held_page),
     .held_from           (fabric_held_from),
-    .beat_limit          (fabric_beat_limit),
     .stray_target        (fabric_stray_target),
     .early_target        (fabric_early_target),
     .missing_target      (fabric_missing_target),
@@ -1322,8 +1320,8 @@ module ore_tb;
     fabric_rotate = 1'b0;
     fabric_hold_data = 1'b0;
     fabric_hold_reads = 1'b0;
-    fabric_held_from = BEATS_PER_PAGE;
-    fabric_beat_limit = BEATS_PER_PAGE;
+    foreach (fabric_held_from[i])
+      fabric_held_from[i] = BEATS_PER_PAGE;
   endtask
 
   `include "ore_tb_tests.svh"

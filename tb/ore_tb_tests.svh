@@ -2598,86 +2598,149 @@
   endtask
 
   // SPACE BEHIND A HELD OBJECT
-  // The held page's read holds one object over beats 2 to 33, and its beats stop after beat 3, once
-  // the object has taken its buffer space. The streamed page's read then brings three one-beat
-  // objects in every fourth beat, and each such beat puts one of them on the held lane, behind the
-  // held object, while obj_tready stays high. Their beats are kept until the held object has been
-  // read, so the lane has room behind it for 96 of them (128 less the held object's 32). Up to 88
-  // behind, every beat must be taken when offered. Past 96 a beat may wait, which is only counted.
-  // The held read is then released, and once all is answered a power-down must pass DRAIN, which
-  // waits for every lane credit.
-  // The descriptors cannot hold every object at once, so objects are requested in batches and the
-  // fabric stops the streamed read short of each batch until its requests have been decided.
+  // Three reads each hold an object over beats 2 to 33 and stop after beat 3, so each object takes
+  // its space on a lane of its own. In each session one read streams while the others stay held.
+  // Its own held object completes, and then each of its object beats brings three one-beat objects,
+  // one for its lane, now open, and one behind each of the two held objects. The read then starts a
+  // second object over beats 240 to 271, which only its own lane can take, and stops in beat 268.
+  // The reads stream in the order 0, 1, 2, 0, so on every lane whole objects lie behind a held
+  // object, and their beats come back after it has been read while the lane takes whole objects of
+  // its own read. Each session's whole objects start once the read's held object has been sent,
+  // since the object stream takes 32 cycles for it and would otherwise fill every object slot.
+  // A lane has room for 96 beats behind a held object of 32. Up to 88 behind every held object, each
+  // beat must be taken when offered. The last session takes one lane past 96, where a beat may wait,
+  // which is only counted. Every read is then released, and once all is answered a power-down must
+  // pass DRAIN, which waits for every lane credit.
+  // The descriptors cannot hold every object at once, so objects are requested in batches, and the
+  // fabric holds the streaming read short of each batch until its requests have been decided.
+  function automatic bit answer_pending(bit [63:0] key);
+    foreach (expected[tag])
+      if (expected[tag].key == key)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic test_behind_space();
-    localparam int FIRST_BEAT = 12;
+    localparam int SESSIONS = 4;
     localparam int SPACING = 4;
-    localparam int BATCH = 7;                      // object beats
-    localparam int OBJECT_BEATS = 110;
-    localparam int CALM_BEATS = 88;
-    localparam int HELD_FROM = 4;
-    bit [31:0] held;
-    bit [31:0] streamed;
-    int held_object;
-    int objects [$];
-    int calm_end;
+    localparam int BATCH = 5;                      // object beats
+    localparam int CALM = 88;                      // objects behind a held object
+    localparam int SECOND_START = 240;
+    localparam int SECOND_HELD = 268;
+    localparam int STREAMER [SESSIONS] = '{0, 1, 2, 0};
+    localparam int FIRST_BEAT [SESSIONS] = '{36, 36, 36, 276};
+    localparam int OBJECT_BEATS [SESSIONS] = '{44, 44, 44, 59};
+    bit [31:0] pages [LANES];
+    int first_long [LANES];
+    int second_long [LANES];
+    int behind [LANES];
+    int session_objects [SESSIONS][$];
     int beats_before;
     int calm_offered;
     int calm_refused;
-    int full_offered;
-    int full_refused;
+    int crowded_offered;
+    int crowded_refused;
+    bit crowded;
     bit streaming;
     bit [31:0] errors_before;
     bit [31:0] errors_after;
 
     start_up(random_seed());
     read_counter(COUNT_OBJECT_ERRORS, errors_before);
-    held = random_page();
-    streamed = random_page();
-    held_object = add_object(held, 64, 1023);
-    for (int k = 0; k < OBJECT_BEATS; k++)
-      for (int i = 0; i < 3; i++)
-        objects.push_back(add_object(streamed, BEAT_BYTES * (FIRST_BEAT + SPACING * k) + 11 * i,
-                                     4 + (k + 2 * i) % 7));
+    foreach (pages[r]) begin
+      pages[r] = random_page();
+      first_long[r] = add_object(pages[r], 64, 1023);
+      second_long[r] = add_object(pages[r], BEAT_BYTES * SECOND_START, 1023);
+      behind[r] = 0;
+    end
+    for (int s = 0; s < SESSIONS; s++)
+      for (int k = 0; k < OBJECT_BEATS[s]; k++)
+        for (int i = 0; i < 3; i++)
+          session_objects[s].push_back(add_object(pages[STREAMER[s]],
+                                                  BEAT_BYTES * (FIRST_BEAT[s] + SPACING * k) + 11 * i,
+                                                  4 + (k + 2 * i) % 7));
     wait_updates();
 
+    // FIRST OBJECTS TAKE THEIR SPACE
     fabric_rotate = 1'b1;
-    fabric_held_page = held;
-    fabric_held_from = HELD_FROM;
-    fabric_beat_limit = FIRST_BEAT - 3;
-    watch_page = streamed;
-    calm_end = FIRST_BEAT + SPACING * CALM_BEATS;
+    foreach (pages[r]) begin
+      fabric_held_page[r] = pages[r];
+      fabric_held_from[r] = 4;
+    end
     beats_before = fabric_beats_accepted;
+    foreach (pages[r])
+      request_object(first_long[r]);
+    foreach (pages[r])
+      request_object(second_long[r]);
+    wait_requests();
+    for (int waited = 0; fabric_beats_accepted - beats_before < 4 * LANES; waited++) begin
+      if (waited > 2000) begin
+        fail($sformatf("behind space: %0d beats taken before the sessions, expected %0d",
+                       fabric_beats_accepted - beats_before, 4 * LANES));
+        break;
+      end
+      cycles(1);
+    end
+
     calm_offered = 0;
     calm_refused = 0;
-    full_offered = 0;
-    full_refused = 0;
+    crowded_offered = 0;
+    crowded_refused = 0;
+    crowded = 1'b0;
     streaming = 1'b1;
-    request_object(held_object);
-
     fork
-      // REQUESTS AHEAD OF THE STREAMED READ
+      // SESSIONS
       begin
-        for (int first = 0; first < OBJECT_BEATS; first += BATCH) begin
-          int last;
-          last = first + BATCH < OBJECT_BEATS ? first + BATCH : OBJECT_BEATS;
-          for (int i = 3 * first; i < 3 * last; i++)
-            request_object(objects[i]);
-          wait_requests();
-          cycles(8);
+        for (int s = 0; s < SESSIONS; s++) begin
+          int reader;
+          int most;
+          int calm_last;                           // last object beat with at most CALM behind
+          bit [63:0] own;
+          reader = STREAMER[s];
+          watch_page = pages[reader];
+          behind[reader] = 0;
+          most = 0;
+          foreach (behind[r])
+            if (r != reader && behind[r] > most)
+              most = behind[r];
+          calm_last = CALM - most - 1;
 
-          // The held object must take its space before the first whole object comes
-          if (first == 0)
-            for (int waited = 0; fabric_beats_accepted - beats_before < HELD_FROM + FIRST_BEAT - 3; waited++) begin
-              if (waited > 2000) begin
-                fail($sformatf("behind space: %0d beats taken before the first objects, expected %0d",
-                               fabric_beats_accepted - beats_before, HELD_FROM + FIRST_BEAT - 3));
-                break;
-              end
-              cycles(1);
+          // The streaming read's held object leaves first, 32 beats in a row, so that the whole
+          // objects behind it do not wait for the object stream
+          own = catalog[s < LANES ? first_long[reader] : second_long[reader]].key;
+          fabric_held_from[reader] = FIRST_BEAT[s] - 2;
+          for (int waited = 0; answer_pending(own); waited++) begin
+            if (waited > 2000) begin
+              fail($sformatf("behind space: held object of read %0d not answered in session %0d", reader, s));
+              break;
             end
-          fabric_beat_limit = FIRST_BEAT + SPACING * (last - 1) + 1;
+            cycles(1);
+          end
+
+          for (int first = 0; first < OBJECT_BEATS[s]; first += BATCH) begin
+            int last;
+            last = first + BATCH < OBJECT_BEATS[s] ? first + BATCH : OBJECT_BEATS[s];
+            for (int i = 3 * first; i < 3 * last; i++)
+              request_object(session_objects[s][i]);
+            wait_requests();
+            cycles(8);
+            if (!crowded && last - 1 > calm_last) begin
+              if (calm_last >= first)
+                fabric_held_from[reader] = FIRST_BEAT[s] + SPACING * calm_last + 1;
+              wait_watch_beat(fabric_held_from[reader]);
+              crowded = 1'b1;
+            end
+            fabric_held_from[reader] = FIRST_BEAT[s] + SPACING * (last - 1) + 1;
+          end
+
+          foreach (behind[r])
+            if (r != reader)
+              behind[r] += OBJECT_BEATS[s];
+          if (s < SESSIONS - 1)
+            fabric_held_from[reader] = SECOND_HELD;
+          wait_watch_beat(fabric_held_from[reader]);
+          crowded = 1'b0;
         end
-        wait_watch_beat(FIRST_BEAT + SPACING * (OBJECT_BEATS - 1) + 1);
         streaming = 1'b0;
       end
 
@@ -2686,26 +2749,26 @@
       while (streaming) begin
         @(negedge clk_core);
         #(period_ns * 0.1);
-        if (pd_tvalid && watch_beat < calm_end) begin
+        if (pd_tvalid && !crowded) begin
           calm_offered++;
           if (pd_tready !== 1'b1)
             calm_refused++;
         end else if (pd_tvalid) begin
-          full_offered++;
+          crowded_offered++;
           if (pd_tready !== 1'b1)
-            full_refused++;
+            crowded_refused++;
         end
       end
     join
 
-    $display("%t behind space: pd_tready low in %0d of %0d offered cycles with up to %0d objects behind the held one, in %0d of %0d with up to %0d",
-             $realtime, calm_refused, calm_offered, CALM_BEATS, full_refused, full_offered, OBJECT_BEATS);
+    $display("%t behind space: pd_tready low in %0d of %0d offered cycles with up to %0d objects behind a held one, in %0d of %0d with more",
+             $realtime, calm_refused, calm_offered, CALM, crowded_refused, crowded_offered);
     if (calm_refused > 0)
-      fail($sformatf("behind space: pd_tready low in %0d cycles with a beat offered and at most %0d objects behind the held one",
-                     calm_refused, CALM_BEATS));
+      fail($sformatf("behind space: pd_tready low in %0d cycles with a beat offered and at most %0d objects behind a held one",
+                     calm_refused, CALM));
 
-    fabric_held_from = BEATS_PER_PAGE;
-    fabric_beat_limit = BEATS_PER_PAGE;
+    foreach (fabric_held_from[r])
+      fabric_held_from[r] = BEATS_PER_PAGE;
     wait_quiet();
     fabric_rotate = 1'b0;
     watch_page = 32'hFFFF_FFFF;
