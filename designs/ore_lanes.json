@@ -52,7 +52,7 @@
     "plusargs": [
       "+test=workload",
       "+test=lookups",
-      "+test=objects",
+      "+test=objects,interleave,full_lane,spent_lane,behind_space",
       "+test=latency",
       "+test=duplicates",
       "+test=pressure",
