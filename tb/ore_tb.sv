@@ -134,6 +134,8 @@ module ore_tb;
   bit          fabric_rotate = 1'b0;
   bit          fabric_hold_data = 1'b0;
   bit          fabric_hold_reads = 1'b0;
+  logic [31:0] fabric_held_page [LANES] = '{default: '0};
+  int          fabric_held_from [LANES] = '{default: BEATS_PER_PAGE};
   int          fabric_stray_target = 0;
   int          fabric_early_target = 0;
   int          fabric_missing_target = 0;
@@ -171,6 +173,8 @@ module ore_tb;
     .rotate              (fabric_rotate),
     .hold_data           (fabric_hold_data),
     .hold_reads          (fabric_hold_reads),
+    .held_page           (fabric_held_page),
+    .held_from           (fabric_held_from),
     .stray_target        (fabric_stray_target),
     .early_target        (fabric_early_target),
     .missing_target      (fabric_missing_target),
@@ -1316,6 +1320,8 @@ module ore_tb;
     fabric_rotate = 1'b0;
     fabric_hold_data = 1'b0;
     fabric_hold_reads = 1'b0;
+    foreach (fabric_held_from[i])
+      fabric_held_from[i] = BEATS_PER_PAGE;
   endtask
 
   `include "ore_tb_tests.svh"
@@ -1359,6 +1365,7 @@ module ore_tb;
         "spent_lane": test_spent_lane();
         "reset_valid": test_reset_valid();
         "queued_join": test_queued_join();
+        "behind_space": test_behind_space();
         default: fail($sformatf("unknown test %s", test_names[t]));
       endcase
       wait_quiet();
