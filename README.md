@@ -191,6 +191,9 @@ Open outside the targets:
   kept beat credits and hand-overs are covered by the bench tests
   (`interleave`, `behind_space`, `full_lane`, `spent_lane`) and the lane's
   assertions, not by a proof, and the written data is not compared
+- the partition's mutant 24 survives: the kept-credit count decremented
+  in a cycle that also sends a direct credit, which loses one credit; no
+  test makes a kept credit wait behind a direct one on the mutated lane
 - kept beat credits are returned one a cycle only in cycles without a
   credit of their own, so while a lane reads a beat every cycle they wait;
   no test measures the rate in that case
