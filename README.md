@@ -141,7 +141,9 @@ Closed:
   mutants caught at the top; the resets run
   covers each reset alone in mid-traffic, an access in the first cycle
   after each, both at their minimum lengths in either order, and each reset
-  in each cycle of a transfer between the clocks in both directions
+  in each cycle of a transfer between the clocks in both directions; the
+  latency run starts every register at a random value, so its check of the
+  reset values can find a register that `rst_core_n` does not clear
 - constraints for `func`, `func_iso` and `shift` at both levels, with the
   top's crossing list complete
 - release 1.0 (commit 64d951c, run "Release 1.0"): one `make signoff`
