@@ -63,6 +63,7 @@
       "+test=workload",
       "+test=lookups",
       "+test=objects,interleave,full_lane,spent_lane,behind_space",
+      "+test=latency",
       "+test=latency +verilator+rand+reset+2 +verilator+seed+4",
       "+test=duplicates,queued_join",
       "+test=pressure",

@@ -279,8 +279,8 @@
     start_up();
 
     // RESET VALUES
-    // The run starts every register at a random value, so these reads also find a register that
-    // rst_core_n or presetn does not clear.
+    // One of the two latency runs starts every register at a random value, so these reads also
+    // find a register that rst_core_n or presetn does not clear.
     expect_register(REG_ID, ID_VALUE);
     expect_register(REG_STATUS, 32'h31, 32'h73);
     expect_register(REG_SEED_LO, 0);
