@@ -67,8 +67,7 @@
       "+test=latency +verilator+rand+reset+2 +verilator+seed+4",
       "+test=duplicates,queued_join",
       "+test=pressure",
-      "+test=index",
-      "+test=relocation",
+      "+test=index,relocation",
       "+test=power",
       "+test=resets,reset_valid",
       "+test=errors",

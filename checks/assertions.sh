@@ -70,11 +70,15 @@ mapfile -t runs < <(sed -n 's/^run //p' <<< "$settings")
 if [ ${#selected[@]} -gt 0 ]; then
   chosen=()
   for name in "${selected[@]}"; do
+    found=0
     for plusargs in "${runs[@]}"; do
-      [[ " $plusargs " == *" +test=$name "* ]] && chosen+=("$plusargs")
+      if [[ " $plusargs " == *" +test=$name "* ]]; then
+        chosen+=("$plusargs")
+        found=1
+      fi
     done
+    [ $found = 1 ] || finish "FAIL clamp_enable_assertion test $name not among the bench runs"
   done
-  [ ${#chosen[@]} -eq ${#selected[@]} ] || finish "FAIL clamp_enable_assertion test ${selected[*]} not among the bench runs"
   runs=("${chosen[@]}")
 fi
 [ ${#runs[@]} -gt 0 ] || finish "FAIL clamp_enable_assertion no bench runs in design.json"

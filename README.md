@@ -135,7 +135,7 @@ Closed:
 - the specification, interface, review record (with the changes after the
   freeze) and protocol models (`doc/`, `make model`), and the integration
   notes (`doc/integration.rst`)
-- the full-size RTL, passing its testbench runs at both levels (thirteen at the top)
+- the full-size RTL, passing its twelve testbench runs at both levels
   (three of them now also run `interleave`, `full_lane`, `spent_lane`,
   `queued_join`, `reset_valid` and `behind_space`), with coverage over 99% and 26 of 30
   mutants caught at the top; the resets run
@@ -243,7 +243,7 @@ The project's own checks cover what `signoff` does not measure:
 | `flat-timing` | both final netlists in `sta` with one SPEF, the partition's stitched into the top's at its pins, every mode and corner, with the hand-off constraints (the port budgets as the top's own timing resolves them) and the partition's SRAM derates |
 | `targets` | SLVT share and placed-instance count over both levels, and utilization at the floorplan stage for information |
 | `clock-tree` | skew and insertion delay at the port registers of each level and across the boundary, and clock slew where the SDC limits it |
-| `assertions` | the bench runs built with assertions on, so that the clamp-enable assertion is evaluated (also in CI) |
+| `assertions` | the twelve bench runs built with assertions on, so that the clamp-enable assertion is evaluated (also in CI) |
 | `bumps` | writes the bumps' feed points again from the top's floorplan and finds them unchanged in `signoff/ore.toml` |
 | `floorplan-final` | the floorplan check on the final database of each level with that level's settings: no cell, pin, fill, wire, via or power shape on M1 to M7 in the top's keep-out, every pin on its edge, signal pins and wires at or below M7, macros in R0 or MY, and every scan flop enabled from `scan_en`; utilization is given for information. CI runs the same check on the placed partition only |
 
