@@ -141,7 +141,13 @@ Closed:
   mutants caught at the top; the resets run
   covers each reset alone in mid-traffic, an access in the first cycle
   after each, both at their minimum lengths in either order, and each reset
-  in each cycle of a transfer between the clocks in both directions
+  in each cycle of a transfer between the clocks in both directions; a
+  second latency run starts every register at a random value (Verilator
+  seed 4), so its check of the reset values can find a register that
+  `rst_core_n` does not clear. Only some starts show such a register: of
+  seeds 1 to 12, only seed 4 shows a page-read event register that keeps
+  its value through the reset, and a renamed register or another Verilator
+  version can move the draw
 - constraints for `func`, `func_iso` and `shift` at both levels, with the
   top's crossing list complete
 - release 1.0 (commit 64d951c, run "Release 1.0"): one `make signoff`
