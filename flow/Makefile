@@ -33,7 +33,7 @@ CTS_INPUTS_ore_lanes := $(call project_files,flow/ore_lanes/config.mk flow/scrip
   flow/scripts/small_gates.tcl flow/scripts/regs_chain.tcl flow/scripts/scan_hops.tcl flow/ore_lanes/flow.sdc)
 ROUTE_INPUTS_ore_lanes := $(call project_files,flow/ore_lanes/config.mk flow/scripts/evict_cells.tcl \
   flow/scripts/global_route_ore_lanes.tcl flow/scripts/constant_nets.tcl flow/scripts/grt_hold.tcl \
-  flow/scripts/scan_hops.tcl)
+  flow/scripts/scan_hops.tcl flow/scripts/hold_paths.tcl)
 
 SYNTH_INPUTS_ore := $(call project_files,flow/ore/config.mk rtl/*.sv constraints/ore.*.sdc)
 FLOORPLAN_INPUTS_ore := $(call project_files,flow/scripts/floorplan_ore.tcl \

@@ -13,9 +13,34 @@ estimate_parasitics -global_routing
 source [file join [file dirname [info script]] scan_hops.tcl]
 global_route -start_incremental
 ::ore_isolate_scan_hops grt_scan_hop $::env(HOLD_SLACK_MARGIN)
+::ore_isolate_hold_data grt_hold_input $::env(HOLD_SLACK_MARGIN)
+source [file join [file dirname [info script]] hold_paths.tcl]
+::ore_isolate_hold_paths grt_hold_path $::env(HOLD_SLACK_MARGIN)
 global_route -end_incremental
 estimate_parasitics -global_routing
 
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -setup_margin $::env(GRT_HOLD_SETUP_MARGIN) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# SLEW AND SETUP AFTER HOLD REPAIR
+# Hold repair puts its delay cells midway along the nets it pads, and some
+# lane input nets run 70 um from the west edge to their registers. In trial
+# L8 one HB4xp67 on lane_tags[87] drove 33 fF at 785 ps of slew, and once
+# the incremental route had taken the new nets the partition read -525.2 ps
+# of setup against -0.6 ps at the end of the flow's repair. Slew and load
+# are repaired again, which on that database brought setup back to
+# -136.8 ps with hold unchanged (-12.0 ps), then setup is repaired to the
+# margin that hold keeps and hold once more.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(GRT_HOLD_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -setup_margin $::env(GRT_HOLD_SETUP_MARGIN) -verbose
 global_route -start_incremental

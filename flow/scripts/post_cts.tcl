@@ -248,6 +248,7 @@ unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 # SCAN HOPS
 source [file join [file dirname [info script]] scan_hops.tcl]
 ::ore_isolate_scan_hops cts_scan_hop $::env(HOLD_SLACK_MARGIN)
+::ore_isolate_hold_data cts_hold_input $::env(HOLD_SLACK_MARGIN)
 estimate_parasitics -placement
 repair_timing_helper
 
