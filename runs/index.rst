@@ -367,13 +367,32 @@ Runs
      -
    * - L7, ``ore_lanes``
      - 61c3764
-     - global route
-     - +25.8 (flow, margin 40)
+     - global route, stopped in its incremental route after the repair
+       (``GRT-0232`` in ``make signoff`` of d41ae28)
+     - +25.8 (flow, before the incremental route)
      -
      - -70.5 (flow)
-     - 0
+     - 0 at the first route, not cleared after the repair
      - not routed
      - 32,353 cells in synthesis
+   * - L8, ``ore_lanes`` (first run, without the repairs after hold)
+     - not landed (first form of 320042d)
+     - global route
+     - -525.2 (flow, end of stage)
+     -
+     - -12.6 (flow, end of stage)
+     - 0
+     - not routed
+     - 38,110 cells
+   * - L8, ``ore_lanes``
+     - 320042d
+     - global route; detailed route RESULT_DRT
+     - -335.9 (flow, end of stage)
+     - -2.1
+     - -27.8 (flow, end of stage)
+     - 0
+     - DRC_DRT
+     - 38,226 cells, 14,853 um2
 
 Each run that decided something has a record beside this table: Trial
 placement, Lane count, Three-lane placement, First full pass, Second full

@@ -267,17 +267,22 @@ The partition's repair after the tree ended at setup -46.7 ps
 (``wd_in[56]`` of an SRAM) and hold -55.1 ps (``west_start_byte[14]``).
 Global route had no overflow; its setup repair ended at +25.8 ps against a
 margin of 40 ps, and its hold repair at -70.5 ps at ``west_end_byte[13]``,
-a lane command input, with 7 hold buffers::
+a lane command input::
 
     final |  7 | 1384 | 217 | 20 | 45 | +0.3% |  25.824 | -739.9 | 0.0 | 6 | west_going_on\[1\]$_SDFF_PN0_/D
     final |  0 |    7 |   0 | +1.1% | -70.450 | -815.874 | west_end_byte[13]$_DFF_P_/D
 
+The hold repair's own count reads 7 buffers, but the design grew from
+36,475 to 38,894 cells in it (the 217 setup buffers included), so it
+placed about 2,200 hold buffers.
 The incremental route after that repair then disabled the non-default
 rule of one clock net after another to ease congestion (``GRT-0273`` on
 23 clock nets, among them the queue entries' gated clocks of lane 1 and
-the arbiter's response entries), and had run for over an hour without
-ending when this record was written. The top was placed and waits for the
-partition's routed views.
+the arbiter's response entries), and had run for over two hours when the
+run was stopped. ``make signoff`` of commit d41ae28, which has the same
+RTL and flow for the partition, stopped at that point from a clean
+checkout with ``GRT-0232`` (routing congestion too high). The top was
+placed and waited for the partition's routed views.
 
 The leaf buffer change was tried on this commit's placed top against the
 placed partition's views, in a build of its own: 917 leaf buffers were
@@ -285,11 +290,113 @@ placed and 90 copies made. On the placement estimate at the slow corner,
 with clock wires on M5, one clock pin of 10,063 stays over 60 ps, the
 partition's clock gate on the unbuffered root net (218.2 ps).
 
+L8: commit 320042d
+------------------
+
+The partition of L7 (the same RTL) with the flow changes below, laid out
+from L7's placement in a build of its own, 8 threads.
+
+L7's global route stage was first repeated step by step on its own tree
+database, with a database and a congestion report after each route. The
+first route needed 16 of its 30 extra iterations and ended without
+overflow. The repair after it added 396 buffers for slew and load, 217
+for setup and about 2,200 hold buffers. The incremental route of that
+placement, allowed to end with congestion, left overflow and read setup
+at -754.2 ps. The same placement was then routed in full from scratch in
+two sessions side by side: with the tree's 92 clock nets on their
+double-spacing rule, it was still in its 21st extra iteration when it was
+stopped; with the rules off, it ended without overflow::
+
+    Total          2723037       1013499           37.22%             0 /  0 /  0
+
+The partition's global route now takes the rules off before its first
+route (FLW 941), as the top's does.
+
+The lane command inputs' hold misses come from the hold repair itself. On
+L7's tree database it reached ``west_start_byte[9]`` at -33.3 ps of hold
+with 178.2 ps of setup to spare, but the port buffer also feeds a decoder
+input under the hold margin with -16.5 ps of setup. The repair pads every
+load under its margin with one buffer and takes the buffer out again when
+the design's worst setup falls::
+
+    repair end west_start_byte[9]$_DFF_P_/D hold_slack=-33.332 setup_slack=178.207
+     input297/Y hold_slack=-21.279/-33.332 setup_slack=178.207/189.771 fanouts=2
+     insert hold14771
+
+and the endpoint stayed at -33.3 ps. A register data input under the
+hold margin beside a setup-critical load now gets a buffer of its own
+before hold repair, after the tree and after global route (FLW 977), and
+so does any load pin on the worst hold paths after global route (FLW 990).
+On the tree 30 inputs were parted, and the repair after the tree ended at
+hold -42.6 ps (TNS -91 ps) against -55.1 ps (TNS -326 ps) in L7. What is
+left there are ``west_opening`` and ``west_going_on``, whose setup path
+and hold path meet in one gate.
+
+The first global route of L8 (FLW 941 and 977) ended without overflow in
+46 minutes. Its repairs left setup at -0.6 ps on the global route's
+estimate, the incremental route took the new nets, and the stage's own
+hold repair (``grt_hold.tcl``) ended at hold -12.6 ps. Setup then read
+-525.2 ps: a hold buffer midway on a 70 um lane input net drove 33 fF at
+785 ps of slew::
+
+     1   33.0  784.9  374.2 1341.0 ^ hold13800/Y (HB4xp67_ASAP7_75t_R)
+     1   40.9  282.6  231.1 1572.1 ^ input481/Y (BUFx2_ASAP7_75t_L)
+               433.8  119.7 1691.8 ^ west_tags[87]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+
+On that database a repair of slew and load alone brought setup back to
+-136.8 ps with hold at -12.0 ps, and parting the load pins of the worst
+hold paths moved hold from -12.6 to -7.4 ps. ``grt_hold.tcl`` now repairs
+slew and load after its hold repair, then setup to the margin that hold
+keeps, then hold again. The stage was run again with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point in the stage (L8, second run)
+     - Setup (ps)
+     - Hold (ps)
+   * - end of the flow's repair
+     - -0.6
+     - -36.2
+   * - hold repair of ``grt_hold.tcl`` (8 load pins parted)
+     -
+     - -7.8
+   * - slew and load (82 buffers), then setup repair
+     - -122.5
+     -
+   * - hold repair once more
+     -
+     - +6.3
+   * - after the last incremental route
+     - -335.9
+     - -27.8
+
+Every incremental route of the stage ended without overflow, and the
+stage took 58 minutes and ended at 38,226 cells. Each route of the
+repaired nets moved the lane input paths, though, and every one of the 15
+worst setup endpoints and of the 5 hold misses left is a west edge
+register behind a lane input (``west_tags``, ``west_data``,
+``west_rsp_tag``, ``west_going_on``)::
+
+     1    1.1   15.0    2.6  967.0 ^ lane_tags[105] (in)
+     1   26.3  627.7  317.4 1284.4 ^ hold13754/Y (HB4xp67_ASAP7_75t_R)
+     1   26.9  187.9  191.6 1476.0 ^ input310/Y (BUFx2_ASAP7_75t_L)
+               225.0   45.6 1521.6 ^ west_tags[105]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                            -335.9   slack (VIOLATED)
+
+These registers and their port buffers stand up to 70 um from their pins,
+so each input needs its hold delay (45 to 70 ps at the fast corner, about
+two and a half times that at the slow one) on a long net, where a delay
+cell drives the wire. The next step is to place the west edge registers
+and port buffers beside their pins, so that hold is padded next to the
+register and the long wire is driven by a buffer; that is not done, and
+this database was not taken further than its detailed route.
+
 Not run
 -------
 
 Sign-off ran on L6 only, and stopped at the partition's electrical
 item, so its later items were not reached there. No flat timing or own
 check was run on any of these runs. L3 and the probe did not run past
-global route, L5's detailed route had not ended, and L7 is described as
-far as it had run.
+global route, L5's detailed route had not ended, and L7 and L8 are
+described as far as they had run.

@@ -22,12 +22,11 @@ set_max_fanout 48 [current_design]
 
 # CLOCK NET RULES
 # The tree's 92 root and branch nets carry double-spacing rules. After the
-# repairs of this stage (about 2,400 cells added, most of them hold buffers
-# on the SRAMs' write data) the incremental route could not clear the
-# congestion in the channel between lanes 1 and 2: it took the rules off
-# one clock net after another, 20 minutes a round, and stopped with
-# GRT-0232. The same placement routed without overflow once the rules were
-# off, so they are taken off here, as at the top.
+# repairs of this stage (about 2,400 cells added, about 2,200 of them hold
+# buffers) the incremental route could not clear its congestion: it took
+# the rules off one clock net after another for over two hours and stopped
+# with GRT-0232. The same placement routed without overflow once the rules
+# were off, so they are taken off here, as at the top.
 set released 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {

@@ -70,10 +70,20 @@ and constraint changes that answer them are in this commit (scan-enable
 repair at global route, own buffers for scan inputs on shared nets, wires
 loaded before the constraints, slew and load margins, top leaf buffers at
 their registers), but have not been through a finished layout. L7, of
-commit 61c3764, reached the partition's global route with no overflow,
-setup met and hold -70.5 ps at a lane command input, and its top was
-placed. No sign-off, flat timing, hand-off comparison or own check has
-run on this commit.
+commit 61c3764, and `make signoff` of commit d41ae28 stopped in the
+partition's global route with `GRT-0232`: the incremental route after
+the repair could not clear the congestion that about 2,200 hold buffers
+brought, with the clock nets' spacing rules in place. The partition's
+global route now takes those rules off before it routes, gives hold
+buffers on nets shared with setup-critical loads a net of their own, and
+repairs slew and setup again after its hold repair. L8, of that flow on
+the same RTL, ended the partition's global route without overflow, but
+with setup at -335.9 ps and hold at -27.8 ps on the flow's estimate, all
+of it at the west edge registers of the lane inputs, which stand up to
+70 um from their pins and take their hold delay on those long nets. Its
+top was not laid out. No sign-off, flat timing, hand-off comparison or
+own check has run on this commit, and `make signoff` is expected to fail
+at the partition's timing until those registers are placed at their pins.
 
 **The last finished layout is of commit 64d951c (release 1.0).** It lacks
 every repair above: the faults of `prd_valid` and `obj_tvalid` in reset,
@@ -147,7 +157,9 @@ Closed:
   `rst_core_n` does not clear. Only some starts show such a register: of
   seeds 1 to 12, only seed 4 shows a page-read event register that keeps
   its value through the reset, and a renamed register or another Verilator
-  version can move the draw
+  version can move the draw. No reset during operation can show that
+  register: the page-read event falls with `prd_valid`, which the core
+  reset gates one edge before the reader's own reset register falls
 - constraints for `func`, `func_iso` and `shift` at both levels, with the
   top's crossing list complete
 - release 1.0 (commit 64d951c, run "Release 1.0"): one `make signoff`
@@ -183,9 +195,10 @@ Open outside the targets:
 - the layout of the present commit, with the RTL repairs above: both
   levels must be laid out, signed off in `func`, `func_iso` and `shift`,
   and pass flat timing and the own checks, `floorplan-final` on the top
-  for the first time; in L7 the partition's hold repair at global route
-  ended at -70.5 ps at its lane command inputs, and L6's two router
-  violations at the keep-out's edge have no mend
+  for the first time; in L8 the partition's global route ended with setup
+  at -335.9 ps and hold at -27.8 ps (flow estimate) at the west edge
+  registers of its lane inputs, and L6's two router violations at the
+  keep-out's edge have no mend
 - the dispatcher's timing after the hand-over repair: in a timing estimate
   of the unit alone (its synthesis in `sta` at the slow corner, ideal
   clock, no wires) its worst path between registers has 387.7 ps of slack
