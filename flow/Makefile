@@ -49,15 +49,17 @@ CTS_INPUTS_ore := $(call project_files,flow/ore/config.mk flow/scripts/evict_cel
 ROUTE_INPUTS_ore := $(call project_files,flow/ore/config.mk flow/scripts/global_route_ore.tcl \
   flow/scripts/route_around.tcl flow/scripts/evict_cells.tcl flow/scripts/strip_group.tcl \
   flow/scripts/repair_ore.tcl flow/scripts/constant_nets.tcl flow/scripts/route_markers.tcl \
-  flow/scripts/grt_hold.tcl flow/scripts/scan_hops.tcl)
+  flow/scripts/grt_hold.tcl flow/scripts/scan_hops.tcl flow/scripts/hold_paths.tcl)
 
 # The top's global route takes its own layer adjustments, and no nets are
 # ranked by slack in any of its routes (global_route_ore.tcl). Repair after it
 # keeps margins for the extracted wires, as the partition's does, and its
 # repeaters are moved off the partition and the keep-out before each
 # legalization. Antenna repair is left out: the kit has no antenna rules.
-# Hold is repaired once more after the scan inputs on shared nets get their
-# own buffers (grt_hold.tcl, scan_hops.tcl), with 20 ps of setup kept.
+# Hold is repaired once more after the scan inputs and the hold paths on
+# shared nets get their own buffers, with 20 ps of setup kept, and slew,
+# load, setup and hold once more after that (grt_hold.tcl, scan_hops.tcl,
+# hold_paths.tcl).
 # Slew keeps 30%: in trial L6 a BUFx16f repeater driving 15 loads on
 # u_merge/net10043 read 331 ps at the typical and fast corners (limit 320).
 GRT_VARS_ore := PRE_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/global_route_ore.tcl \

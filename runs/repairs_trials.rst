@@ -336,7 +336,7 @@ The first global route of L8 (FLW 941 and 977) ended without overflow in
 46 minutes. Its repairs left setup at -0.6 ps on the global route's
 estimate, the incremental route took the new nets, and the stage's own
 hold repair (``grt_hold.tcl``) ended at hold -12.6 ps. Setup then read
--525.2 ps: a hold buffer midway on a 70 um lane input net drove 33 fF at
+-525.2 ps: a hold buffer midway on a long lane input net drove 33 fF at
 785 ps of slew::
 
      1   33.0  784.9  374.2 1341.0 ^ hold13800/Y (HB4xp67_ASAP7_75t_R)
@@ -384,12 +384,13 @@ register behind a lane input (``west_tags``, ``west_data``,
                225.0   45.6 1521.6 ^ west_tags[105]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
                             -335.9   slack (VIOLATED)
 
-These registers and their port buffers stand up to 70 um from their pins,
-so each input needs its hold delay (45 to 70 ps at the fast corner, about
-two and a half times that at the slow one) on a long net, where a delay
-cell drives the wire. The next step is to place the west edge registers
-and port buffers beside their pins, so that hold is padded next to the
-register and the long wire is driven by a buffer; that is not done, and
+The 494 west edge registers behind lane inputs stand a median 28 um and
+up to 91 um (Manhattan) from their pins on this database, so each input
+takes its hold delay (L7's worst input missed hold by 70.5 ps) on a long
+net, where a delay cell drives the wire. The next step is to place the
+west edge registers and port buffers beside their pins, so that hold is
+padded next to the register and the long wire is driven by a buffer; that
+is not done, and
 this database was not taken further than its detailed route.
 
 Not run

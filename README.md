@@ -80,7 +80,8 @@ repairs slew and setup again after its hold repair. L8, of that flow on
 the same RTL, ended the partition's global route without overflow, but
 with setup at -335.9 ps and hold at -27.8 ps on the flow's estimate, all
 of it at the west edge registers of the lane inputs, which stand up to
-70 um from their pins and take their hold delay on those long nets. Its
+91 um (median 28 um) from their pins and take their hold delay on those
+long nets. Its
 top was not laid out. No sign-off, flat timing, hand-off comparison or
 own check has run on this commit, and `make signoff` is expected to fail
 at the partition's timing until those registers are placed at their pins.
