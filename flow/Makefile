@@ -27,7 +27,7 @@ SYNTH_INPUTS_ore_lanes := $(call project_files,flow/ore_lanes/config.mk $(LANES_
 FLOORPLAN_INPUTS_ore_lanes := $(call project_files,flow/scripts/floorplan_ore_lanes.tcl \
   flow/scripts/pdn_ore_lanes.tcl flow/scripts/scan_swap.tcl)
 PLACE_INPUTS_ore_lanes := $(call project_files,flow/ore_lanes/config.mk flow/scripts/scan_stitch.tcl \
-  flow/scripts/scan_order.tcl flow/scripts/place_fanout.tcl flow/scripts/west_band.tcl)
+  flow/scripts/scan_order.tcl flow/scripts/place_fanout.tcl)
 CTS_INPUTS_ore_lanes := $(call project_files,flow/ore_lanes/config.mk flow/scripts/cts_prepare.tcl flow/scripts/post_cts.tcl \
   flow/scripts/scan_restitch.tcl flow/scripts/scan_order.tcl \
   flow/scripts/small_gates.tcl flow/scripts/regs_chain.tcl flow/scripts/scan_hops.tcl flow/ore_lanes/flow.sdc)
@@ -88,11 +88,6 @@ GRT_VARS_ore_lanes := SLEW_MARGIN=30 CAP_MARGIN=30 SETUP_SLACK_MARGIN=40 \
   PRE_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/global_route_ore_lanes.tcl \
   POST_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/grt_hold.tcl GRT_HOLD_SETUP_MARGIN=10
 
-# The partition's registers of the lane inputs stand in a band of
-# WEST_BAND_WIDTH um along the west edge, as tall as the west pins' span
-# (west_band.tcl).
-PLACE_VARS_ore_lanes := PRE_GLOBAL_PLACE_TCL=$(PROJECT_DIR)/flow/scripts/west_band.tcl WEST_BAND_WIDTH=8
-
 # The partition's detailed route runs alone, so it takes 14 threads.
 DRT_VARS_ore_lanes := NUM_CORES=14
 
@@ -143,7 +138,7 @@ endef
 define level_rules
 $(call hash_rule,$(1),synth,$(SYNTH_INPUTS_$(1)))
 $(call hash_rule,$(1),floorplan,$(FLOORPLAN_INPUTS_$(1)))
-$(call hash_rule,$(1),place,$(PLACE_INPUTS_$(1)),$(PLACE_VARS_$(1)))
+$(call hash_rule,$(1),place,$(PLACE_INPUTS_$(1)))
 $(call hash_rule,$(1),cts,$(CTS_INPUTS_$(1)),$(CTS_VARS_$(1)))
 $(call hash_rule,$(1),route,$(ROUTE_INPUTS_$(1)),$(GRT_VARS_$(1)) $(DRT_VARS_$(1)))
 $(call hash_rule,$(1),eco,flow/scripts/eco.tcl flow/scripts/eco_apply.tcl,$(ECO_VARS_$(1)))
@@ -158,7 +153,7 @@ $(BUILD_DIR)/$(1)/floorplan.done: $(BUILD_DIR)/$(1)/floorplan.hash $(BUILD_DIR)/
 	cp $$< $$@
 
 $(BUILD_DIR)/$(1)/place.done: $(BUILD_DIR)/$(1)/place.hash $(BUILD_DIR)/$(1)/floorplan.done
-	$$(call orfs,$(1)) do-place $(PLACE_VARS_$(1))
+	$$(call orfs,$(1)) do-place
 	cp $$< $$@
 
 $(BUILD_DIR)/$(1)/cts.done: $(BUILD_DIR)/$(1)/cts.hash $(BUILD_DIR)/$(1)/place.done $(3)
