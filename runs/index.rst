@@ -386,13 +386,22 @@ Runs
      - 38,110 cells
    * - L8, ``ore_lanes``
      - 320042d
-     - global route; detailed route RESULT_DRT
+     - detailed route, stopped in its first optimization iteration
      - -335.9 (flow, end of stage)
      - -2.1
      - -27.8 (flow, end of stage)
      - 0
-     - DRC_DRT
+     - 14,020 (router, stopped)
      - 38,226 cells, 14,853 um2
+   * - L9, ``ore_lanes`` (band taken out again in 5d769ef)
+     - 25cb5c1
+     - first global route, stopped with ``GRT-0116``
+     - +0.1 (flow, after the tree)
+     -
+     - -15.9 (flow, after the tree)
+     - 1,039
+     - not routed
+     - 828,810 um of global route wire (L8: 660,441)
 
 Each run that decided something has a record beside this table: Trial
 placement, Lane count, Three-lane placement, First full pass, Second full

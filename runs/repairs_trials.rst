@@ -312,8 +312,8 @@ stopped; with the rules off, it ended without overflow::
 The partition's global route now takes the rules off before its first
 route (FLW 941), as the top's does.
 
-The lane command inputs' hold misses come from the hold repair itself. On
-L7's tree database it reached ``west_start_byte[9]`` at -33.3 ps of hold
+Hold repair left the lane command inputs' misses in place. On L7's tree
+database it reached ``west_start_byte[9]`` at -33.3 ps of hold
 with 178.2 ps of setup to spare, but the port buffer also feeds a decoder
 input under the hold margin with -16.5 ps of setup. The repair pads every
 load under its margin with one buffer and takes the buffer out again when
@@ -332,8 +332,8 @@ hold -42.6 ps (TNS -91 ps) against -55.1 ps (TNS -326 ps) in L7. What is
 left there are ``west_opening`` and ``west_going_on``, whose setup path
 and hold path meet in one gate.
 
-The first global route of L8 (FLW 941 and 977) ended without overflow in
-46 minutes. Its repairs left setup at -0.6 ps on the global route's
+The first run of L8's global route stage (FLW 941 and 977) ended without
+overflow in 46 minutes. Its repairs left setup at -0.6 ps on the global route's
 estimate, the incremental route took the new nets, and the stage's own
 hold repair (``grt_hold.tcl``) ended at hold -12.6 ps. Setup then read
 -525.2 ps: a hold buffer midway on a long lane input net drove 33 fF at
@@ -387,11 +387,62 @@ register behind a lane input (``west_tags``, ``west_data``,
 The 494 west edge registers behind lane inputs stand a median 28 um and
 up to 91 um (Manhattan) from their pins on this database, so each input
 takes its hold delay (L7's worst input missed hold by 70.5 ps) on a long
-net, where a delay cell drives the wire. The next step is to place the
-west edge registers and port buffers beside their pins, so that hold is
-padded next to the register and the long wire is driven by a buffer; that
-is not done, and
-this database was not taken further than its detailed route.
+net, where a delay cell drives the wire.
+
+L8's detailed route started from 23,482 violations after its initial
+route and was stopped at 70% of its first optimization iteration
+(14,020), to free the cores for L9.
+
+L9: west edge registers in a band
+---------------------------------
+
+The registers of the lane inputs were held in an inclusive region 8 um
+wide along the west edge, as tall as the west pins' span (FLW 991, commit
+25cb5c1), from L8's floorplan in a build of its own::
+
+    [INFO FLW-0991] 526 west edge registers held in a band of 7.99 x 114.21 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - L8
+     - L9
+   * - registers behind lane inputs to their pin, median (um)
+     - 27.5
+     - 9.0
+   * - same, 90th percentile and worst (um)
+     - 65.5, 90.6
+     - 23.9, 40.0
+   * - worst lane input path, placement estimate (ps)
+     - +2.7
+     - +20.2
+   * - worst and total setup, placement estimate
+     - -627.3 ps, -521.1 ns
+     - -657.9 ps, -425.1 ns
+
+The worst setup at placement is in the lanes' credit counters in both,
+before any repair.
+
+The repair after the tree then met setup, and left much less hold than
+L8's::
+
+    final |  10 |  924 | 100 | 10 | 25 | +0.1% |    0.112 | -718.2 | 0.0 | 0 | g_lane\[1\].u_lane/g_bank\[0\].u_sram/u_macro/wd_in[240]
+    final |   5 |   10 |   0 | +1.3% | -15.860 | -27.138 | west_opening[1]$_SDFF_PN0_/D
+
+against setup -46.7 ps and hold -42.6 ps (TNS -91 ps) in L8. The first
+global route, though, ended after its 30 extra iterations with overflow
+on every layer and a quarter more wire than L8's::
+
+    Total          2723050       1238634           45.49%             9 /  7 / 1039
+    [INFO GRT-0018] Total wirelength: 828810 um
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+against 660,441 um and no overflow in L8. The registers' outputs (the
+beat and the tags to all three lanes) all leave the narrow band. The band
+was taken out again (5d769ef), so the present flow places as L8 did. A
+wider band, or one that holds only the registers whose inputs miss hold,
+was not tried.
 
 Not run
 -------
@@ -399,5 +450,5 @@ Not run
 Sign-off ran on L6 only, and stopped at the partition's electrical
 item, so its later items were not reached there. No flat timing or own
 check was run on any of these runs. L3 and the probe did not run past
-global route, L5's detailed route had not ended, and L7 and L8 are
-described as far as they had run.
+global route, L5's detailed route had not ended, L8's detailed route was
+stopped, and L7 to L9 are described as far as they had run.

@@ -71,20 +71,25 @@ repair at global route, own buffers for scan inputs on shared nets, wires
 loaded before the constraints, slew and load margins, top leaf buffers at
 their registers), but have not been through a finished layout. L7, of
 commit 61c3764, and `make signoff` of commit d41ae28 stopped in the
-partition's global route with `GRT-0232`: the incremental route after
-the repair could not clear the congestion that about 2,200 hold buffers
+partition's global route with `GRT-0232`: the incremental route after the
+repair could not clear the congestion that about 2,200 hold buffers
 brought, with the clock nets' spacing rules in place. The partition's
 global route now takes those rules off before it routes, gives hold
 buffers on nets shared with setup-critical loads a net of their own, and
 repairs slew and setup again after its hold repair. L8, of that flow on
 the same RTL, ended the partition's global route without overflow, but
 with setup at -335.9 ps and hold at -27.8 ps on the flow's estimate, all
-of it at the west edge registers of the lane inputs, which stand up to
-91 um (median 28 um) from their pins and take their hold delay on those
-long nets. Its
-top was not laid out. No sign-off, flat timing, hand-off comparison or
-own check has run on this commit, and `make signoff` is expected to fail
-at the partition's timing until those registers are placed at their pins.
+of it at the west edge registers of the lane inputs, which stood up to 91
+um (median 28 um) from their pins and took their hold delay on those long
+nets. A band 8 um wide for those registers along the west edge (trial L9)
+brought them to a median 9 um from their pins and met setup after the tree
+(+0.1 ps, hold -15.9 ps), but its first global route ended with 1,039
+overflow, so the band was taken out again and the placement of those
+registers stays open. `make signoff` of this commit gets past the
+partition's global route, but is expected to fail the partition's sign-off
+on timing, and L8's detailed route started from 23,482 violations. No top
+was laid out with the present partition. No sign-off, flat timing,
+hand-off comparison or own check has run on this commit.
 
 **The last finished layout is of commit 64d951c (release 1.0).** It lacks
 every repair above: the faults of `prd_valid` and `obj_tvalid` in reset,
@@ -198,7 +203,8 @@ Open outside the targets:
   and pass flat timing and the own checks, `floorplan-final` on the top
   for the first time; in L8 the partition's global route ended with setup
   at -335.9 ps and hold at -27.8 ps (flow estimate) at the west edge
-  registers of its lane inputs, and L6's two router violations at the
+  registers of its lane inputs, whose placement is open (a band along the
+  west edge overflowed in L9), and L6's two router violations at the
   keep-out's edge have no mend
 - the dispatcher's timing after the hand-over repair: in a timing estimate
   of the unit alone (its synthesis in `sta` at the slow corner, ideal
