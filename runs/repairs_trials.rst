@@ -440,9 +440,15 @@ on every layer and a quarter more wire than L8's::
 
 against 660,441 um and no overflow in L8. The registers' outputs (the
 beat and the tags to all three lanes) all leave the narrow band. The band
-was taken out again (5d769ef), so the present flow places as L8 did. A
-wider band, or one that holds only the registers whose inputs miss hold,
-was not tried.
+was taken out again (5d769ef), so the present flow places as L8 did.
+
+The same script with a band 20 um wide (19.98 x 114.21 um, not landed)
+met setup after the tree at +0.3 ps with hold at -9.5 ps (TNS -11.4 ps),
+and its first global route ended without overflow after 17 extra
+iterations, with 761,355 um of wire. The rest of its global route stage
+was still running at the end of this record, so its repairs and its
+timing after global route are not known. A band that holds only the
+registers whose inputs miss hold was not tried.
 
 Not run
 -------

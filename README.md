@@ -203,9 +203,11 @@ Open outside the targets:
   and pass flat timing and the own checks, `floorplan-final` on the top
   for the first time; in L8 the partition's global route ended with setup
   at -335.9 ps and hold at -27.8 ps (flow estimate) at the west edge
-  registers of its lane inputs, whose placement is open (a band along the
-  west edge overflowed in L9), and L6's two router violations at the
-  keep-out's edge have no mend
+  registers of its lane inputs, whose placement is open (a band 8 um wide
+  along the west edge overflowed in L9; one 20 um wide, not landed,
+  passed the first global route with no overflow and was not run
+  further), and L6's two router violations at the keep-out's edge have
+  no mend
 - the dispatcher's timing after the hand-over repair: in a timing estimate
   of the unit alone (its synthesis in `sta` at the slow corner, ideal
   clock, no wires) its worst path between registers has 387.7 ps of slack
