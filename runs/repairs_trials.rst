@@ -446,8 +446,8 @@ The same script with a band 20 um wide (19.98 x 114.21 um, not landed)
 met setup after the tree at +0.3 ps with hold at -9.5 ps (TNS -11.4 ps),
 and its first global route ended without overflow after 17 extra
 iterations, with 761,355 um of wire. The rest of its global route stage
-was still running at the end of this record, so its repairs and its
-timing after global route are not known. A band that holds only the
+was stopped in its repair, so its timing after global route is not
+known. A band that holds only the
 registers whose inputs miss hold was not tried.
 
 Not run
