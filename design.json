@@ -64,7 +64,7 @@
       "+test=lookups",
       "+test=objects,interleave,full_lane,spent_lane,behind_space",
       "+test=latency",
-      "+test=latency +verilator+rand+reset+2 +verilator+seed+21",
+      "+test=latency +verilator+rand+reset+2 +verilator+seed+1007",
       "+test=duplicates,queued_join",
       "+test=pressure",
       "+test=index,relocation",
