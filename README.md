@@ -159,13 +159,23 @@ Closed:
   after each, both at their minimum lengths in either order, and each reset
   in each cycle of a transfer between the clocks in both directions; a
   second latency run starts every register at a random value (Verilator
-  seed 4), so its check of the reset values can find a register that
-  `rst_core_n` does not clear. Only some starts show such a register: of
-  seeds 1 to 12, only seed 4 shows a page-read event register that keeps
-  its value through the reset, and a renamed register or another Verilator
-  version can move the draw. No reset during operation can show that
-  register: the page-read event falls with `prd_valid`, which the core
-  reset gates one edge before the reader's own reset register falls
+  seed 1007), so its check of the reset values can find a register that
+  `rst_core_n` does not clear
+- the reset of the page-read event register, which that run checks from
+  the one start that can show its loss. The event must start at 1 with
+  the reader's own reset register at 0, and `PAGE_READS` then reads 1
+  after the reset. Verilator 5.046 draws each register's start from the
+  seed and the register's hierarchical name. It also merges the units'
+  identical reset registers (each a copy of `core_rst_n` registered on
+  `clk_core`), and the name that survives depends on the build. Seed 1007
+  starts the event at 1 under the top's or the reader's name and every
+  one of these copies at 0, so the run shows the loss whichever copy a
+  build of the bench keeps. A renamed register, a new copy of the reset or another Verilator
+  version moves the draw, and the seed must then be chosen again. Starts
+  of all zeros or all ones never show the loss, and no reset during
+  operation can. The core reset gates `prd_valid` as it asserts, so the
+  event register loads 0 at the edge where the reader's own reset
+  register falls
 - constraints for `func`, `func_iso` and `shift` at both levels, with the
   top's crossing list complete
 - release 1.0 (commit 64d951c, run "Release 1.0"): one `make signoff`
