@@ -445,10 +445,19 @@ was taken out again (5d769ef), so the present flow places as L8 did.
 The same script with a band 20 um wide (19.98 x 114.21 um, not landed)
 met setup after the tree at +0.3 ps with hold at -9.5 ps (TNS -11.4 ps),
 and its first global route ended without overflow after 17 extra
-iterations, with 761,355 um of wire. The rest of its global route stage
-was stopped in its repair, so its timing after global route is not
-known. A band that holds only the
-registers whose inputs miss hold was not tried.
+iterations, with 761,355 um of wire. Run again to its end, the stage's
+repair after that route found 690 slew and 100 load misses and inserted
+1,515 buffers in 600 nets (L8: 177, 31 and 371 buffers in 185 nets), and
+the incremental route after it had not ended after 35 minutes (L8: 72
+s), so it was stopped and its timing after global route is not known::
+
+    [INFO RSZ-0034] Found 690 slew violations.
+    [INFO RSZ-0036] Found 100 capacitance violations.
+    [INFO RSZ-0038] Inserted 1515 buffers in 600 nets.
+
+The band moves the long wires from the inputs to the registers' outputs,
+which fan out to all three lanes, and it was not landed. A band that
+holds only the registers whose inputs miss hold was not tried.
 
 Not run
 -------
