@@ -402,6 +402,24 @@ Runs
      - 1,039
      - not routed
      - 828,810 um of global route wire (L8: 660,441)
+   * - L9, ``ore_lanes``, band 20 um wide
+     - not landed
+     - global route, stopped in its incremental route after the repair
+     - +0.3 (flow, after the tree)
+     -
+     - -9.5 (flow, after the tree)
+     - 0 at the first route
+     - not routed
+     - 1,515 buffers in the repair after the first route (L8: 371)
+   * - L10, ``ore_lanes``, west edge registers two tree levels up
+     - not landed
+     - clock tree
+     - +0.3 (flow, after the tree)
+     -
+     - -59.6 (flow, after the tree)
+     - not routed
+     - not routed
+     - west edge registers up to 35.2 ps after the mean (fast)
 
 Each run that decided something has a record beside this table: Trial
 placement, Lane count, Three-lane placement, First full pass, Second full

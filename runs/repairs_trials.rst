@@ -459,6 +459,44 @@ The band moves the long wires from the inputs to the registers' outputs,
 which fan out to all three lanes, and it was not landed. A band that
 holds only the registers whose inputs miss hold was not tried.
 
+L10: the west edge inputs after the tree
+----------------------------------------
+
+The lane inputs are timed from the clock's mean arrival, and no clock path
+is common to that reference and the register that captures an input. The
+derates of 5% on each side then ask every input for about 34 ps of hold
+delay at the fast corner (10% of 205 ps of latency, the uncertainty and
+the hold time), plus 1.05 times the register's lateness against the mean,
+while the setup side leaves about 196 ps at the slow corner, less 0.95
+times that lateness, for the port buffer, the wire and any delay cell.
+Delay cells and buffers are about three times slower at the slow corner,
+so every picosecond of hold delay costs about three of setup. In L8 after
+global route the west edge registers stood a median 10.3 ps and at most
+38.1 ps after the mean at the slow corner (5.0 and 29.0 ps at the fast
+one), against 5.5 and 22.2 ps (0.5 and 13.9 ps) on the tree's estimate.
+
+Three trials from L8's placement tried to give the inputs that room after
+the tree. None was landed.
+
+- Delay cells beside the data pins: each west edge register with a hold
+  shortfall got ``HB4xp67`` cells at its own data pin before the repair,
+  so that the port buffer drove the wire (1,107 cells at 503 pins). The
+  inputs then read about -120 ps of setup during the repair, which ended
+  at -106.8 ps, and the run was stopped.
+- The west edge registers on early leaves, two tree levels up: the
+  registers of each of the 48 leaves that hold them hung on a buffer of
+  their own, fed two levels above their leaf. At the fast corner they
+  stood a median 6.4 ps before the mean, but the leaves at the west edge
+  (x under 25 um), whose new buffers all hung on one long source net, stood
+  up to 35.2 ps after it. The repair after the tree met setup (+0.3 ps),
+  but hold repair stopped at -59.6 ps (TNS -2.0 ns) with 22 buffers, at
+  ``west_opening[0]`` behind ``lane_valid[0]``, clocked 41 ps after the
+  mean.
+- Three levels up: setup -24.0 ps and hold -103.7 ps (TNS -10.5 ns).
+
+So an earlier clock at the west edge helps only where its feed is short,
+and the registers at the edge itself are those with the longest feed.
+
 Not run
 -------
 
