@@ -497,6 +497,28 @@ the tree. None was landed.
 So an earlier clock at the west edge helps only where its feed is short,
 and the registers at the edge itself are those with the longest feed.
 
+A probe on L8's database at the end of its global route stage then ran
+one more slew and load repair, as the stage now ends (``grt_hold.tcl``).
+It found 24 slew misses, inserted 33 buffers in 19 nets and took setup
+from -335.9 ps (TNS -2.13 ns) to -130.5 ps (TNS -1.35 ns) on the global
+route's estimate, with hold unchanged at -27.8 ps. The worst path left
+is a plain lane input, ``lane_data[127]`` to ``west_data[127]``, through
+three hold buffers, two wire repeaters and the port buffer (313 ps at the
+slow corner), into a register clocked 5 ps before the mean::
+
+     1   19.0   86.7   55.2 1019.6 ^ lane_data[127] (in)
+     1    5.3   48.1   70.0 1089.6 ^ hold17206/Y (BUFx2_ASAP7_75t_R)
+     1   10.2   47.6   51.9 1141.5 ^ wire18087/Y (BUFx4f_ASAP7_75t_R)
+     1    7.1   42.9   65.1 1206.7 ^ wire18086/Y (BUFx3_ASAP7_75t_R)
+     1    3.4   18.7   37.5 1244.2 ^ hold14535/Y (BUFx4_ASAP7_75t_SL)
+     1    4.1   37.0   41.1 1285.3 ^ hold17207/Y (BUFx2_ASAP7_75t_R)
+     1    6.8   46.4   45.3 1330.5 ^ input36/Y (BUFx2_ASAP7_75t_L)
+                            -130.5   slack (VIOLATED)
+
+Those inputs need their registers near their pins, which the bands gave
+at placement but which crowded the route, or less hold delay than the
+derates now ask.
+
 Not run
 -------
 

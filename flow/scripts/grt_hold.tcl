@@ -47,5 +47,14 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+
+# The last hold repair breaks the slew of the nets it pads again. On L8's
+# database at the end of this stage, one more slew and load repair (33
+# buffers in 19 nets) took setup from -335.9 ps to -130.5 ps, hold unchanged.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 report_worst_slack -min
 report_worst_slack -max
