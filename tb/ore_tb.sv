@@ -372,6 +372,7 @@ module ore_tb;
   bit         long_low_run_seen = 0;
   int         read_beats [16];
   bit         read_open [16];
+  bit [31:0]  read_page [16];
   int         reads_in_flight = 0;
   bit [31:0]  issued_pages [$];
 
@@ -664,6 +665,7 @@ module ore_tb;
       if (reads_in_flight >= LANES)
         fail($sformatf("page read issued while %0d reads are issued and not ended", reads_in_flight));
       read_open[prd_id] = 1'b1;
+      read_page[prd_id] = prd_page;
       read_beats[prd_id] = 0;
       reads_in_flight++;
       issued_pages.push_back(prd_page);
@@ -1366,6 +1368,7 @@ module ore_tb;
         "reset_valid": test_reset_valid();
         "queued_join": test_queued_join();
         "behind_space": test_behind_space();
+        "held_rate": test_held_rate();
         default: fail($sformatf("unknown test %s", test_names[t]));
       endcase
       wait_quiet();

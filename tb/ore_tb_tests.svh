@@ -2969,3 +2969,158 @@
                last_accept - first_accept, fabric_reads_issued - reads);
     end
   endtask
+
+  // HELD READS AT FULL RATE
+  // Each held read has an object over beats 2 to 33 and stops after beat 3, so its lane holds an
+  // object of a read that is still arriving. The crowded read then brings three one-beat objects
+  // in every fourth beat from 4 to 508, and with the object stream taking every object each of its
+  // beats must be taken when offered. The descriptors cannot hold all 381 objects, so they are
+  // requested in batches of six crowded beats, and the crowded read is held after each batch until
+  // the next batch has joined it. The held reads go on only once beat 508 has been taken.
+  task automatic held_rate_round(string label, int held_reads);
+    localparam int FIRST = 4;
+    localparam int SPACING = 4;
+    localparam int LAST = 508;
+    localparam int BATCH = 6;                      // crowded beats
+    localparam int CROWDED_BEATS = (LAST - FIRST) / SPACING + 1;
+    bit [31:0] crowded_page;
+    int held_objects [$];
+    int crowded_objects [$];
+    int crowded_id;
+    int reads;
+    int sent;
+    int beats_before;
+    int offered;
+    int refused;
+    int idle;
+    int refused_at [$];
+    longint release_cycle;
+    bit streaming;
+    string beats_text;
+
+    crowded_page = random_page();
+    for (int r = 0; r < held_reads; r++)
+      held_objects.push_back(add_object(random_page(), 64, 1023));
+    for (int beat = FIRST; beat <= LAST; beat += SPACING)
+      for (int i = 0; i < 3; i++)
+        crowded_objects.push_back(add_object(crowded_page, BEAT_BYTES * beat + 10 * i, 5));
+    wait_updates();
+
+    // HELD OBJECTS TAKE THEIR LANES
+    fabric_rotate = 1'b1;
+    foreach (held_objects[r]) begin
+      fabric_held_page[r] = catalog[held_objects[r]].page;
+      fabric_held_from[r] = 4;
+    end
+    fabric_held_page[held_reads] = crowded_page;
+    fabric_held_from[held_reads] = 0;
+    reads = fabric_reads_issued;
+    sent = objects_sent;
+    beats_before = fabric_beats_accepted;
+    foreach (held_objects[r])
+      request_object(held_objects[r]);
+    for (int i = 0; i < 3 * BATCH; i++)
+      request_object(crowded_objects[i]);
+    wait_requests();
+    for (int waited = 0; fabric_beats_accepted - beats_before < 4 * held_reads ||
+                         fabric_reads_issued - reads < held_reads + 1; waited++) begin
+      if (waited > 2000) begin
+        fail($sformatf("%s: %0d reads issued and %0d beats taken before the crowded read, expected %0d and %0d",
+                       label, fabric_reads_issued - reads, fabric_beats_accepted - beats_before,
+                       held_reads + 1, 4 * held_reads));
+        break;
+      end
+      cycles(1);
+    end
+    cycles(8);
+    crowded_id = -1;
+    foreach (read_open[id])
+      if (read_open[id] && read_page[id] == crowded_page)
+        crowded_id = id;
+    if (crowded_id < 0)
+      fail($sformatf("%s: no read of the crowded page %h open", label, crowded_page));
+
+    offered = 0;
+    refused = 0;
+    idle = 0;
+    release_cycle = cycle;
+    streaming = 1'b1;
+    fork
+      // BATCHES
+      begin
+        for (int first = 0; first < CROWDED_BEATS; first += BATCH) begin
+          int last;
+          last = first + BATCH < CROWDED_BEATS ? first + BATCH : CROWDED_BEATS;
+          if (first > 0) begin
+            for (int i = 3 * first; i < 3 * last; i++)
+              request_object(crowded_objects[i]);
+            wait_requests();
+            cycles(8);
+          end
+          release_cycle = cycle;
+          fabric_held_from[held_reads] = FIRST + SPACING * (last - 1) + 1;
+          wait_watch_beat_of(crowded_page, fabric_held_from[held_reads]);
+        end
+        streaming = 1'b0;
+      end
+
+      // CROWDED BEATS OFFERED
+      // Sampled after the fabric has driven the beat for the next edge. The fabric needs two
+      // edges after a release to offer the first beat.
+      while (streaming) begin
+        @(negedge clk_core);
+        #(period_ns * 0.1);
+        if (crowded_id < 0)
+          continue;
+        if (pd_tvalid && pd_tid == crowded_id) begin
+          offered++;
+          if (pd_tready !== 1'b1) begin
+            refused++;
+            refused_at.push_back(read_beats[crowded_id]);
+          end
+        end else if (!pd_tvalid && cycle > release_cycle + 1 &&
+                     read_beats[crowded_id] < fabric_held_from[held_reads]) begin
+          idle++;
+        end
+      end
+    join
+
+    foreach (fabric_held_from[r])
+      fabric_held_from[r] = BEATS_PER_PAGE;
+    wait_quiet();
+    fabric_rotate = 1'b0;
+
+    beats_text = "";
+    foreach (refused_at[i])
+      if (i < 12)
+        beats_text = {beats_text, $sformatf(" %0d", refused_at[i])};
+    $display("%t %s: %0d beats of the crowded read taken in %0d offered cycles, pd_tready low in %0d%s",
+             $realtime, label, offered - refused, offered, refused,
+             refused > 0 ? $sformatf(" from beat %0d", refused_at[0]) : "");
+    if (refused > 0)
+      fail($sformatf("%s: pd_tready low in %0d cycles with a beat of the crowded read offered, at its beats%s",
+                     label, refused, beats_text));
+    if (offered - refused != LAST + 1)
+      fail($sformatf("%s: %0d beats of the crowded read taken up to beat %0d, expected %0d", label,
+                     offered - refused, LAST, LAST + 1));
+    if (idle > 0)
+      fail($sformatf("%s: the fabric left pd_tvalid low in %0d cycles of a batch", label, idle));
+    count_reads(reads, held_reads + 1, label);
+    if (objects_sent - sent != held_reads + 3 * CROWDED_BEATS)
+      fail($sformatf("%s: %0d objects sent, expected %0d", label, objects_sent - sent,
+                     held_reads + 3 * CROWDED_BEATS));
+  endtask
+
+  task automatic test_held_rate();
+    bit [31:0] errors_before;
+    bit [31:0] errors_after;
+
+    start_up(random_seed());
+    read_counter(COUNT_OBJECT_ERRORS, errors_before);
+    held_rate_round("held rate with two reads held", 2);
+    held_rate_round("held rate with one read held", 1);
+
+    read_counter(COUNT_OBJECT_ERRORS, errors_after);
+    if (errors_after != errors_before)
+      fail($sformatf("OBJECT_ERRORS went from %0d to %0d", errors_before, errors_after));
+  endtask
