@@ -37,6 +37,7 @@ module ore_lane
   localparam int ADDR_W = $clog2(LANE_BEATS);
   localparam int WORD_W = ADDR_W - 1;
   localparam int QUEUE_W = $clog2(LANE_OBJECTS);
+  localparam int KEEP = 32;            // credits kept back while a hole is crowded
 
   // ROTATE
   logic [4:0] offset;                  // start byte of the held object
@@ -75,6 +76,64 @@ module ore_lane
   assign reserved_next = (settling & ~closing) | (reserved & ~closing);
   assign extent = ADDR_W'(start_byte) + 1'b1;
 
+  // HOLE
+  // The extent of a held object is a hole that the allocator steps over, so
+  // whole objects placed behind it are freed in allocation order and their
+  // beat credits return at once. The hole stays until its object has been
+  // read and the free run from alloc reaches it. That is at the object's
+  // last read, unless the allocator has passed the hole since the object
+  // closed, and then once the lane has drained.
+  logic hole;
+  logic [ADDR_W-1:0] hole_start;
+  logic [ADDR_W-1:0] hole_end;
+  logic hole_closed;                   // its last object has its entry
+  logic [QUEUE_W:0] hole_entry;        // which is this one
+  logic crowded;                       // whole objects were placed behind it
+  logic lapped;                        // allocator passed it after it closed
+  logic plain;                         // held object placed outside the hole
+  logic plain_closed;                  // a plain object closed while the hole stayed
+  logic release_due;                   // last object of the hole has been read
+  logic behind_direct;                 // entries behind an upgraded object free directly
+  logic hole_create;
+  logic hole_closing;
+  logic drained;
+  logic hole_release;
+  logic upgrade;
+  logic skip;
+  logic keeping;
+
+  // PLACEMENT PAST THE HOLE
+  // A held object that settles less than 32 beats short of a closed hole is
+  // placed past it, and the beats it leaves join the hole. Their credits
+  // were sent already, so they are taken from the credits kept back while
+  // the hole is crowded. The start keeps the bank of fill, so that the bank
+  // writes do not depend on the jump.
+  logic [ADDR_W-1:0] gap;              // free beats between alloc and the hole
+  logic jump;
+  logic [ADDR_W-1:0] target;
+  logic [ADDR_W-1:0] base;             // first aligned beat of a settling object
+  logic [ADDR_W-1:0] space_end;
+  logic [ADDR_W:0] owed;               // beats freed and not yet returned
+  logic owed_full;
+
+  assign gap = hole_start - alloc;
+  assign owed_full = owed >= (ADDR_W + 1)'(KEEP);
+  assign jump = settling & hole & (gap[ADDR_W-1:5] == '0) & owed_full;
+  assign target = hole_end + ADDR_W'(hole_end[0] ^ fill[0]);
+  assign base = jump ? target : fill;
+
+  always_comb begin
+    space_end = alloc;
+    if (whole) begin
+      space_end = alloc + 1'b1;
+    end else if (settling) begin
+      space_end = base + (closing ? ADDR_W'(writes) : extent);
+    end
+  end
+
+  assign skip = hole & ~jump & (whole | settling) & (space_end == hole_start);
+  assign alloc_next = skip ? hole_end : space_end;
+
   // WRITE DECODE
   logic [ADDR_W-1:0] write_addr;       // next aligned beat of this command
   logic write_merged;
@@ -89,7 +148,7 @@ module ore_lane
   // wrap of the rotation, and then both banks are written in one cycle. A
   // whole object never ends below its start byte, so it is always written
   // directly.
-  assign write_addr = whole ? alloc : fill;
+  assign write_addr = whole ? alloc : base;
   assign write_merged = going_on;
   assign closing_direct = closing & (end_byte >= offset);
   assign write_direct = whole | closing_direct;
@@ -148,15 +207,6 @@ module ore_lane
     end
   end
 
-  always_comb begin
-    alloc_next = alloc;
-    if (whole) begin
-      alloc_next = alloc + 1'b1;
-    end else if (settling) begin
-      alloc_next = closing ? alloc + ADDR_W'(writes) : alloc + extent;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill <= '0;
@@ -168,7 +218,7 @@ module ore_lane
       if (!reserved_next) begin
         fill <= alloc_next;
       end else if (going_on) begin
-        fill <= fill + ADDR_W'(writes);
+        fill <= base + ADDR_W'(writes);
       end
       pending <= opening | (pending & ~going_on);
       reserved <= reserved_next;
@@ -185,7 +235,8 @@ module ore_lane
   logic [LANE_OBJECTS-1:0][ADDR_W-1:0] queue_start; // address of the first beat
   logic [LANE_OBJECTS-1:0][ADDR_W-1:0] queue_end;   // address of the last beat
   logic [LANE_OBJECTS-1:0][4:0] queue_bytes;
-  logic [LANE_OBJECTS-1:0] queue_behind;            // placed behind the held extent
+  logic [LANE_OBJECTS-1:0] queue_behind;            // placed behind a plain held object
+  logic [LANE_OBJECTS-1:0] queue_hole;              // lies in the hole
   logic [QUEUE_W:0] queue_tail;        // next free entry
   logic [QUEUE_W:0] queue_head;        // object being read
   logic [QUEUE_W-1:0] tail;
@@ -202,6 +253,7 @@ module ore_lane
   logic [MAX_TAGS-1:0][15:0] held_tags;
   logic [1:0] held_tag_count;
   logic [ADDR_W-1:0] held_start;
+  logic [ADDR_W-1:0] extent_end;
   logic held_tags_clk;
 
   ore_clock_gate u_held_tags_gate (
@@ -218,7 +270,8 @@ module ore_lane
 
   always_ff @(posedge clk) begin
     if (settling) begin
-      held_start <= alloc;
+      held_start <= base;
+      extent_end <= base + extent;
     end
   end
 
@@ -228,7 +281,7 @@ module ore_lane
   logic [MAX_TAGS-1:0][15:0] entry_tags_in;
   logic [1:0] entry_tag_count_in;
 
-  assign start_addr = (reserved & ~whole) ? held_start : alloc;
+  assign start_addr = whole ? alloc : (reserved ? held_start : base);
   assign end_addr = write_addr + ADDR_W'(write_merged & write_direct);
   assign end_bytes = end_byte - shift;
   assign entry_tags_in = whole ? tags : held_tags;
@@ -242,6 +295,7 @@ module ore_lane
     logic [ADDR_W-1:0] entry_end;
     logic [4:0] entry_bytes;
     logic entry_behind;
+    logic entry_hole;
 
     ore_clock_gate u_entry_gate (
       .clk     (clk),
@@ -256,7 +310,8 @@ module ore_lane
       entry_start <= start_addr;
       entry_end <= end_addr;
       entry_bytes <= end_bytes;
-      entry_behind <= whole & reserved;
+      entry_behind <= whole & reserved & plain;
+      entry_hole <= closing & hole & (jump | (~hole_closed & ~plain & crowded));
     end
 
     assign queue_tags[q] = entry_tags;
@@ -265,6 +320,7 @@ module ore_lane
     assign queue_end[q] = entry_end;
     assign queue_bytes[q] = entry_bytes;
     assign queue_behind[q] = entry_behind;
+    assign queue_hole[q] = entry_hole;
   end
 
   // READ STATE
@@ -273,7 +329,8 @@ module ore_lane
   logic [1:0] copy;                    // tag being sent
   logic [QUEUE_W:0] queue_settled;     // queue_tail one edge later
   logic final_copy;
-  logic read_behind;                   // head object lies behind the held extent
+  logic read_behind;                   // head object lies behind a plain held object
+  logic read_hole;                     // head object lies in the hole
   logic read_bank;                     // bank of the read in flight
   logic read_step;
   logic read_repeat;
@@ -310,6 +367,7 @@ module ore_lane
   logic [4:0] load_bytes;
   logic [1:0] load_tag_count;
   logic load_behind;
+  logic load_hole;
   logic [ADDR_W-1:0] head_end;
 
   assign queue_empty = queue_head == queue_settled;
@@ -334,6 +392,7 @@ module ore_lane
     load_bytes = '0;
     load_tag_count = '0;
     load_behind = 1'b0;
+    load_hole = 1'b0;
     head_end = '0;
     for (int q = 0; q < LANE_OBJECTS; q++) begin
       for (int t = 0; t < MAX_TAGS; t++) begin
@@ -344,6 +403,7 @@ module ore_lane
       load_bytes = load_bytes | (queue_bytes[q] & {5{load_entry == QUEUE_W'(q)}});
       load_tag_count = load_tag_count | (queue_tag_count[q] & {2{load_entry == QUEUE_W'(q)}});
       load_behind = load_behind | (queue_behind[q] & (load_entry == QUEUE_W'(q)));
+      load_hole = load_hole | (queue_hole[q] & (load_entry == QUEUE_W'(q)));
       head_end = head_end | (queue_end[q] & {ADDR_W{head == QUEUE_W'(q)}});
     end
   end
@@ -355,6 +415,7 @@ module ore_lane
       read_bytes <= load_bytes;
       final_copy <= load_copy == load_tag_count;
       read_behind <= load_behind;
+      read_hole <= load_hole;
     end else if (read_grant) begin
       read_last <= next_addr == head_end;
     end
@@ -364,28 +425,135 @@ module ore_lane
     read_bank <= read_addr[0];
   end
 
+  // HOLE STATE
+  // A hole is released while nothing settles, and never in a cycle in which
+  // the allocator steps over it. A hole object that closes with nothing
+  // behind it lies in allocation order, so its hole is dropped at once. A
+  // plain object that still holds its space when the hole is released takes
+  // the hole over, unless another plain object closed before it or it closes
+  // in that cycle.
+  assign hole_create = settling & ~closing & ~hole;
+  assign hole_closing = closing & hole & ~hole_closed & ~plain;
+  assign drained = hole & lapped & (queue_head == queue_tail) & ~held;
+  assign hole_release = ((release_due & ~lapped) | drained) & ~settling & ~skip;
+  assign upgrade = hole_release & reserved & plain & ~plain_closed & ~closing;
+  assign keeping = hole & crowded;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hole <= 1'b0;
+      hole_closed <= 1'b0;
+      crowded <= 1'b0;
+      lapped <= 1'b0;
+      plain <= 1'b0;
+      plain_closed <= 1'b0;
+      release_due <= 1'b0;
+      behind_direct <= 1'b0;
+    end else begin
+      if (whole && reserved && !plain) begin
+        crowded <= 1'b1;
+      end
+      if (skip && hole_closed) begin
+        lapped <= 1'b1;
+      end
+      if (read_advance && hole_closed && (queue_head == hole_entry)) begin
+        release_due <= 1'b1;
+        behind_direct <= 1'b0;
+      end
+      if (settling && !closing && hole && !jump) begin
+        plain <= 1'b1;
+      end
+      if (closing && plain) begin
+        plain <= 1'b0;
+        plain_closed <= 1'b1;
+      end
+
+      if (hole_create) begin
+        hole <= 1'b1;
+        hole_closed <= 1'b0;
+        crowded <= 1'b0;
+        lapped <= 1'b0;
+      end
+      if (hole_closing) begin
+        if (crowded) begin
+          hole_closed <= 1'b1;
+        end else begin
+          hole <= 1'b0;
+        end
+      end
+      if (jump) begin
+        hole_closed <= closing;
+        crowded <= 1'b1;
+        lapped <= 1'b0;
+        release_due <= 1'b0;
+      end
+      if (hole_release) begin
+        hole <= upgrade;
+        hole_closed <= 1'b0;
+        lapped <= 1'b0;
+        release_due <= 1'b0;
+        plain_closed <= 1'b0;
+        if (upgrade) begin
+          plain <= 1'b0;
+          crowded <= 1'b1;
+          behind_direct <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hole_create || jump) begin
+      hole_start <= alloc;
+      hole_end <= alloc_next;
+    end
+    if (upgrade) begin
+      hole_start <= held_start;
+      hole_end <= extent_end;
+    end
+    if (hole_closing || jump) begin
+      hole_entry <= queue_tail;
+    end
+  end
+
   // CREDITS
-  // Space is freed as the final copy reads it. The beats of an object behind
-  // the held extent are kept back until the held object has been read, and
-  // then returned one a cycle, after the beats freed in that cycle. The grant
-  // arrives late, so each count's outcomes are formed from registers and the
-  // grant only chooses among them.
+  // Space is freed as the final copy reads it. The beats of a hole come back
+  // when it is released, and those of an object behind a plain held object
+  // once that object has been read. While a hole is crowded every freed beat
+  // first fills a reserve of 32 kept credits, which covers the beats left
+  // before the hole when an object is placed past it. The rest are returned
+  // one a cycle. The grant arrives late, so each count's outcomes are formed
+  // from registers and the grant only chooses among them.
   logic freed;
+  logic deferring;
   logic freed_direct;
   logic releasing;
-  logic [ADDR_W:0] deferred;           // beats read behind the held extent
-  logic [ADDR_W:0] owed;               // beats freed and not yet returned
+  logic [ADDR_W:0] deferred;           // beats read behind a plain held object
   logic owed_left;
+  logic owed_over;
+  logic [ADDR_W:0] hole_size;
+  logic [ADDR_W:0] abandoned;          // beats left before the hole by a jump
+  logic [ADDR_W:0] owed_base;
   logic [ADDR_W:0] owed_less;
+  logic [ADDR_W:0] owed_more;
   logic [ADDR_W:0] owed_released;
+  logic [ADDR_W:0] owed_released_more;
   logic [ADDR_W:0] deferred_more;
 
   assign freed = read_grant & final_copy;
-  assign freed_direct = freed & ~read_behind;
+  assign deferring = read_behind & ~behind_direct & ~upgrade;
+  assign freed_direct = freed & ~read_hole & ~deferring;
   assign releasing = read_advance & ~read_behind;
   assign owed_left = owed != '0;
-  assign owed_less = owed - 1'b1;
-  assign owed_released = owed + deferred;
+  assign owed_over = owed > (ADDR_W + 1)'(KEEP);
+  assign hole_size = (ADDR_W + 1)'(ADDR_W'(hole_end - hole_start));
+  assign abandoned = (ADDR_W + 1)'(gap) + (ADDR_W + 1)'(hole_end[0] ^ fill[0]);
+  assign owed_base = owed + (hole_release ? hole_size : '0) + (upgrade ? deferred : '0)
+                   - (jump ? abandoned : '0) - (ADDR_W + 1)'(keeping & owed_over);
+  assign owed_less = owed_base - 1'b1;
+  assign owed_more = owed_base + 1'b1;
+  assign owed_released = owed_base + deferred;
+  assign owed_released_more = owed_released + 1'b1;
   assign deferred_more = deferred + 1'b1;
 
   always_ff @(posedge clk) begin
@@ -423,20 +591,30 @@ module ore_lane
       end
 
       // A release comes with the last beat's own credit, so nothing owed is
-      // sent in that cycle
-      if (releasing) begin
+      // sent in that cycle unless credits are being kept
+      if (releasing || upgrade) begin
         deferred <= '0;
-        owed <= owed_released;
-      end else begin
-        if (freed & read_behind) begin
-          deferred <= deferred_more;
-        end
-        if (owed_left & ~freed_direct) begin
-          owed <= owed_less;
-        end
+      end else if (freed && deferring) begin
+        deferred <= deferred_more;
       end
 
-      beat_credit <= freed_direct | owed_left;
+      if (keeping) begin
+        if (releasing) begin
+          owed <= freed_direct ? owed_released_more : owed_released;
+        end else begin
+          owed <= freed_direct ? owed_more : owed_base;
+        end
+        beat_credit <= owed_over;
+      end else begin
+        if (releasing) begin
+          owed <= owed_released;
+        end else if (owed_left && !freed_direct) begin
+          owed <= owed_less;
+        end else begin
+          owed <= owed_base;
+        end
+        beat_credit <= freed_direct | owed_left;
+      end
       object_credit <= read_advance;
     end
   end
@@ -473,9 +651,10 @@ module ore_lane
   end
 
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
-                   queue_empty || ({read_tag, read_last, read_bytes, final_copy, read_behind}
+                   queue_empty || ({read_tag, read_last, read_bytes, final_copy, read_behind, read_hole}
                                    == {queue_tags[head][copy], read_addr == queue_end[head],
-                                       queue_bytes[head], copy == queue_tag_count[head], queue_behind[head]}));
+                                       queue_bytes[head], copy == queue_tag_count[head], queue_behind[head],
+                                       queue_hole[head]}));
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !queue_empty || (copy == '0));
 
   // At most one ending and one starting object a command, the ending one held
@@ -485,24 +664,88 @@ module ore_lane
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(pending && reserved));
 
   // Writes of the held object stay inside its extent and fill it exactly
-  logic [ADDR_W-1:0] extent_end;
-
-  always_ff @(posedge clk) begin
-    if (settling) begin
-      extent_end <= alloc + extent;
-    end
-  end
-
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
                    !reserved || ((extent_end != fill) && (ADDR_W'(extent_end - fill) <= ADDR_W'(32))));
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
                    !(reserved && closing && (ADDR_W'(fill + ADDR_W'(writes)) != extent_end)));
 
-  // Beats kept back behind the held extent wait for an entry of the held
+  // Beats kept back behind a plain held object wait for an entry of that
   // object, or for the object itself while it is still being written
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
                    !((queue_head == queue_tail) && !reserved && (deferred != '0)));
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
                    !(read_advance && read_behind && (queue_next == queue_tail) && !reserved));
+
+  // Allocation never enters the hole, and a settling object that is not
+  // placed past it fits before it
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+                   !(hole && (ADDR_W'(alloc - hole_start) < ADDR_W'(hole_end - hole_start))));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+                   !(settling && hole && !jump && ((closing ? ADDR_W'(writes) : extent) > gap)));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(jump && (owed < abandoned)));
+
+`ifdef VERILATOR
+  // SHADOW OCCUPANCY
+  // Kept out of the lane proof, whose induction cannot bound a map of every
+  // beat. A beat is taken from its allocation and unread from its write,
+  // both until a final copy reads it. No write may land on an unread beat,
+  // and the credits that the dispatcher can hold must fit in the free run
+  // that the allocator walks from alloc.
+  logic [LANE_BEATS-1:0] taken;
+  logic [LANE_BEATS-1:0] unread;
+  int given;                           // credits sent less beats allocated
+  int free_run;
+  int path_beats;
+  logic [ADDR_W-1:0] walk;
+  logic [ADDR_W-1:0] space_first;
+  int space_beats;
+
+  assign space_first = whole ? alloc : base;
+  assign space_beats = whole ? 1 : (settling ? (closing ? int'(writes) : int'(extent)) : 0);
+
+  always_comb begin
+    path_beats = hole ? LANE_BEATS - int'(ADDR_W'(hole_end - hole_start)) : LANE_BEATS;
+    free_run = 0;
+    walk = alloc;
+    for (int k = 0; k < LANE_BEATS; k++) begin
+      if (free_run == k && k < path_beats && !taken[walk]) begin
+        free_run = k + 1;
+        walk = walk + 1'b1;
+        if (hole && walk == hole_start) begin
+          walk = hole_end;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken <= '0;
+      unread <= '0;
+      given <= LANE_BEATS;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (bank_write[b]) begin
+          unread[{write_word[b], 1'(b)}] <= 1'b1;
+        end
+      end
+      for (int k = 0; k < space_beats; k++) begin
+        taken[ADDR_W'(space_first + ADDR_W'(k))] <= 1'b1;
+      end
+      if (freed) begin
+        taken[read_addr] <= 1'b0;
+        unread[read_addr] <= 1'b0;
+      end
+      given <= given - space_beats + int'(beat_credit);
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_overwrite
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+                     !(bank_write[b] && unread[{write_word[b], 1'(b)}]));
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) given <= free_run);
+`endif
 
 endmodule

@@ -23,6 +23,16 @@ module ore_lane_check
   input logic [1:0] writes,
   input logic [6:0] extent_end,
   input logic [6:0] held_start,
+  input logic hole,
+  input logic [6:0] hole_start,
+  input logic [6:0] hole_end,
+  input logic hole_closed,
+  input logic crowded,
+  input logic lapped,
+  input logic plain,
+  input logic plain_closed,
+  input logic release_due,
+  input logic behind_direct,
   input logic [MAX_TAGS-1:0][15:0] held_tags,
   input logic [1:0] held_tag_count,
   input logic checks_armed,
@@ -35,12 +45,14 @@ module ore_lane_check
   input logic [4:0] read_bytes,
   input logic final_copy,
   input logic read_behind,
+  input logic read_hole,
   input logic [LANE_OBJECTS-1:0][MAX_TAGS-1:0][15:0] queue_tags,
   input logic [LANE_OBJECTS-1:0][1:0] queue_tag_count,
   input logic [LANE_OBJECTS-1:0][6:0] queue_start,
   input logic [LANE_OBJECTS-1:0][6:0] queue_end,
   input logic [LANE_OBJECTS-1:0][4:0] queue_bytes,
   input logic [LANE_OBJECTS-1:0] queue_behind,
+  input logic [LANE_OBJECTS-1:0] queue_hole,
   input logic [3:0] queue_tail,
   input logic [3:0] queue_head,
   input logic [3:0] queue_settled,
@@ -256,7 +268,9 @@ module ore_lane_check
   // INVARIANTS
   // Each queued entry starts one beat past the end of the entry ahead of
   // it, and the next object one beat past the last entry. No entry is
-  // placed behind a held extent, so no beat credit is ever kept back.
+  // placed behind a held extent, so no beat credit is ever kept back. The
+  // hole is the extent of the held object, and it is dropped when that
+  // object closes.
   logic [3:0] queued;
   logic queue_empty;
   logic [6:0] next_start;
@@ -290,6 +304,9 @@ module ore_lane_check
       assert (reserved || (fill == alloc));
       assert (!reserved || (alloc == extent_end));
       assert (!held || ({held_tags, held_tag_count} == {release_tags, release_tag_count}));
+      assert (hole == reserved);
+      assert (!reserved || ({hole_start, hole_end} == {held_start, extent_end}));
+      assert (!{hole_closed, crowded, lapped, plain, plain_closed, release_due, behind_direct});
 
       assert (!queue_empty || (release_read_addr == release_object_addr));
       assert (queue_empty || ({read_addr, object_addr} == {release_read_addr, release_object_addr}));
@@ -299,8 +316,10 @@ module ore_lane_check
       for (int q = 0; q < LANE_OBJECTS; q++) begin
         assert (!is_queued[q] || (3'(q) == head) || follows[q]);
         assert (!is_queued[q] || !queue_behind[q]);
+        assert (!is_queued[q] || !queue_hole[q]);
       end
       assert (queue_empty || !read_behind);
+      assert (queue_empty || !read_hole);
       assert (deferred == '0);
       assert (owed == '0);
     end
