@@ -82,7 +82,9 @@ module ore_lane
   // beat credits return at once. The hole stays until its object has been
   // read and the free run from alloc reaches it. That is at the object's
   // last read, unless the allocator has passed the hole since the object
-  // closed, and then once the lane has drained.
+  // closed. Then the objects placed up to the hole must be read too, which
+  // the queue order shows unless a plain object lies among them, and in
+  // that case the lane must drain.
   logic hole;
   logic [ADDR_W-1:0] hole_start;
   logic [ADDR_W-1:0] hole_end;
@@ -90,6 +92,9 @@ module ore_lane
   logic [QUEUE_W:0] hole_entry;        // which is this one
   logic crowded;                       // whole objects were placed behind it
   logic lapped;                        // allocator passed it after it closed
+  logic [QUEUE_W:0] lap_entry;         // entry of the object that ends at the hole
+  logic lap_read;                      // and that entry has been read
+  logic lap_plain;                     // a plain object lies before the hole
   logic plain;                         // held object placed outside the hole
   logic plain_closed;                  // a plain object closed while the hole stayed
   logic release_due;                   // last object of the hole has been read
@@ -435,7 +440,7 @@ module ore_lane
   assign hole_create = settling & ~closing & ~hole;
   assign hole_closing = closing & hole & ~hole_closed & ~plain;
   assign drained = hole & lapped & (queue_head == queue_tail) & ~held;
-  assign hole_release = ((release_due & ~lapped) | drained) & ~settling & ~skip;
+  assign hole_release = ((release_due & (~lapped | (lap_read & ~lap_plain))) | drained) & ~settling & ~skip;
   assign upgrade = hole_release & reserved & plain & ~plain_closed & ~closing;
   assign keeping = hole & crowded;
 
@@ -445,6 +450,8 @@ module ore_lane
       hole_closed <= 1'b0;
       crowded <= 1'b0;
       lapped <= 1'b0;
+      lap_read <= 1'b0;
+      lap_plain <= 1'b0;
       plain <= 1'b0;
       plain_closed <= 1'b0;
       release_due <= 1'b0;
@@ -455,6 +462,10 @@ module ore_lane
       end
       if (skip && hole_closed) begin
         lapped <= 1'b1;
+        lap_read <= 1'b0;
+        lap_plain <= plain | plain_closed | (settling & ~closing);
+      end else if (read_advance && (queue_head == lap_entry)) begin
+        lap_read <= 1'b1;
       end
       if (read_advance && hole_closed && (queue_head == hole_entry)) begin
         release_due <= 1'b1;
@@ -513,6 +524,9 @@ module ore_lane
     end
     if (hole_closing || jump) begin
       hole_entry <= queue_tail;
+    end
+    if (skip) begin
+      lap_entry <= queue_tail;
     end
   end
 
