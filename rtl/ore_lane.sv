@@ -119,10 +119,13 @@ module ore_lane
   logic [ADDR_W-1:0] base;             // first aligned beat of a settling object
   logic [ADDR_W-1:0] space_end;
   logic [ADDR_W:0] owed;               // beats freed and not yet returned
+  logic kept_beat;                     // kept in the last cycle, not yet in owed
+  logic [ADDR_W:0] owed_kept;
   logic owed_full;
 
   assign gap = hole_start - alloc;
-  assign owed_full = owed >= (ADDR_W + 1)'(KEEP);
+  assign owed_kept = owed + (ADDR_W + 1)'(kept_beat);
+  assign owed_full = owed_kept >= (ADDR_W + 1)'(KEEP);
   assign jump = settling & hole & (gap[ADDR_W-1:5] == '0) & owed_full;
   assign target = hole_end + ADDR_W'(hole_end[0] ^ fill[0]);
   assign base = jump ? target : fill;
@@ -536,39 +539,46 @@ module ore_lane
   // once that object has been read. While a hole is crowded every freed beat
   // first fills a reserve of 32 kept credits, which covers the beats left
   // before the hole when an object is placed past it. The rest are returned
-  // one a cycle. The grant arrives late, so each count's outcomes are formed
-  // from registers and the grant only chooses among them.
+  // one a cycle. The grant arrives late, so it only chooses among outcomes
+  // formed from registers. A kept beat and the counts that a hole moves
+  // reach owed one cycle later, through registers of their own.
   logic freed;
   logic deferring;
   logic freed_direct;
   logic releasing;
+  logic holding;                       // freed beats are kept
+  logic sending;                       // owed has a credit to send
   logic [ADDR_W:0] deferred;           // beats read behind a plain held object
-  logic owed_left;
-  logic owed_over;
+  logic signed [ADDR_W+1:0] adjust;    // hole and jump counts for owed
+  logic signed [ADDR_W+1:0] adjust_next;
   logic [ADDR_W:0] hole_size;
   logic [ADDR_W:0] abandoned;          // beats left before the hole by a jump
   logic [ADDR_W:0] owed_base;
   logic [ADDR_W:0] owed_less;
-  logic [ADDR_W:0] owed_more;
   logic [ADDR_W:0] owed_released;
-  logic [ADDR_W:0] owed_released_more;
   logic [ADDR_W:0] deferred_more;
 
   assign freed = read_grant & final_copy;
   assign deferring = read_behind & ~behind_direct & ~upgrade;
   assign freed_direct = freed & ~read_hole & ~deferring;
-  assign releasing = read_advance & ~read_behind;
-  assign owed_left = owed != '0;
-  assign owed_over = owed > (ADDR_W + 1)'(KEEP);
+  assign releasing = read_advance & ~read_behind & ~read_hole;
+  assign holding = keeping & ~owed_full;
+  assign sending = keeping ? (owed_kept > (ADDR_W + 1)'(KEEP)) : (owed_kept != '0);
   assign hole_size = (ADDR_W + 1)'(ADDR_W'(hole_end - hole_start));
   assign abandoned = (ADDR_W + 1)'(gap) + (ADDR_W + 1)'(hole_end[0] ^ fill[0]);
-  assign owed_base = owed + (hole_release ? hole_size : '0) + (upgrade ? deferred : '0)
-                   - (jump ? abandoned : '0) - (ADDR_W + 1)'(keeping & owed_over);
+  assign owed_base = owed_kept + (ADDR_W + 1)'(adjust);
   assign owed_less = owed_base - 1'b1;
-  assign owed_more = owed_base + 1'b1;
   assign owed_released = owed_base + deferred;
-  assign owed_released_more = owed_released + 1'b1;
   assign deferred_more = deferred + 1'b1;
+
+  always_comb begin
+    adjust_next = '0;
+    if (hole_release) begin
+      adjust_next = (ADDR_W + 2)'(hole_size) + (upgrade ? (ADDR_W + 2)'(deferred) : '0);
+    end else if (jump) begin
+      adjust_next = -(ADDR_W + 2)'(abandoned);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -580,6 +590,8 @@ module ore_lane
       copy <= '0;
       deferred <= '0;
       owed <= '0;
+      kept_beat <= 1'b0;
+      adjust <= '0;
       beat_credit <= 1'b0;
       object_credit <= 1'b0;
     end else begin
@@ -605,30 +617,23 @@ module ore_lane
       end
 
       // A release comes with the last beat's own credit, so nothing owed is
-      // sent in that cycle unless credits are being kept
+      // sent in that cycle
       if (releasing || upgrade) begin
         deferred <= '0;
       end else if (freed && deferring) begin
         deferred <= deferred_more;
       end
 
-      if (keeping) begin
-        if (releasing) begin
-          owed <= freed_direct ? owed_released_more : owed_released;
-        end else begin
-          owed <= freed_direct ? owed_more : owed_base;
-        end
-        beat_credit <= owed_over;
+      if (releasing) begin
+        owed <= owed_released;
+      end else if (sending && !freed_direct) begin
+        owed <= owed_less;
       end else begin
-        if (releasing) begin
-          owed <= owed_released;
-        end else if (owed_left && !freed_direct) begin
-          owed <= owed_less;
-        end else begin
-          owed <= owed_base;
-        end
-        beat_credit <= freed_direct | owed_left;
+        owed <= owed_base;
       end
+      kept_beat <= freed_direct & holding;
+      adjust <= adjust_next;
+      beat_credit <= (freed_direct & ~holding) | sending;
       object_credit <= read_advance;
     end
   end
@@ -696,7 +701,7 @@ module ore_lane
                    !(hole && (ADDR_W'(alloc - hole_start) < ADDR_W'(hole_end - hole_start))));
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
                    !(settling && hole && !jump && ((closing ? ADDR_W'(writes) : extent) > gap)));
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(jump && (owed < abandoned)));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(jump && (owed_kept < abandoned)));
 
 `ifdef VERILATOR
   // SHADOW OCCUPANCY

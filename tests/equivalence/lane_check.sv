@@ -63,6 +63,8 @@ module ore_lane_check
   input logic [6:0] object_addr,
   input logic [7:0] deferred,
   input logic [7:0] owed,
+  input logic kept_beat,
+  input logic signed [8:0] adjust,
   input logic beat_credit,
   input logic object_credit
 );
@@ -322,6 +324,8 @@ module ore_lane_check
       assert (queue_empty || !read_hole);
       assert (deferred == '0);
       assert (owed == '0);
+      assert (!kept_beat);
+      assert (adjust == '0);
     end
   end
 
