@@ -8,7 +8,7 @@ the fix that was taken and the testbench run (``+test=NAME``) or other run
 that covers it. Two further faults were found by the protocol models, and
 they are given with their decisions in Protocol models, section Decisions.
 Row 20 comes from the sign-off timing of the second full pass. Rows 21 to
-27 cover the changes made after the RTL freeze.
+28 cover the changes made after the RTL freeze.
 
 First review
 ------------
@@ -186,10 +186,15 @@ earlier RTL and rides on the run of its subject.
    * - 26
      - Three reads are issued and their beats come in turn, PA, PB, PC. PB and PC each hold a lane with an object of 1,023 bytes at offset 64, and PA holds nine objects of 100 bytes back to back from offset 69, so beats 5, 8, 11, 14, 17, 20, 24 and 27 of PA end one object and start the next. The lane that the ending object frees was offered only in the next cycle, and lanes held by other reads took nothing, so each of those beats lost a cycle, and so did a beat of PA with two or three one-beat objects while other reads held lanes.
      - Medium
-     - A lane ends its held object and starts the next in one command (a hand-over), and a lane whose held object the beat does not touch takes whole objects, placed ahead of the held object's space until its second beat and behind its extent after that. Every object takes its queue entry when complete, so whole objects behind a held object of another read are read ahead of it and hold no object slot while the output takes them. Their beats are returned after the held object has been read, since space is freed in address order, so a lane runs short only with more than 96 beats of whole objects behind one held object. The starting object gets a lane only in a cycle in which every whole object of its group gets one, so a beat is still never held for a lane that only a later beat frees.
+     - A lane ends its held object and starts the next in one command (a hand-over), and a lane whose held object the beat does not touch takes whole objects, placed ahead of the held object's space until its second beat and behind its extent after that. Every object takes its queue entry when complete, so whole objects behind a held object of another read are read ahead of it and hold no object slot while the output takes them. The lane's allocator steps over the held object's extent, so their beats are returned as the output takes them, and the extent's own beats once its object has been read (row 28). The starting object gets a lane only in a cycle in which every whole object of its group gets one, so a beat is still never held for a lane that only a later beat frees.
      - ``interleave``, with three one-beat objects in each of nine beats of one read while one or two other reads hold lanes (``pd_tready`` was low 4 and 2 cycles when whole objects took entries behind the held object). ``behind_space``: one read's held object stops after its space is taken while up to 110 whole objects of another read land behind it, every beat taken up to 88 behind, then the held read is released and a power-down waits for every lane credit. ``full_lane`` and ``spent_lane``, with ``obj_tready`` low: a chain of hand-overs, or every third object of a read, spends one lane's credits to exactly zero, and the objects behind it pass to the other lanes with ``pd_tready`` high (``spent_lane`` once for each lane). ``make check-equivalence``: the dispatcher against release 1.0's with the same repair applied to the release's copy, and the lane against release 1.0's next-state function for the commands that release could send, which have no whole object beside a held one, so the queue order at completion and the kept credits rest on the bench tests above.
    * - 27
      - Three reads hold every read slot without beats, and a read of page P waits queued behind them. Requests for objects in beats 0 and 1 of P then each open another full read of P, because the join margin of 2 beats applied in every state of the read. A looser rule can lose a tag instead: a join decided in the cycle of the read's ``prd`` transfer with beat 0 sent at once, or a join at the beat that an issued read accepts at the decision's edge.
      - Medium
      - A queued read takes an object in any beat, since even a read transferred at the decision's edge accepts its first beat only after the decision has reached the descriptors. An issued read keeps a margin of 1 beat, the least the pipeline allows. Merge table assertions check that a queued read has accepted no beat, and that every new descriptor and tag is written before its read accepts the object's first beat.
      - ``duplicates`` (``queued_join``): the case above, one read of P and ``JOINS`` up by 3, and a request for the object in beat 0 decided before, in and after the cycle of its read's transfer with beat 0 sent at once. It fails on the earlier rule. ``random``: the sweep of row 16, where the second request now joins when accepted up to 4 cycles before beat 0, against 5 before. The pipeline model, which fails with a margin of 0 and with an issued read that has accepted no beat taking beat 0. ``make check-equivalence``: the merge table against release 1.0 with the same rule applied to the release. The build with assertions on passes.
+   * - 28
+     - Pages PB and PC each hold an object of 1,023 bytes at byte 64 (beats 2 to 33) and send beats 0 to 3, then pause. Page PA holds three objects of 5 bytes in each of its beats 4, 8, ..., 508, requested in batches of six such beats, and its beats come one a cycle with ``obj_tready`` high. The whole objects placed behind the two held extents kept their beat credits until the held object had been read, because space was freed in address order, so from PA's 97th crowded beat both held lanes had no credit and ``pd_tready`` was low 8 cycles in each batch, 40 in all.
+     - Medium
+     - The allocator steps over a held extent, which stays a hole until its object has been read, so the beats of whole objects behind it are returned as they are read. The hole's beats are returned with its object's last read, or, where the allocator passed the hole after the object closed, once the objects placed up to it have been read. While whole objects lie behind a hole the lane keeps up to 32 freed beats back, and a further held object that would reach the hole is placed past it, the skipped beats joining the hole and paid from the kept beats. A further held object placed more than 32 beats short of the hole keeps the earlier rule unless it takes the hole over at its release.
+     - ``objects`` (``held_rate``): the case above, and again with one held read, with ``pd_tready`` high whenever one of PA's beats is offered, three reads issued (two in the second round) and every object returned; it fails on the earlier lane with 40 and 20 low cycles. The lane's assertions: no allocation inside a hole, a settling object that is not placed past the hole fits before it, a step past the hole is covered by kept beats, and, in Verilator builds, a shadow map of the buffer in which no write lands on an unread beat and the beats returned never exceed the free run ahead of the allocator. The lane proof holds with invariants for the hole but covers only the commands that release 1.0 could send.

@@ -294,8 +294,10 @@ object stream can delay.
 ``pd_tready`` falls only while an object that starts in the waiting beats
 is offered a lane without room for it, or while an object answered with
 error status sends its error responses. A lane runs short of room only while
-the object stream holds its objects back, or while more than 96 beats of
-whole objects wait behind one object of another read that is still arriving.
+the object stream holds its objects back, or, in a rare order, while a
+second object that spans beats is still arriving on a lane whose earlier
+such object cannot yet give back its space (specification, Lanes and
+output).
 Lanes are offered in turn, and an object that does not fit the lane it is
 offered waits for the next lane in the next cycle, so a lane short of room
 can cost a cycle even while another lane has room. A beat in which at most

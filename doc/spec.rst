@@ -310,11 +310,23 @@ held object keeps its own write pointer meanwhile.
 Every object takes its queue entry when it is complete, so whole objects
 placed behind a held object of another read are read ahead of it, and an
 object slot is held only while the output has not taken the object. The
-buffer space is returned in address order, so the beats of whole objects
-behind the held extent are returned to the dispatcher after the held object
-has been read, one a cycle. A held object takes up to 32 of the lane's 128
-beats, so the lanes run short of room while the output takes objects only
-when more than 96 beats of whole objects lie behind one held object.
+lane's allocator steps over the extent of a held object, which stays a hole
+in the buffer until its object has been read, so whole objects behind it
+are freed in the order they were placed and their beats are returned to the
+dispatcher as the output takes them. The hole's own beats are returned once
+its object has been read or, where the allocator passed the hole after that
+object closed, once the objects placed up to the hole have been read.
+
+While whole objects lie behind a hole, the lane keeps up to 32 freed beats
+back. A further held object that settles less than 32 beats short of the
+hole is placed past it, and the beats that it leaves join the hole and are
+paid from those kept beats. One that settles further off is returned as
+before: the beats of whole objects behind it come back after it has been
+read, unless it takes the hole over when the hole is released. The lanes
+therefore run short of room while the output takes objects only when such
+an object holds its space while the earlier hole cannot be released.
+Returned beats reach the dispatcher one a cycle, in cycles that return no
+beat of their own.
 
 A hand-over command is first and last with the start byte above the end
 byte, which a whole object never has. The partition decodes it, and the
