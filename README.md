@@ -33,7 +33,7 @@ tag pool shrank it after the outline was fixed.
 lanes, the merge table and the dispatcher was made smaller (run record
 "Area recovery trials"; synthesis: `ore_lanes` 29,063 to 25,678 cells,
 `ore` 57,561 to 51,878), each change proved against release 1.0's RTL by
-`make check-equivalence`. Five repairs followed, each with a bench test
+`make check-equivalence`. Six repairs followed, each with a bench test
 that fails before it and passes after it, or a check of its own:
 
 - a beat in which one object ends and the next begins, or one with two or
@@ -46,10 +46,15 @@ that fails before it and passes after it, or a check of its own:
 - every lane object takes its queue entry when it is complete, so whole
   objects behind a held object of another read are read out ahead of it
   and crowded beats no longer stall while the output is free (tests
-  `interleave` and `behind_space`); their beat credits return after the
-  held object, so a lane runs short only with more than 96 beats of whole
-  objects behind one held object. `ore_lanes` synthesizes to 32,353 cells
-  and `ore` to 52,689 (commit 61c3764)
+  `interleave` and `behind_space`). `ore_lanes` synthesizes to 32,353
+  cells and `ore` to 52,689 (commit 61c3764)
+- the lane's allocator steps over the extent of a held object, so the beat
+  credits of whole objects behind it return as the output takes them, and
+  a lane runs short while the output is free only in the rare order listed
+  as open (test `held_rate`: two reads pause on held lanes while a third
+  brings three objects in every fourth beat up to beat 508, with
+  `pd_tready` low in 40 cycles before the repair and in none after it).
+  `ore_lanes` synthesizes to 32,702 cells
 - `prd_valid` and `obj_tvalid` are low from the assertion of `rst_core_n`
   (test `reset_valid`)
 - a request for an object of a page whose read is still queued joins it in
@@ -153,8 +158,10 @@ Closed:
   notes (`doc/integration.rst`)
 - the full-size RTL, passing its twelve testbench runs at both levels
   (three of them now also run `interleave`, `full_lane`, `spent_lane`,
-  `queued_join`, `reset_valid` and `behind_space`), with coverage over 99% and 26 of 30
-  mutants caught at the top; the resets run
+  `queued_join`, `reset_valid`, `behind_space` and `held_rate`), with
+  98.2% of lines and 98.1% of branches covered and 26 of 30 mutants
+  caught at the top (92.7%, 94.2% and 28 of 30 in the partition); the
+  resets run
   covers each reset alone in mid-traffic, an access in the first cycle
   after each, both at their minimum lengths in either order, and each reset
   in each cycle of a transfer between the clocks in both directions; a
@@ -213,11 +220,17 @@ Open outside the targets:
   and pass flat timing and the own checks, `floorplan-final` on the top
   for the first time; in L8 the partition's global route ended with setup
   at -335.9 ps and hold at -27.8 ps (flow estimate) at the west edge
-  registers of its lane inputs, whose placement is open (a band 8 um wide
-  along the west edge overflowed in L9; one 20 um wide, not landed,
-  passed the first global route with no overflow and was not run
-  further), and L6's two router violations at the keep-out's edge have
-  no mend
+  registers of its lane inputs, and L6's two router violations at the
+  keep-out's edge have no mend. The lane inputs are timed from the mean
+  clock arrival with no common clock path, so the derates alone ask each
+  of them for about 34 ps of hold delay at the fast corner, which costs
+  about three times as much setup at the slow one. The global route stage
+  now ends with one more slew repair, which took L8's setup to -130.5 ps
+  in a probe. Bands that hold those registers beside their pins crowded
+  the route (8 um: 1,039 overflow; 20 um: 1,515 repair buffers and an
+  incremental route that did not end), and clocking them two or three
+  tree levels early (L10) left hold at -59.6 ps and -103.7 ps after the
+  tree; none of these landed (run record "Repair trials")
 - the dispatcher's timing after the hand-over repair: in a timing estimate
   of the unit alone (its synthesis in `sta` at the slow corner, ideal
   clock, no wires) its worst path between registers has 387.7 ps of slack
@@ -226,12 +239,27 @@ Open outside the targets:
   (-1.8 ps) was `pd_tid[3]` to `skid_valid`
 - the lane proof covers only the commands that release 1.0 could send:
   whole objects beside a held object, entries behind a held extent, the
-  kept beat credits and hand-overs are covered by the bench tests
-  (`interleave`, `behind_space`, `full_lane`, `spent_lane`) and the lane's
+  hole that the allocator steps over, the kept beat credits and
+  hand-overs are covered by the bench tests (`interleave`,
+  `behind_space`, `full_lane`, `spent_lane`, `held_rate`) and the lane's
   assertions, not by a proof, and the written data is not compared
-- the partition's mutant 24 survives: the kept-credit count decremented
-  in a cycle that also sends a direct credit, which loses one credit; no
-  test makes a kept credit wait behind a direct one on the mutated lane
+- a lane still runs short of room while the output is free in one rare
+  order. A second held object that settles more than 32 beats short of an
+  earlier hole keeps the earlier rule (the beats of whole objects behind
+  it return after it has been read) unless it takes the hole over when
+  the hole is released, which it cannot if another such object closed
+  first, if it closes in the cycle of the release, or if the allocator
+  passed the hole after its object closed and it lies before the hole.
+  With 32-beat objects that lane runs short after about 32 beats of whole
+  objects behind it. While whole objects lie behind a hole the lane also
+  keeps 32 freed beats back, and a hole grows with each object placed
+  past it and is released only with its last object
+- the locked bench never places a held object past a hole, never makes
+  one take a hole over and never releases a passed hole by its queue
+  entry, so the partition's line coverage is 92.7% and its branch
+  coverage 94.2%, and its mutants 15 and 22 survive, both in that rule
+  (`closing` stuck at 1 in `lap_plain`, and the reset value of
+  `plain_closed` inverted)
 - kept beat credits are returned one a cycle only in cycles without a
   credit of their own, so while a lane reads a beat every cycle they wait;
   no test measures the rate in that case
