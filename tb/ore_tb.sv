@@ -1369,6 +1369,7 @@ module ore_tb;
         "queued_join": test_queued_join();
         "behind_space": test_behind_space();
         "held_rate": test_held_rate();
+        "held_chains": test_held_chains();
         default: fail($sformatf("unknown test %s", test_names[t]));
       endcase
       wait_quiet();

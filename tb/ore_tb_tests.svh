@@ -3124,3 +3124,235 @@
     if (errors_after != errors_before)
       fail($sformatf("OBJECT_ERRORS went from %0d to %0d", errors_before, errors_after));
   endtask
+
+  // HELD CHAINS
+  // Two reads each carry a chain of long objects from beat 2, each object starting in the beat
+  // where the last one ends, so every hand-over keeps the chain on its lane. A third read brings
+  // three one-beat objects in every second beat from beat 4, one for each lane, so each beat puts
+  // a whole object behind every object held by another read. The reads are held and resumed in
+  // steps, and the number of crowded beats between the steps sets where the lane's allocator
+  // stands when the next object of a chain takes its space:
+  // - the first chain resumes after a few crowded beats, so its second object is placed ahead
+  //   of the hole of its first and takes that hole over once the first has been read
+  // - the second chain resumes once its lane's allocator lies less than 32 beats short of its
+  //   hole, so its second object is placed past the hole
+  // - the second chain then closes its second object a few beats short of the allocator's next
+  //   pass over the hole, and in the second round hands over to a third object
+  // The object stream runs at 40 to 100% in each step.
+  localparam int CHAIN_CROWD_FIRST = 4;
+  localparam int CHAIN_CROWD_BEATS = 160;
+  localparam int CHAIN_BATCH = 8;                  // crowded beats
+
+  function automatic int aligned_beats(int index);
+    return (int'(catalog[index].length) + BEAT_BYTES - 1) / BEAT_BYTES;
+  endfunction
+
+  function automatic int first_beat(int index);
+    return int'(catalog[index].offset) / BEAT_BYTES;
+  endfunction
+
+  function automatic int last_beat(int index);
+    return (int'(catalog[index].offset) + int'(catalog[index].length) - 1) / BEAT_BYTES;
+  endfunction
+
+  // A link never ends on a beat boundary, so the next object starts in its end beat
+  function automatic index_list_t add_chain(bit [31:0] page, int lengths [$]);
+    index_list_t chain;
+    int offset;
+    int length;
+    offset = 2 * BEAT_BYTES + $urandom_range(20);
+    foreach (lengths[i]) begin
+      length = lengths[i];
+      if ((offset + length) % BEAT_BYTES == 0)
+        length--;
+      chain.push_back(add_object(page, offset, length));
+      offset += length;
+    end
+    return chain;
+  endfunction
+
+  // Requests the crowded objects up to crowded beat 'upto', a batch ahead of their read, and lets
+  // the read run to that beat
+  task automatic crowd_to(bit [31:0] page, int slot, int objects [$], ref int asked, ref int done,
+                          input int upto);
+    if (upto > CHAIN_CROWD_BEATS)
+      upto = CHAIN_CROWD_BEATS;
+    while (done < upto) begin
+      int last;
+      last = done + CHAIN_BATCH < upto ? done + CHAIN_BATCH : upto;
+      if (last > asked) begin
+        for (int i = 3 * asked; i < 3 * last; i++)
+          request_object(objects[i]);
+        asked = last;
+        wait_requests();
+        cycles(8);
+      end
+      fabric_held_from[slot] = CHAIN_CROWD_FIRST + 2 * (last - 1) + 1;
+      wait_watch_beat_of(page, fabric_held_from[slot]);
+      done = last;
+    end
+  endtask
+
+  task automatic resume_chain(bit [31:0] page, int slot, int beat);
+    obj_ready_percent = $urandom_range(100, 40);
+    fabric_held_from[slot] = beat;
+    wait_watch_beat_of(page, beat);
+    obj_ready_percent = $urandom_range(100, 40);
+  endtask
+
+  task automatic test_held_chains();
+    localparam int ROUNDS = 2;
+    localparam int CROWD_SLOT = 2;
+    bit [31:0] crowd_page;
+    int crowd_objects [$];
+    bit [31:0] errors_before;
+    bit [31:0] errors_after;
+
+    start_up(random_seed());
+    read_counter(COUNT_OBJECT_ERRORS, errors_before);
+    crowd_page = random_page();
+    for (int k = 0; k < CHAIN_CROWD_BEATS; k++)
+      for (int i = 0; i < 3; i++)
+        crowd_objects.push_back(add_object(crowd_page, BEAT_BYTES * (CHAIN_CROWD_FIRST + 2 * k) + 10 * i,
+                                           $urandom_range(9, 3)));
+
+    // Every round reads the crowded page once more, with new chains
+    for (int round = 0; round < ROUNDS; round++) begin
+      string label;
+      bit [31:0] pages [2];
+      int chains [2][$];
+      int tails [2];
+      int copies;
+      int lengths [$];
+      int jumper;
+      int planer;
+      int asked;
+      int done;
+      int crowd;
+      int placed_at;
+      int reads;
+      int sent;
+      int errors_seen;
+      int wanted;
+
+      // CHAINS
+      // The first two objects of the jumping chain are long, so that the crowded beats bring its
+      // lane's allocator within 32 beats of the hole.
+      label = $sformatf("held chains round %0d", round);
+      jumper = $urandom_range(1);
+      planer = 1 - jumper;
+      pages[jumper] = random_page();
+      pages[planer] = random_page();
+      lengths.delete();
+      repeat (2)
+        lengths.push_back($urandom_range(1023, 760));
+      if (round > 0)
+        lengths.push_back($urandom_range(1023, 320));
+      chains[jumper] = add_chain(pages[jumper], lengths);
+      lengths = '{$urandom_range(1023, 320), $urandom_range(1023, 760), $urandom_range(700, 320)};
+      chains[planer] = add_chain(pages[planer], lengths);
+
+      // A last object far behind each chain takes its space with no whole object behind it
+      foreach (pages[c])
+        tails[c] = add_object(pages[c], BEAT_BYTES * 400 + $urandom_range(20), $urandom_range(1023, 320));
+      wait_updates();
+
+      // FIRST OBJECTS TAKE THEIR SPACE
+      fabric_rotate = 1'b1;
+      foreach (pages[c]) begin
+        fabric_held_page[c] = pages[c];
+        fabric_held_from[c] = first_beat(chains[c][0]) + $urandom_range(8, 2);
+      end
+      fabric_held_page[CROWD_SLOT] = crowd_page;
+      fabric_held_from[CROWD_SLOT] = 0;
+      reads = fabric_reads_issued;
+      sent = objects_sent;
+      errors_seen = count_errors;
+      copies = 0;
+      foreach (chains[c]) begin
+        chains[c].push_back(tails[c]);
+        foreach (chains[c][i])
+          repeat ($urandom_range(2, 1)) begin
+            request_object(chains[c][i]);
+            copies++;
+          end
+      end
+      asked = 0;
+      done = 0;
+      for (int i = 0; i < 3 * CHAIN_BATCH; i++)
+        request_object(crowd_objects[i]);
+      asked = CHAIN_BATCH;
+      wait_requests();
+      for (int waited = 0; fabric_reads_issued - reads < 3; waited++) begin
+        if (waited > 2000) begin
+          fail($sformatf("%s: %0d page reads issued, expected 3", label, fabric_reads_issued - reads));
+          break;
+        end
+        cycles(1);
+      end
+      foreach (pages[c])
+        wait_watch_beat_of(pages[c], fabric_held_from[c]);
+      cycles(8);
+
+      // TAKE-OVER
+      obj_ready_percent = $urandom_range(100, 40);
+      crowd_to(crowd_page, CROWD_SLOT, crowd_objects, asked, done, $urandom_range(30, 8));
+      resume_chain(pages[planer], planer, first_beat(chains[planer][1]) + $urandom_range(6, 2));
+
+      // PLACEMENT PAST THE HOLE
+      obj_ready_percent = $urandom_range(100, 40);
+      crowd_to(crowd_page, CROWD_SLOT, crowd_objects, asked, done,
+               ore_pkg::LANE_BEATS - aligned_beats(chains[jumper][0]) - $urandom_range(24, 4));
+      placed_at = done;
+      resume_chain(pages[jumper], jumper, first_beat(chains[jumper][1]) + $urandom_range(6, 2));
+
+      // CLOSE SHORT OF THE NEXT PASS
+      // After the placement the allocator lies as many beats short of the new hole as there were
+      // crowded beats before it, less the placed object. The second round leaves room for a third
+      // object ahead of the hole, and the other chain runs to its end meanwhile, so its third
+      // object is placed ahead of a hole, takes whole objects behind it and mostly closes before
+      // the hole is released. In the first round the other chain waits for that, because a
+      // slow object stream lets whole objects leave their lane's turn and miss the hole.
+      crowd = placed_at - aligned_beats(chains[jumper][1]) - $urandom_range(6, 2);
+      if (round > 0)
+        crowd -= $urandom_range(40, 32);
+      if (round > 0) begin
+        obj_ready_percent = $urandom_range(60, 40);
+        fabric_held_from[planer] = last_beat(chains[planer][2]) + 1;
+      end else begin
+        obj_ready_percent = $urandom_range(100, 40);
+      end
+      crowd_to(crowd_page, CROWD_SLOT, crowd_objects, asked, done, done + (crowd > 0 ? crowd : 0));
+      if (round == 0)
+        resume_chain(pages[planer], planer, last_beat(chains[planer][2]) + 1);
+      wait_watch_beat_of(pages[planer], fabric_held_from[planer]);
+      if (round > 0)
+        resume_chain(pages[jumper], jumper, first_beat(chains[jumper][2]) + $urandom_range(6, 2));
+      else
+        resume_chain(pages[jumper], jumper, last_beat(chains[jumper][1]) + 1);
+
+      // LAST CROWDED BEATS
+      obj_ready_percent = $urandom_range(100, 40);
+      crowd_to(crowd_page, CROWD_SLOT, crowd_objects, asked, done,
+               done + (round > 0 ? $urandom_range(48, 32) : $urandom_range(16, 8)));
+      obj_ready_percent = $urandom_range(100, 40);
+      foreach (fabric_held_from[r])
+        fabric_held_from[r] = BEATS_PER_PAGE;
+      wait_quiet();
+      fabric_rotate = 1'b0;
+      obj_ready_percent = 100;
+
+      wanted = copies + 3 * asked;
+      $display("%t %s: chains of %0d and %0d objects, %0d crowded beats, %0d objects sent", $realtime, label,
+               chains[jumper].size() - 1, chains[planer].size() - 1, asked, objects_sent - sent);
+      count_reads(reads, 3, label);
+      if (objects_sent - sent != wanted)
+        fail($sformatf("%s: %0d objects sent, expected %0d", label, objects_sent - sent, wanted));
+      if (count_errors != errors_seen)
+        fail($sformatf("%s: %0d objects answered with error status", label, count_errors - errors_seen));
+    end
+
+    read_counter(COUNT_OBJECT_ERRORS, errors_after);
+    if (errors_after != errors_before)
+      fail($sformatf("OBJECT_ERRORS went from %0d to %0d", errors_before, errors_after));
+  endtask
