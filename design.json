@@ -62,7 +62,7 @@
     "plusargs": [
       "+test=workload",
       "+test=lookups",
-      "+test=objects,interleave,full_lane,spent_lane,behind_space,held_rate",
+      "+test=objects,interleave,full_lane,spent_lane,behind_space,held_rate,held_chains",
       "+test=latency",
       "+test=latency +verilator+rand+reset+2 +verilator+seed+1007",
       "+test=duplicates,queued_join",

@@ -52,7 +52,7 @@
     "plusargs": [
       "+test=workload",
       "+test=lookups",
-      "+test=objects,interleave,full_lane,spent_lane,behind_space,held_rate",
+      "+test=objects,interleave,full_lane,spent_lane,behind_space,held_rate,held_chains",
       "+test=latency",
       "+test=duplicates",
       "+test=pressure",
