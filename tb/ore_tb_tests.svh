@@ -3130,15 +3130,19 @@
   // where the last one ends, so every hand-over keeps the chain on its lane. A third read brings
   // three one-beat objects in every second beat from beat 4, one for each lane, so each beat puts
   // a whole object behind every object held by another read. The reads are held and resumed in
-  // steps, and the number of crowded beats between the steps sets where the lane's allocator
+  // steps, and the crowded beats let through between the steps set where a lane's allocator
   // stands when the next object of a chain takes its space:
-  // - the first chain resumes after a few crowded beats, so its second object is placed ahead
+  // - the taking chain resumes after a few crowded beats, so its second object is placed ahead
   //   of the hole of its first and takes that hole over once the first has been read
-  // - the second chain resumes once its lane's allocator lies less than 32 beats short of its
+  // - the passing chain resumes once its lane's allocator lies less than 32 beats short of its
   //   hole, so its second object is placed past the hole
-  // - the second chain then closes its second object a few beats short of the allocator's next
+  // - the passing chain then closes its second object a few beats short of the allocator's next
   //   pass over the hole, and in the second round hands over to a third object
-  // The object stream runs at 40 to 100% in each step.
+  // - the taking chain runs to its end, so its third object is placed ahead of a hole
+  // Each chain has a last object far behind, which takes its space with no whole object behind
+  // it, and every chain object is requested once or twice. The object stream runs at 40 to 100%
+  // in each step. The counts rest on one whole object a lane in each crowded beat, which a slow
+  // object stream can upset, so a seed may miss one of the cases.
   localparam int CHAIN_CROWD_FIRST = 4;
   localparam int CHAIN_CROWD_BEATS = 160;
   localparam int CHAIN_BATCH = 8;                  // crowded beats
@@ -3224,8 +3228,8 @@
       int tails [2];
       int copies;
       int lengths [$];
-      int jumper;
-      int planer;
+      int passing;
+      int taking;
       int asked;
       int done;
       int crowd;
@@ -3236,21 +3240,21 @@
       int wanted;
 
       // CHAINS
-      // The first two objects of the jumping chain are long, so that the crowded beats bring its
+      // The first two objects of the passing chain are long, so that the crowded beats bring its
       // lane's allocator within 32 beats of the hole.
       label = $sformatf("held chains round %0d", round);
-      jumper = $urandom_range(1);
-      planer = 1 - jumper;
-      pages[jumper] = random_page();
-      pages[planer] = random_page();
+      passing = $urandom_range(1);
+      taking = 1 - passing;
+      pages[passing] = random_page();
+      pages[taking] = random_page();
       lengths.delete();
       repeat (2)
         lengths.push_back($urandom_range(1023, 760));
       if (round > 0)
         lengths.push_back($urandom_range(1023, 320));
-      chains[jumper] = add_chain(pages[jumper], lengths);
+      chains[passing] = add_chain(pages[passing], lengths);
       lengths = '{$urandom_range(1023, 320), $urandom_range(1023, 760), $urandom_range(700, 320)};
-      chains[planer] = add_chain(pages[planer], lengths);
+      chains[taking] = add_chain(pages[taking], lengths);
 
       // A last object far behind each chain takes its space with no whole object behind it
       foreach (pages[c])
@@ -3297,14 +3301,14 @@
       // TAKE-OVER
       obj_ready_percent = $urandom_range(100, 40);
       crowd_to(crowd_page, CROWD_SLOT, crowd_objects, asked, done, $urandom_range(30, 8));
-      resume_chain(pages[planer], planer, first_beat(chains[planer][1]) + $urandom_range(6, 2));
+      resume_chain(pages[taking], taking, first_beat(chains[taking][1]) + $urandom_range(6, 2));
 
       // PLACEMENT PAST THE HOLE
       obj_ready_percent = $urandom_range(100, 40);
       crowd_to(crowd_page, CROWD_SLOT, crowd_objects, asked, done,
-               ore_pkg::LANE_BEATS - aligned_beats(chains[jumper][0]) - $urandom_range(24, 4));
+               ore_pkg::LANE_BEATS - aligned_beats(chains[passing][0]) - $urandom_range(24, 4));
       placed_at = done;
-      resume_chain(pages[jumper], jumper, first_beat(chains[jumper][1]) + $urandom_range(6, 2));
+      resume_chain(pages[passing], passing, first_beat(chains[passing][1]) + $urandom_range(6, 2));
 
       // CLOSE SHORT OF THE NEXT PASS
       // After the placement the allocator lies as many beats short of the new hole as there were
@@ -3313,23 +3317,22 @@
       // object is placed ahead of a hole, takes whole objects behind it and mostly closes before
       // the hole is released. In the first round the other chain waits for that, because a
       // slow object stream lets whole objects leave their lane's turn and miss the hole.
-      crowd = placed_at - aligned_beats(chains[jumper][1]) - $urandom_range(6, 2);
-      if (round > 0)
-        crowd -= $urandom_range(40, 32);
+      crowd = placed_at - aligned_beats(chains[passing][1]) - $urandom_range(6, 2);
       if (round > 0) begin
+        crowd -= $urandom_range(40, 32);
         obj_ready_percent = $urandom_range(60, 40);
-        fabric_held_from[planer] = last_beat(chains[planer][2]) + 1;
+        fabric_held_from[taking] = last_beat(chains[taking][2]) + 1;
       end else begin
         obj_ready_percent = $urandom_range(100, 40);
       end
       crowd_to(crowd_page, CROWD_SLOT, crowd_objects, asked, done, done + (crowd > 0 ? crowd : 0));
       if (round == 0)
-        resume_chain(pages[planer], planer, last_beat(chains[planer][2]) + 1);
-      wait_watch_beat_of(pages[planer], fabric_held_from[planer]);
+        resume_chain(pages[taking], taking, last_beat(chains[taking][2]) + 1);
+      wait_watch_beat_of(pages[taking], fabric_held_from[taking]);
       if (round > 0)
-        resume_chain(pages[jumper], jumper, first_beat(chains[jumper][2]) + $urandom_range(6, 2));
+        resume_chain(pages[passing], passing, first_beat(chains[passing][2]) + $urandom_range(6, 2));
       else
-        resume_chain(pages[jumper], jumper, last_beat(chains[jumper][1]) + 1);
+        resume_chain(pages[passing], passing, last_beat(chains[passing][1]) + 1);
 
       // LAST CROWDED BEATS
       obj_ready_percent = $urandom_range(100, 40);
@@ -3344,7 +3347,7 @@
 
       wanted = copies + 3 * asked;
       $display("%t %s: chains of %0d and %0d objects, %0d crowded beats, %0d objects sent", $realtime, label,
-               chains[jumper].size() - 1, chains[planer].size() - 1, asked, objects_sent - sent);
+               chains[passing].size() - 1, chains[taking].size() - 1, asked, objects_sent - sent);
       count_reads(reads, 3, label);
       if (objects_sent - sent != wanted)
         fail($sformatf("%s: %0d objects sent, expected %0d", label, objects_sent - sent, wanted));
