@@ -420,6 +420,15 @@ Runs
      - not routed
      - not routed
      - west edge registers up to 35.2 ps after the mean (fast)
+   * - L11, ``ore_lanes``
+     - 9c6e325 (RTL of 61c3764)
+     - global route
+     - -104.3 (flow, end of stage)
+     -
+     - -20.9 (flow, end of stage)
+     - 0
+     - not routed
+     - L8's tree database
 
 Each run that decided something has a record beside this table: Trial
 placement, Lane count, Three-lane placement, First full pass, Second full

@@ -519,6 +519,21 @@ Those inputs need their registers near their pins, which the bands gave
 at placement but which crowded the route, or less hold delay than the
 derates now ask.
 
+L11: the global route stage with its last slew repair
+-----------------------------------------------------
+
+L8's tree database (the RTL of 61c3764) went through the global route
+stage of commit 9c6e325, which ends with that slew and load repair, in a
+build of its own (8 threads, 61 minutes). Every route ended without
+overflow, and the stage's last repair found 21 slew misses and inserted
+30 buffers in 19 nets::
+
+    worst slack min -20.93
+    worst slack max -104.25
+
+against -27.8 ps and -335.9 ps at the end of L8's stage. Its detailed
+route was not run, since the lanes' RTL changes with the next layout.
+
 Not run
 -------
 

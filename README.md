@@ -225,8 +225,8 @@ Open outside the targets:
   clock arrival with no common clock path, so the derates alone ask each
   of them for about 34 ps of hold delay at the fast corner, which costs
   about three times as much setup at the slow one. The global route stage
-  now ends with one more slew repair, which took L8's setup to -130.5 ps
-  in a probe. Bands that hold those registers beside their pins crowded
+  now ends with one more slew repair, and from L8's tree it ends at setup
+  -104.3 ps and hold -20.9 ps (L11). Bands that hold those registers beside their pins crowded
   the route (8 um: 1,039 overflow; 20 um: 1,515 repair buffers and an
   incremental route that did not end), and clocking them two or three
   tree levels early (L10) left hold at -59.6 ps and -103.7 ps after the
