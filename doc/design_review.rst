@@ -197,4 +197,4 @@ earlier RTL and rides on the run of its subject.
      - Pages PB and PC each hold an object of 1,023 bytes at byte 64 (beats 2 to 33) and send beats 0 to 3, then pause. Page PA holds three objects of 5 bytes in each of its beats 4, 8, ..., 508, requested in batches of six such beats, and its beats come one a cycle with ``obj_tready`` high. The whole objects placed behind the two held extents kept their beat credits until the held object had been read, because space was freed in address order, so from PA's 97th crowded beat both held lanes had no credit and ``pd_tready`` was low 8 cycles in each batch, 40 in all.
      - Medium
      - The allocator steps over a held extent, which stays a hole until its object has been read, so the beats of whole objects behind it are returned as they are read. The hole's beats are returned with its object's last read, or, where the allocator passed the hole after the object closed, once the objects placed up to it have been read. While whole objects lie behind a hole the lane keeps up to 32 freed beats back, and a further held object that would reach the hole is placed past it, the skipped beats joining the hole and paid from the kept beats. A further held object placed more than 32 beats short of the hole keeps the earlier rule unless it takes the hole over at its release.
-     - ``objects`` (``held_rate``): the case above, and again with one held read, with ``pd_tready`` high whenever one of PA's beats is offered, three reads issued (two in the second round) and every object returned; it fails on the earlier lane with 40 and 20 low cycles. The lane's assertions: no allocation inside a hole, a settling object that is not placed past the hole fits before it, a step past the hole is covered by kept beats, and, in Verilator builds, a shadow map of the buffer in which no write lands on an unread beat and the beats returned never exceed the free run ahead of the allocator. The lane proof holds with invariants for the hole but covers only the commands that release 1.0 could send.
+     - ``objects`` (``held_rate``): the case above, and again with one held read, with ``pd_tready`` high whenever one of PA's beats is offered, three reads issued (two in the second round) and every object returned; it fails on the earlier lane with 40 and 20 low cycles. The lane's assertions: no allocation inside a hole, a settling object that is not placed past the hole fits before it, a step past the hole is covered by kept beats, and, in Verilator builds, a shadow map of the buffer in which no write lands on an unread beat and the beats returned never exceed the free run ahead of the allocator. ``objects`` (``held_chains``): two reads with chains of handed-over long objects paused and resumed between crowded beats of a third read, so that a chain's next object is placed ahead of a hole and takes it over, another is placed past a hole, and a chain closes just short of the allocator's next pass over its hole; three reads in each round, every copy sent and no error. In the sign-off run the release of a hole that the allocator passed is not reached. The lane proof holds with invariants for the hole but covers only the commands that release 1.0 could send.

@@ -53,7 +53,8 @@ that fails before it and passes after it, or a check of its own:
   a lane runs short while the output is free only in the rare order listed
   as open (test `held_rate`: two reads pause on held lanes while a third
   brings three objects in every fourth beat up to beat 508, with
-  `pd_tready` low in 40 cycles before the repair and in none after it).
+  `pd_tready` low in 40 cycles before the repair and in none after it;
+  test `held_chains` places objects past a hole and takes holes over).
   `ore_lanes` synthesizes to 32,702 cells
 - `prd_valid` and `obj_tvalid` are low from the assertion of `rst_core_n`
   (test `reset_valid`)
@@ -158,10 +159,10 @@ Closed:
   notes (`doc/integration.rst`)
 - the full-size RTL, passing its twelve testbench runs at both levels
   (three of them now also run `interleave`, `full_lane`, `spent_lane`,
-  `queued_join`, `reset_valid`, `behind_space` and `held_rate`), with
-  98.2% of lines and 98.1% of branches covered and 26 of 30 mutants
-  caught at the top (92.7%, 94.2% and 28 of 30 in the partition); the
-  resets run
+  `queued_join`, `reset_valid`, `behind_space`, `held_rate` and
+  `held_chains`), with 99.6% of lines and 99.6% of branches covered and
+  26 of 30 mutants caught at the top (98.8%, 99.4% and 28 of 30 in the
+  partition); the resets run
   covers each reset alone in mid-traffic, an access in the first cycle
   after each, both at their minimum lengths in either order, and each reset
   in each cycle of a transfer between the clocks in both directions; a
@@ -254,12 +255,14 @@ Open outside the targets:
   objects behind it. While whole objects lie behind a hole the lane also
   keeps 32 freed beats back, and a hole grows with each object placed
   past it and is released only with its last object
-- the locked bench never places a held object past a hole, never makes
-  one take a hole over and never releases a passed hole by its queue
-  entry, so the partition's line coverage is 92.7% and its branch
-  coverage 94.2%, and its mutants 15 and 22 survive, both in that rule
-  (`closing` stuck at 1 in `lap_plain`, and the reset value of
-  `plain_closed` inverted)
+- the bench places held objects past a hole and makes one take a hole
+  over (test `held_chains`), but in its sign-off run it never releases a
+  hole that the allocator passed after its object closed (four lines of
+  the lane), and the partition's mutants 15 and 22 survive in the rule
+  for a second held object short of a hole (`closing` stuck at 1 in
+  `lap_plain`, and the reset value of `plain_closed` inverted); the
+  test's steps are counted from the lane's sizes at the ports, so a slow
+  object stream can make a seed miss one of its cases
 - kept beat credits are returned one a cycle only in cycles without a
   credit of their own, so while a lane reads a beat every cycle they wait;
   no test measures the rate in that case
