@@ -429,6 +429,15 @@ Runs
      - 0
      - not routed
      - L8's tree database
+   * - L12, ``ore_lanes``
+     - 2680745
+     - first global route, stopped with ``GRT-0116``
+     - -14.8 (flow, after the tree)
+     -
+     - -22.7 (flow, after the tree)
+     - 94
+     - not routed
+     - 32,702 cells in synthesis, 730,936 um of global route wire
 
 Each run that decided something has a record beside this table: Trial
 placement, Lane count, Three-lane placement, First full pass, Second full

@@ -534,6 +534,25 @@ overflow, and the stage's last repair found 21 slew misses and inserted
 against -27.8 ps and -335.9 ps at the end of L8's stage. Its detailed
 route was not run, since the lanes' RTL changes with the next layout.
 
+L12: the lane's hole, partition to global route
+-----------------------------------------------
+
+Commit 2680745 (the lane that steps over a held extent, and the flow of
+L11) was laid out from an empty build folder by the flow's own make, 8
+threads, as ``make signoff`` runs it. Synthesis gave 32,702 cells (32,353
+before). The repair after the tree met setup to -14.8 ps (worst at an
+SRAM's write data) and hold to -22.7 ps (TNS -49 ps) with 3 hold buffers,
+against -46.7 ps and -42.6 ps in L8. The first global route then ended
+with overflow after its 30 extra iterations::
+
+    Total          2722162       1115582           40.98%             6 /  1 / 94
+    [INFO GRT-0018] Total wirelength: 730936 um
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+against no overflow and 660,441 um in L8, most of it on M4 (53) and M6
+(25). So ``make signoff`` of this commit stops in the partition's first
+global route.
+
 Not run
 -------
 

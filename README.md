@@ -91,10 +91,13 @@ nets. A band 8 um wide for those registers along the west edge (trial L9)
 brought them to a median 9 um from their pins and met setup after the tree
 (+0.1 ps, hold -15.9 ps), but its first global route ended with 1,039
 overflow, so the band was taken out again and the placement of those
-registers stays open. `make signoff` of this commit gets past the
-partition's global route, but is expected to fail the partition's sign-off
-on timing, and L8's detailed route started from 23,482 violations. No top
-was laid out with the present partition. No sign-off, flat timing,
+registers stays open. The partition of this commit's RTL and flow (trial
+L12, the flow's own make at 8 threads, as `make signoff` runs it) met
+setup to -14.8 ps and hold to -22.7 ps after the tree, but its first
+global route ended with 94 overflow after 30 extra iterations (`GRT-0116`,
+730,936 um of wire), so `make signoff` of this commit stops there. L8's
+detailed route started from 23,482 violations. No top was laid out with
+the present partition. No sign-off, flat timing,
 hand-off comparison or own check has run on this commit.
 
 **The last finished layout is of commit 64d951c (release 1.0).** It lacks
@@ -231,7 +234,9 @@ Open outside the targets:
   the route (8 um: 1,039 overflow; 20 um: 1,515 repair buffers and an
   incremental route that did not end), and clocking them two or three
   tree levels early (L10) left hold at -59.6 ps and -103.7 ps after the
-  tree; none of these landed (run record "Repair trials")
+  tree; none of these landed (run record "Repair trials"). With this
+  commit's lane the partition's first global route ends with 94 overflow
+  (L12), which `make signoff` does not get past
 - the dispatcher's timing after the hand-over repair: in a timing estimate
   of the unit alone (its synthesis in `sta` at the slow corner, ideal
   clock, no wires) its worst path between registers has 387.7 ps of slack
