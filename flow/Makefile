@@ -78,6 +78,8 @@ DRT_VARS_ore := DETAILED_ROUTE_END_ITERATION=15 NUM_CORES=14 \
 # The partition's first routed pass missed the slew limit on 68 pins and setup
 # by 49 ps at sign-off, against clean estimates at global route, so repair
 # after global route keeps a margin for the extracted wires.
+# Its routes take 15% off M2 to M7 and rank no nets by slack
+# (global_route_ore_lanes.tcl).
 # The routed partition of this release's second trial missed the slew limit
 # at one SRAM write-data driver (335 ps against 320, a 95 um wire from an
 # AO221x1 that no swap can drive harder), so slew keeps 30% there; and hold
@@ -85,6 +87,7 @@ DRT_VARS_ore := DETAILED_ROUTE_END_ITERATION=15 NUM_CORES=14 \
 # 30% too: in trial L6 an AOI21x1 driving SRAM write_data[437] read
 # 23.54 fF against its limit of 23.04.
 GRT_VARS_ore_lanes := SLEW_MARGIN=30 CAP_MARGIN=30 SETUP_SLACK_MARGIN=40 \
+  GLOBAL_ROUTE_ARGS="-congestion_iterations 30 -congestion_report_iter_step 5 -critical_nets_percentage 0 -verbose" \
   PRE_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/global_route_ore_lanes.tcl \
   POST_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/grt_hold.tcl GRT_HOLD_SETUP_MARGIN=10
 

@@ -438,6 +438,15 @@ Runs
      - 94
      - not routed
      - 32,702 cells in synthesis, 730,936 um of global route wire
+   * - L12, ``ore_lanes``, 15% off M2 to M7
+     - this commit
+     - global route stage, first route and its first repair
+     - -14.8 (flow, after the tree)
+     -
+     - -22.7 (flow, after the tree)
+     - 0
+     - not routed
+     - 680,598 um of global route wire
 
 Each run that decided something has a record beside this table: Trial
 placement, Lane count, Three-lane placement, First full pass, Second full

@@ -550,8 +550,23 @@ with overflow after its 30 extra iterations::
     [ERROR GRT-0116] Global routing finished with congestion.
 
 against no overflow and 660,441 um in L8, most of it on M4 (53) and M6
-(25). So ``make signoff`` of this commit stops in the partition's first
+(25), so ``make signoff`` of that commit stops in the partition's first
 global route.
+
+The platform takes 25% off every routing layer. L12's tree database was
+routed again in two builds of its own (6 threads each): with no nets
+ranked by slack alone, the first route was still in its 22nd extra
+iteration when this record was written, and with 15% off M2 to M7 as
+well it ended without overflow after 11 extra iterations, with 680,598 um
+of wire::
+
+    Total          3078290       1044113           33.92%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 680598 um
+
+Its repair then inserted 311 buffers in 162 nets and the incremental route
+after it ended in 186 s. The partition's routes now take both settings
+(``global_route_ore_lanes.tcl``, ``GRT_VARS_ore_lanes``); the rest of that
+stage, its detailed route and the top were not run.
 
 Not run
 -------

@@ -35,3 +35,10 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 941 "Non-default rules taken off $released nets."
+
+# LAYER ADJUSTMENT
+# The platform takes 25% off every routing layer. With the lane's hole over
+# a held extent (trial L12) the first route ended with 94 overflow after
+# its 30 extra iterations; with 15% off M2 to M7 and no nets ranked by
+# slack (GRT_VARS in flow/Makefile) it ended with none after 11.
+set_global_routing_layer_adjustment M2-M7 0.15

@@ -95,7 +95,10 @@ registers stays open. The partition of this commit's RTL and flow (trial
 L12, the flow's own make at 8 threads, as `make signoff` runs it) met
 setup to -14.8 ps and hold to -22.7 ps after the tree, but its first
 global route ended with 94 overflow after 30 extra iterations (`GRT-0116`,
-730,936 um of wire), so `make signoff` of this commit stops there. L8's
+730,936 um of wire). The partition's routes now take 15% off M2 to M7 in
+place of the platform's 25% and rank no nets by slack, and L12's tree then
+routed without overflow (680,598 um), with the repair and incremental route
+after it ended; the rest of that stage was not run. L8's
 detailed route started from 23,482 violations. No top was laid out with
 the present partition. No sign-off, flat timing,
 hand-off comparison or own check has run on this commit.
@@ -235,8 +238,9 @@ Open outside the targets:
   incremental route that did not end), and clocking them two or three
   tree levels early (L10) left hold at -59.6 ps and -103.7 ps after the
   tree; none of these landed (run record "Repair trials"). With this
-  commit's lane the partition's first global route ends with 94 overflow
-  (L12), which `make signoff` does not get past
+  commit's lane the partition's first global route ended with 94 overflow
+  (L12) until its layer adjustment was lowered; with it, only the start of
+  the global route stage has run
 - the dispatcher's timing after the hand-over repair: in a timing estimate
   of the unit alone (its synthesis in `sta` at the slow corner, ideal
   clock, no wires) its worst path between registers has 387.7 ps of slack
