@@ -555,8 +555,8 @@ global route.
 
 The platform takes 25% off every routing layer. L12's tree database was
 routed again in two builds of its own (6 threads each): with no nets
-ranked by slack alone, the first route was still in its 22nd extra
-iteration when this record was written, and with 15% off M2 to M7 as
+ranked by slack alone, the first route was stopped in its 23rd extra
+iteration, and with 15% off M2 to M7 as
 well it ended without overflow after 11 extra iterations, with 680,598 um
 of wire::
 
