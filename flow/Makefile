@@ -30,10 +30,11 @@ PLACE_INPUTS_ore_lanes := $(call project_files,flow/ore_lanes/config.mk flow/scr
   flow/scripts/scan_order.tcl flow/scripts/place_fanout.tcl)
 CTS_INPUTS_ore_lanes := $(call project_files,flow/ore_lanes/config.mk flow/scripts/cts_prepare.tcl flow/scripts/post_cts.tcl \
   flow/scripts/scan_restitch.tcl flow/scripts/scan_order.tcl \
-  flow/scripts/small_gates.tcl flow/scripts/regs_chain.tcl flow/scripts/scan_hops.tcl flow/ore_lanes/flow.sdc)
+  flow/scripts/small_gates.tcl flow/scripts/regs_chain.tcl flow/scripts/scan_hops.tcl flow/scripts/hold_trim.tcl \
+  flow/ore_lanes/flow.sdc)
 ROUTE_INPUTS_ore_lanes := $(call project_files,flow/ore_lanes/config.mk flow/scripts/evict_cells.tcl \
   flow/scripts/global_route_ore_lanes.tcl flow/scripts/constant_nets.tcl flow/scripts/grt_hold.tcl \
-  flow/scripts/scan_hops.tcl flow/scripts/hold_paths.tcl)
+  flow/scripts/scan_hops.tcl flow/scripts/hold_paths.tcl flow/scripts/hold_trim.tcl)
 
 SYNTH_INPUTS_ore := $(call project_files,flow/ore/config.mk rtl/*.sv constraints/ore.*.sdc)
 FLOORPLAN_INPUTS_ore := $(call project_files,flow/scripts/floorplan_ore.tcl \
@@ -45,11 +46,12 @@ CTS_INPUTS_ore := $(call project_files,flow/ore/config.mk flow/scripts/evict_cel
   flow/scripts/cts_prepare.tcl flow/scripts/post_cts.tcl flow/scripts/channel_buffers.tcl \
   flow/scripts/cts_prepare_ore.tcl flow/scripts/post_cts_ore.tcl flow/scripts/strip_clock.tcl \
   flow/scripts/clock_gate_balance.tcl flow/scripts/scan_restitch.tcl \
-  flow/scripts/scan_order.tcl flow/scripts/small_gates.tcl flow/scripts/scan_hops.tcl flow/ore/flow.sdc)
+  flow/scripts/scan_order.tcl flow/scripts/small_gates.tcl flow/scripts/scan_hops.tcl flow/scripts/hold_trim.tcl \
+  flow/ore/flow.sdc)
 ROUTE_INPUTS_ore := $(call project_files,flow/ore/config.mk flow/scripts/global_route_ore.tcl \
   flow/scripts/route_around.tcl flow/scripts/evict_cells.tcl flow/scripts/strip_group.tcl \
   flow/scripts/repair_ore.tcl flow/scripts/constant_nets.tcl flow/scripts/route_markers.tcl \
-  flow/scripts/grt_hold.tcl flow/scripts/scan_hops.tcl flow/scripts/hold_paths.tcl)
+  flow/scripts/grt_hold.tcl flow/scripts/scan_hops.tcl flow/scripts/hold_paths.tcl flow/scripts/hold_trim.tcl)
 
 # The top's global route takes its own layer adjustments, and no nets are
 # ranked by slack in any of its routes (global_route_ore.tcl). Repair after it

@@ -26,6 +26,19 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
+# HOLD BUFFER TRIM
+# Each hold repair pads by the fast corner's delay and can leave setup short
+# by more than the padding's slow-corner delay (hold_trim.tcl).
+source [file join [file dirname [info script]] hold_trim.tcl]
+proc ::ore_trim_after_route {} {
+  global_route -start_incremental
+  ::ore_trim_hold_buffers $::env(GRT_HOLD_SETUP_MARGIN) $::env(HOLD_SLACK_MARGIN) \
+    {global_route -end_incremental; estimate_parasitics -global_routing; global_route -start_incremental} 2
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+::ore_trim_after_route
+
 # SLEW AND SETUP AFTER HOLD REPAIR
 # Hold repair puts its delay cells midway along the nets it pads, and some
 # lane input nets run 70 um from the west edge to their registers. In trial
@@ -47,6 +60,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+::ore_trim_after_route
 
 # The last hold repair breaks the slew of the nets it pads again. On L8's
 # database at the end of this stage, one more slew and load repair (33
