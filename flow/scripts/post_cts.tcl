@@ -252,17 +252,19 @@ source [file join [file dirname [info script]] scan_hops.tcl]
 estimate_parasitics -placement
 repair_timing_helper
 
+# Hold repair crowds its buffers in front of the SRAMs' pin edges, which the
+# placer's default reach of 27 um cannot always clear.
+detailed_placement -max_displacement {2000 400}
+
 # HOLD BUFFER TRIM
-# On this release's partition the hold repair left the lane inputs at
-# -100.7 ps of setup with up to +78 ps of hold (two HB4xp67 in a row), where
-# setup had read -14.8 ps before it. The trimmed paths are repaired for setup
-# again.
+# Legalization after the hold repair moved cells by up to 20.7 um (4% more
+# wire), and on this release's partition the lane inputs then read -101.9 ps
+# of setup with up to +78 ps of hold (two HB4xp67 in a row), where setup had
+# read -14.8 ps before it. The trimmed paths are repaired for setup again.
 source [file join [file dirname [info script]] hold_trim.tcl]
+estimate_parasitics -placement
 ::ore_trim_hold_buffers 0 $::env(HOLD_SLACK_MARGIN) {estimate_parasitics -placement}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -verbose
-
-# Hold repair crowds its buffers in front of the SRAMs' pin edges, which the
-# placer's default reach of 27 um cannot always clear.
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose
