@@ -30,10 +30,12 @@ estimate_parasitics -global_routing
 # Each hold repair pads by the fast corner's delay and can leave setup short
 # by more than the padding's slow-corner delay (hold_trim.tcl).
 source [file join [file dirname [info script]] hold_trim.tcl]
+# One round a call: in this release's partition trial a second round within
+# one incremental route stopped the stage with EST-0104 at the estimate after
+# it, when the buffers were still removed in the database directly.
 proc ::ore_trim_after_route {} {
   global_route -start_incremental
-  ::ore_trim_hold_buffers $::env(GRT_HOLD_SETUP_MARGIN) $::env(HOLD_SLACK_MARGIN) \
-    {global_route -end_incremental; estimate_parasitics -global_routing; global_route -start_incremental} 2
+  ::ore_trim_hold_buffers $::env(GRT_HOLD_SETUP_MARGIN) $::env(HOLD_SLACK_MARGIN) {} 1
   global_route -end_incremental
   estimate_parasitics -global_routing
 }

@@ -32,28 +32,32 @@ proc ::ore_hold_buffer_delay {inst corner} {
 }
 
 # remove_buffers refuses the delay cells (RSZ-0097), so the buffer's loads
-# move to its input net in the database.
+# move to its input net by the timer's netlist edits, which keep the
+# parasitics of both nets in step.
 proc ::ore_remove_hold_buffer {name} {
   set cells [get_cells -quiet $name]
   if {[llength $cells] != 1} {
     utl::error FLW 995 "Hold buffer $name not found."
   }
-  set inst [sta::sta_to_db_inst $cells]
-  if {$inst eq "NULL"} {
-    utl::error FLW 995 "Hold buffer $name not found."
-  }
-  set input_net [[$inst findITerm A] getNet]
-  set output_net [[$inst findITerm Y] getNet]
-  if {[llength [$output_net getBTerms]] > 0} {
+  set input_net [get_nets -of_objects [get_pins $name/A]]
+  set output_net [get_nets -of_objects [get_pins $name/Y]]
+  if {[llength [get_ports -quiet -of_objects $output_net]] > 0} {
     return 0
   }
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm getInst] eq $inst} continue
-    $iterm disconnect
-    $iterm connect $input_net
+  set loads {}
+  foreach pin [get_pins -of_objects $output_net] {
+    if {[get_full_name $pin] ne "$name/Y"} {
+      lappend loads $pin
+    }
   }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output_net
+  disconnect_pin $input_net [get_pins $name/A]
+  disconnect_pin $output_net [get_pins $name/Y]
+  foreach pin $loads {
+    disconnect_pin $output_net $pin
+    connect_pin $input_net $pin
+  }
+  delete_instance $cells
+  delete_net $output_net
   return 1
 }
 
