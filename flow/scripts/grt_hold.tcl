@@ -30,13 +30,13 @@ estimate_parasitics -global_routing
 # Each hold repair pads by the fast corner's delay and can leave setup short
 # by more than the padding's slow-corner delay (hold_trim.tcl).
 source [file join [file dirname [info script]] hold_trim.tcl]
-# One round a call: in this release's partition trial a second round within
-# one incremental route stopped the stage with EST-0104 at the estimate after
-# it, when the buffers were still removed in the database directly.
+# The nets are routed again in full after the trim. An incremental route
+# around it stopped this release's partition trial twice with EST-0104
+# (inconsistent parasitics state) at the estimate after it, once the trim
+# had removed 68 buffers.
 proc ::ore_trim_after_route {} {
-  global_route -start_incremental
   ::ore_trim_hold_buffers $::env(GRT_HOLD_SETUP_MARGIN) $::env(HOLD_SLACK_MARGIN) {} 1
-  global_route -end_incremental
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
   estimate_parasitics -global_routing
 }
 ::ore_trim_after_route
