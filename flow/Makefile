@@ -77,6 +77,11 @@ GRT_VARS_ore := PRE_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/global_route_or
 DRT_VARS_ore := DETAILED_ROUTE_END_ITERATION=15 NUM_CORES=14 \
   POST_DETAIL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/route_markers.tcl ROUTE_MARKER_ROUNDS=1
 
+# The hold trim (hold_trim.tcl) runs only in the step after the tree. At
+# global route, the estimate after a trim stopped the partition's stage with
+# EST-0104 (inconsistent parasitics state) in three trials of this release:
+# with the buffers removed in the database and by the timer's netlist edits,
+# after an incremental route around the trim and after a full route.
 # The partition's first routed pass missed the slew limit on 68 pins and setup
 # by 49 ps at sign-off, against clean estimates at global route, so repair
 # after global route keeps a margin for the extracted wires.

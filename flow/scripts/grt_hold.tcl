@@ -26,21 +26,6 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
-# HOLD BUFFER TRIM
-# Each hold repair pads by the fast corner's delay and can leave setup short
-# by more than the padding's slow-corner delay (hold_trim.tcl).
-source [file join [file dirname [info script]] hold_trim.tcl]
-# The nets are routed again in full after the trim. An incremental route
-# around it stopped this release's partition trial twice with EST-0104
-# (inconsistent parasitics state) at the estimate after it, once the trim
-# had removed 68 buffers.
-proc ::ore_trim_after_route {} {
-  ::ore_trim_hold_buffers $::env(GRT_HOLD_SETUP_MARGIN) $::env(HOLD_SLACK_MARGIN) {} 1
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-  estimate_parasitics -global_routing
-}
-::ore_trim_after_route
-
 # SLEW AND SETUP AFTER HOLD REPAIR
 # Hold repair puts its delay cells midway along the nets it pads, and some
 # lane input nets run 70 um from the west edge to their registers. In trial
@@ -62,7 +47,6 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-::ore_trim_after_route
 
 # The last hold repair breaks the slew of the nets it pads again. On L8's
 # database at the end of this stage, one more slew and load repair (33
