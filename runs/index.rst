@@ -439,14 +439,32 @@ Runs
      - not routed
      - 32,702 cells in synthesis, 730,936 um of global route wire
    * - L12, ``ore_lanes``, 15% off M2 to M7
-     - this commit
-     - global route stage, first route and its first repair
-     - -14.8 (flow, after the tree)
+     - 0fd95bd
+     - global route stage, stopped in its setup repair
+     - -59.7 (flow, stopped repair at global route)
      -
      - -22.7 (flow, after the tree)
      - 0
      - not routed
-     - 680,598 um of global route wire
+     - 680,598 um of global route wire; the repair started from -225.9
+   * - L13, ``ore_lanes``, hold trim after the tree
+     - 35cbe4b (RTL of 2680745)
+     - global route stage
+     - +0.03 (flow, after the tree); -120.3 (flow, global route, after its hold repair)
+     -
+     - -22.7 (flow, after the tree); +7.0 (flow, global route)
+     - 0
+     - not routed
+     - 15 hold buffers trimmed after the tree; 678,907 um of global route wire
+   * - Top probe, ``ore``, partition views from L13's tree
+     - 7e6c538
+     - global route stage
+     - -21.1 (flow, end of stage)
+     -
+     - +10.0 (flow, end of stage)
+     - 0
+     - not routed
+     - worst path from the core reset synchronizer to ``obj_tvalid``; 645,376 um
 
 Each run that decided something has a record beside this table: Trial
 placement, Lane count, Three-lane placement, First full pass, Second full

@@ -568,6 +568,106 @@ after it ended in 186 s. The partition's routes now take both settings
 (``global_route_ore_lanes.tcl``, ``GRT_VARS_ore_lanes``); the rest of that
 stage, its detailed route and the top were not run.
 
+L12's global route stage
+------------------------
+
+L12's tree database went on through the global route stage with both
+settings, in the same build of its own. After the first route and its
+repair, the flow's setup repair started from -225.9 ps at
+``west_tags[126]``, with 1,953 endpoints short of its 40 ps margin, and
+had reached -59.7 ps after 250 moves when the build was stopped.
+
+The database written after the tree reads the same path at -100.7 ps on
+the placement estimate, with two ``HB4xp67`` in a row and hold at +78.2 ps
+at the fast corner::
+
+    lane_tags[126] (in)                   8.4   972.1
+    hold16524/Y (HB4xp67_ASAP7_75t_R)   161.8  1133.9
+    input333/Y (BUFx2_ASAP7_75t_L)       58.0  1191.9
+    hold16525/Y (HB4xp67_ASAP7_75t_R)   137.4  1329.3
+    -100.7   slack (VIOLATED)
+
+Hold repair sizes its padding by the delay cells' fast-corner delay (48 and
+59 ps here), and they are about three times slower at the slow corner. In
+the session, setup read -14.8 ps before the hold repair and again after
+it, but the legalization that follows the repair moved cells by up to
+20.7 um (4% more wire), and the written database read -101.9 ps (TNS
+-9,732 ps). The flow now removes hold buffers from paths short of setup
+while every corner keeps its hold margin without them, the buffer's own
+delay counted with 20% to spare (``hold_trim.tcl``): after that
+legalization in the step after the tree, then with a setup repair and a
+second legalization, and after each hold repair at global route. The
+platform's ``remove_buffers`` refuses the delay cells (``RSZ-0097``), so
+the loads move to the buffer's input net by the timer's netlist edits.
+On L12's tree database it removed 15 buffers, and setup went to -6.8 ps
+(TNS -14.6 ps) with hold unchanged at -21.4 ps.
+
+L13: the hold trim, partition to global route
+----------------------------------------------
+
+L12's RTL with the trim after the tree, from L12's placement, by the
+flow's own make at 8 threads. In the step after the tree, the setup
+repair ended at -14.8 ps and the hold repair at -22.7 ps, as in L12; the
+legalization after them moved cells by up to 20.7 um, the trim removed 15
+buffers, and setup was repaired again::
+
+    [INFO FLW-0993] Round 1: 15 hold buffers removed from paths short of setup.
+        final |       1 |     175 |        9 |      1 |     4 |    +0.0% |    0.033 |     -738.7 |        0.0 |      0 | g_lane\[2\].u_lane/residue\[211\]$_DFF_P_/D
+
+The second legalization moved cells by up to 19.7 um, and the tree step
+with the buffers removed in the database and with the timer's edits gave
+the same result.
+
+The first global route ended without overflow (678,907 um). The flow's
+repair after it inserted 316 buffers in 161 nets for slew, and its setup
+repair started from -137.7 ps at lane 2's ``read_tag[15]`` with 1,909
+endpoints short of its 40 ps margin and ended at -1.5 ps; its hold repair
+ended at -9.2 ps. The stage's own hold repair (``grt_hold.tcl``) then
+reached +7.0 ps of hold.
+
+The trim at that point removed 68 buffers, and the estimate after it
+stopped the stage with ``EST-0104`` (inconsistent parasitics state), in
+three forms: two rounds inside an incremental route with the buffers
+removed in the database (the second round removed 15 more), one round with
+the timer's netlist edits, and one round with a full route after it. On
+L13's tree database, a global route and a trim of 3 buffers with an
+incremental route around it ran to the end in both forms, so the cause is
+not found. The trim now runs after the tree only (commit 35cbe4b).
+
+Without it, the slew repair after the stage's hold repair inserted 178
+buffers in 94 nets, and the setup repair after that started from
+-120.3 ps at ``west_data[195]``, with 592 endpoints short of its 10 ps
+margin, and ended at -68.4 ps there; the hold repair after it ended at
+-0.8 ps and the last slew repair inserted 136 buffers in 63 nets. The
+incremental route after that repair had not ended after 75 minutes and
+was stopped, so the stage wrote no database::
+
+        final |     104 |     334 |       38 |      0 |    26 |    -0.0% |  -68.364 |    -1001.3 |     -533.1 |     23 | west_data\[195\]$_DFF_P_/D
+        final |       2 |       0 |            0 |    +0.0% |  -0.778 |  -0.778 | g_lane[1].u_lane/g_entry[6].entry_tags[38]$_DFF_P_/SI
+
+The lane inputs are again the worst paths at global route: the hold
+padding that the stage adds to them, sized at the fast corner, costs their
+setup about three times as much at the slow corner.
+
+Top probe with the partition's tree views
+-----------------------------------------
+
+The top of commit 7e6c538, placed against L12's placed partition views,
+was built against views that ``abstract.tcl`` wrote from L13's tree database
+(one corner a session), in a build of its own, since the routed partition
+was not reached. This is not the flow's order, and the tree's clock
+latency differs from a routed partition's. In the step after the tree,
+the hold repair found 1,657 endpoints and ended at +10.0 ps, the trim found
+nothing to remove, and the second setup repair ended at +0.7 ps. Global route ended without overflow
+(645,376 um), and the stage ended at::
+
+    worst slack min 10.00
+    worst slack max -21.13
+
+The worst path runs from the core reset synchronizer's ``released``
+register to ``obj_tvalid``, through six repeaters that route the net
+around the partition in a channel (about 200 ps of the path).
+
 Not run
 -------
 

@@ -91,17 +91,35 @@ nets. A band 8 um wide for those registers along the west edge (trial L9)
 brought them to a median 9 um from their pins and met setup after the tree
 (+0.1 ps, hold -15.9 ps), but its first global route ended with 1,039
 overflow, so the band was taken out again and the placement of those
-registers stays open. The partition of this commit's RTL and flow (trial
+registers stays open. The partition of commit 2680745 (trial
 L12, the flow's own make at 8 threads, as `make signoff` runs it) met
-setup to -14.8 ps and hold to -22.7 ps after the tree, but its first
-global route ended with 94 overflow after 30 extra iterations (`GRT-0116`,
-730,936 um of wire). The partition's routes now take 15% off M2 to M7 in
-place of the platform's 25% and rank no nets by slack, and L12's tree then
-routed without overflow (680,598 um), with the repair and incremental route
-after it ended; the rest of that stage was not run. L8's
-detailed route started from 23,482 violations. No top was laid out with
-the present partition. No sign-off, flat timing,
-hand-off comparison or own check has run on this commit.
+setup to -14.8 ps and hold to -22.7 ps in the session after the tree, but
+its first global route ended with 94 overflow after 30 extra iterations
+(`GRT-0116`, 730,936 um of wire). The partition's routes now take 15% off
+M2 to M7 in place of the platform's 25% and rank no nets by slack, and
+L12's tree then routed without overflow (680,598 um), but the setup repair
+after that route started from -225.9 ps at the lane inputs. The database
+written after the tree read -101.9 ps there: the legalization after the
+hold repair had moved cells by up to 20.7 um, and lane inputs carried two
+`HB4xp67` in a row with +78 ps of hold. The step after the tree now
+removes hold buffers from paths short of setup while every corner keeps
+its hold margin, and repairs setup again (`hold_trim.tcl`). In trial L13
+(this flow, L12's RTL) that step removed 15 buffers and ended at
++0.03 ps of setup; the first global route had no overflow (678,907 um),
+and the flow's repair after it reached -1.5 ps of setup (margin 40 ps)
+and -9.2 ps of hold. The stage's own hold repair then brought hold to
++7.0 ps; after the slew repair that follows it, setup read -120.3 ps at
+the lane inputs, and the next setup repair ended at -68.4 ps at
+`west_data[195]` (margin 10 ps) with hold at -0.8 ps; the incremental route after the last slew
+repair had not ended after 75 minutes and was stopped. The trim at that
+point stopped the stage with `EST-0104` in three forms, so it runs after
+the tree only. L8's detailed route started from 23,482 violations. A top
+placed with this commit and built against the partition's views from L13's
+tree database (a probe, not the flow's order) ended global route with
+setup -21.1 ps at `obj_tvalid`, whose path from the core reset
+synchronizer runs around the partition through six channel repeaters, and
+hold +10.0 ps. No sign-off, flat timing, hand-off comparison or own check
+has run on this commit.
 
 **The last finished layout is of commit 64d951c (release 1.0).** It lacks
 every repair above: the faults of `prd_valid` and `obj_tvalid` in reset,
